@@ -1,0 +1,150 @@
+========================
+Layton-EMB design review
+========================
+
+The plan was reviewed twice before design work by readers who had only the requirements and the
+plan, each finding shown with a failing case. The plan was then fixed. Rows R1 to R11 are the
+first review and S1 to S5 the second, which reviewed the plan as fixed after the first.
+
+Bench runs are named by their plusarg. The Murphi models run with ``make model``. A run marked
+"to come" has not been made yet, and the row stays open until it passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 32 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Random unique rows over 128 two-way sets. A third live key in one set stalled the index at
+       L2 and every index behind it until the set's list had been walked. At a 500-cycle round
+       trip the rate fell to one row in 10 cycles, with about 48 reads live.
+     - high
+     - The way is freed on the row's last beat, after head and count move into the row slot's
+       ready queue entry from the drain copy. An index that finds its set full parks in a retry
+       queue and later indices go on (now 32 entries, S4 and S5).
+     - ``+test=workload`` (``cycles_per_row`` at a 500-cycle round trip), ``+test=set_full``
+       (later indices pass parked ones), the Murphi message model (a free that wakes no parked
+       row fails it)
+   * - R2
+     - One-row bags hold a bag slot for about L + 35 cycles, so 32 slots keep one bag every 8
+       cycles only up to a round trip of about 220 cycles, and one every 17 cycles at 500.
+     - medium
+     - None in the design, since the 32 bags are a requirement. The plan states the supported
+       range of round trips and bag sizes (section Supported range).
+     - ``+test=one_row_bags`` (rate at round trips of 500 and 200 against the stated limit)
+   * - R3
+     - At 16 lanes every accumulator read cycle went to pooling, so finished bags kept their
+       slots and ingress starved.
+     - low
+     - At 16 lanes ``pool_egress`` takes the read port whenever a finished bag waits. Forwarding
+       covers every write in the add pipeline whatever its depth.
+     - ``+test=capacity`` (back-to-back jobs of one bag). The workload at 16 lanes only if 16 is
+       chosen at the first synthesis (to come).
+   * - R4
+     - ASAP7 scan flops have no reset pin, so about 2,000 flops with an asynchronous reset stayed
+       off the chains. A reset in the D path instead let ``idx_ready`` stay high in the cycle
+       where ``rst_n`` fell, and the index was lost.
+     - high
+     - Only the reset synchronizer flops stay unscanned. Every other flop has a synchronous reset
+       or none, the four handshake outputs are ANDed with the synchronized reset after their
+       flops, and clock gates are forced on in reset.
+     - ``scripts/scan_shift_sim`` on the scanned netlist (to come), ``+test=core_reset``
+       (``rst_n`` asserted with ``idx_valid`` high), ``scripts/reset_x_check``
+   * - R5
+     - Accumulators were never cleared. After reset the first job of a slot added to the macro's
+       start content (all ones gives NaN), and bag 33 summed onto bag 1 in slot 0.
+     - high
+     - An empty bit per bag slot, set by reset and on allocation. The slot's first job adds to
+       zero and clears it.
+     - ``+test=capacity`` (every slot reused), every bench run from random memory content, the
+       bench on the netlist at sign-off (to come)
+   * - R6
+     - A core reset alone let a cut bag leave as a well-framed smaller bag, let a consumer join
+       two bags' beats, and sent the first reads after it to ``row * 128`` with cleared bases.
+     - high
+     - ``CTRL.enable``, cleared by the core reset, holds ``idx_ready`` low until software has
+       written the bases. The integration rules flush the fabric with the reset, restart the
+       dispatcher at a bag boundary and have the consumer drop a bag without ``pool_last``.
+     - ``+test=core_reset`` (reset in mid-traffic, an index in the first cycle after, nothing
+       taken before the enable), ``+test=reset_sweep``
+   * - R7
+     - ``presetn`` alone cleared the held address and data just before the core wrote them, so
+       register 0 was written with 0. ``rst_n`` alone cleared the held read data before the
+       bridge sampled it, so a read returned 0 without ``apb_pslverr``.
+     - medium
+     - The held address, data, direction and read data have no reset and load only on a new
+       access. A cut write takes effect whole or not at all.
+     - ``+test=apb_reset`` (APB reset in each ``pclk`` cycle of a write and a read),
+       ``+test=reset_sweep``
+   * - R8
+     - The 34 SRAM clock pins (850 fF) joined the tree after CTS. One regfile on a leaf raised its
+       slew from 34 to 128 ps against 60 ps, and the repair left the macros 30 to 64 ps behind
+       their flops.
+     - high
+     - The SRAM clock pins are sinks of the register tree during CTS, or each macro gets a driver
+       placed and balanced before CTS. Nothing joins after.
+     - clock report at every flop and SRAM clock pin, and the sign-off clock slew check, on the
+       first tree (to come)
+   * - R9
+     - With the clock pin mid-south and the north macros' clock pins at the top of their pin
+       fields, the trunk was about 200 um and insertion 300 to 335 ps before imbalance and
+       derate.
+     - medium
+     - North pairs are R180 and MX so their clock pins face south. The clock pin sits in a middle
+       accumulator channel, the trunk runs on M6 and M7, and every path has one clock gate level.
+     - clock report on the first tree and every routed run (to come)
+   * - R10
+     - 8,500 scan flops at 0.36 um2 left 0.067 um2 for each other cell, and lane columns under the
+       north-west macros overlapped the lookup logic by 5 to 13 um.
+     - medium
+     - The outline is set from the first synthesis with scan flops and clock gates mapped. The
+       waiter pair stays out of lane columns and shared columns keep 57 um between macros.
+     - the first synthesis's cell area (to come), ``scripts/check_floorplan`` in CI, the macro
+       placement script's column checks
+   * - R11
+     - The lanes were 51% of the estimated cells, not well over half, and below 1,900 cells a
+       lane the sizing rule picks 16 lanes, where egress had no read slot.
+     - medium
+     - The first synthesis gives the lane share, which is recorded with the run. The sizing rule
+       stands and 16 lanes get the egress priority of R3.
+     - the first synthesis's per-unit cell report and the ``LANES`` decision (to come)
+   * - S1
+     - No stall was defined for exhausted waiters. An L2 stall would outlive the forwarding of the
+       two updates in the write path, and a lookup would compare against a stale word.
+     - high
+     - Admission at L1 reserves a waiter, a request queue place and a retry entry, so L2 never
+       stalls. The drain yields a cycle when the append needs its bank.
+     - the lookup pipeline model (admission counting only L1 fails it), ``+test=capacity`` (all
+       512 waiters in use),
+       ``+test=workload`` (burst of duplicates with responses held back)
+   * - S2
+     - The core reset changed valid and ready at the ports asynchronously, between clock edges.
+     - high
+     - The core reset is synchronized on assertion as well as release, so the port gates change
+       only after a clock edge.
+     - ``+test=core_reset``, ``+test=reset_sweep``, ``scripts/reset_x_check``
+   * - S3
+     - A table base rewritten during operation sent reads already queued to a mix of old and new
+       addresses.
+     - medium
+     - Base writes are taken only while the enable is clear and the core is idle, otherwise they
+       end with ``apb_pslverr``. Clearing the enable stops at a bag boundary.
+     - ``+test=core_reset`` (base writes while enabled, then after disabling and idle)
+   * - S4
+     - Duplicates of one parked row each took a retry entry and filled the retry queue.
+     - high
+     - One retry entry per row with its own waiter list. Later duplicates join it, and its
+       re-entry takes its current head and count.
+     - ``+test=set_full`` (duplicates join parked rows), the lookup pipeline model at 4 waiters
+       (to come)
+   * - S5
+     - The full-rate limits at a 1,000-cycle round trip left out the time rows spend parked. A
+       parked row also holds its bag slot.
+     - medium
+     - The retry queue is enlarged to 32 entries. The plan states the range with parked time
+       included (bags of 10 rows or more at 1,000 cycles), and the bench measures parked counts.
+     - ``+test=round_trip_1000`` (rate and largest parked count), ``+test=workload``

@@ -1,0 +1,929 @@
+===============
+Layton-EMB plan
+===============
+
+Layton-EMB gathers embedding rows from the memory fabric and sums them into bags. It is one hard
+macro in ASAP7, timed at 888.9 ps (1.125 GHz) at SS, 0.63 V, 100 C, and planned at about 48,000
+cells and 18 SRAM macros placed flat. There is one level, the module ``layton_emb``.
+
+An index enters from the west and is hashed to a set of a two-way merge table. It either joins
+the waiter list of a read already in flight or allocates an entry and sends a 48-bit read east.
+Rows return from the east as four 256-bit beats and wait in the row buffer. For each waiter of a
+returned row the pooling array adds the row into that bag's FP32 accumulator. A finished bag is
+rounded to BF16 and leaves to the west. An APB slave on its own clock, from the north, holds the
+table bases and the counters.
+
+This plan and the interface specification (*Layton-EMB interface*) together are the
+specification. What is seen at the ports and registers is given there, and the chip team's rules
+are collected in *Layton-EMB integration notes*.
+
+Targets
+=======
+
+The throughput targets are measured by the testbench on the RTL. The physical targets are
+measured on the routed block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured by
+   * - Pooled rows
+     - one every 8 cycles at 8 lanes
+     - testbench workload, ``cycles_per_row``
+   * - Lookups while duplicates merge
+     - one a cycle
+     - testbench workload, ``cycles_per_lookup``
+   * - Index accepted to read issued or merged, uncontended
+     - 6 cycles
+     - testbench workload, ``lookup_latency``
+   * - Clock insertion at every flop and SRAM clock pin
+     - 350 ps
+     - clock report
+   * - Clock skew at the same points
+     - 80 ps
+     - clock report
+   * - Static IR drop
+     - 3% of the supply on each rail
+     - sign-off
+   * - SLVT share
+     - 35% of cells
+     - routed netlist
+   * - Hold buffer area
+     - under 10% of cell area
+     - routed netlist
+
+Index word and hash
+===================
+
+The index word has these fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 63
+     - ``last``
+     - last index of the bag
+   * - 62:52
+     - reserved
+     - ignored
+   * - 51:48
+     - ``table``
+     - one of 16 tables
+   * - 47:32
+     - ``bag``
+     - bag ID, returned on ``pool_bag``
+   * - 31:0
+     - ``row``
+     - row index within the table
+
+The indices of one bag are contiguous on the stream and the last one carries ``last``. A bag
+takes its ID from its first index, and the ``bag`` field of its later indices is not used. Two
+bags may carry the same ID, and each is pooled and output on its own.
+
+The merge key is ``{table, row}`` (36 bits). The set (7 bits) is an XOR fold in which every key
+bit enters exactly once::
+
+   set = row[6:0] ^ row[13:7] ^ row[20:14] ^ row[27:21]
+       ^ {row[31:28], table[3:1]} ^ {table[0], 6'b0}
+
+The read address is ``base[table] + row * 128``, modulo 2^48. Bases are 128-byte aligned, so a
+row is 128 bytes (64 BF16 elements) and lies within one aligned block.
+
+Arithmetic
+==========
+
+Each BF16 element is widened exactly to FP32 and added into the bag's FP32 accumulator. Every add
+is an FP32 add with round to nearest even. Subnormal inputs and results are flushed to zero of
+the same sign. Any NaN result, inf minus inf included, is 0x7FC00000, and overflow gives
+infinity of the right sign. A finished bag is rounded to nearest even into BF16, and a NaN leaves
+as 0x7FC0.
+
+The order of adds within a bag follows the fabric's return order and is free, so the result of a
+bag is exact only for data whose FP32 sums are exact in any order. The testbench checks exact
+sums on such data and bounds the error on random data.
+
+Supported range
+===============
+
+The targets hold within a range of fabric round trips and bag sizes. The round trip ``L`` is
+counted from the request transfer to the first beat of its response. We derived the range as
+follows and the workload measures it.
+
+Merge table entries, waiters and the retry queue
+   At one new row every 8 cycles an entry lives about ``L + 9`` cycles (allocation at L2, read at
+   A+5, freed on the last beat). At ``L = 1,000`` about 126 of the 256 entries are live, so a set
+   is offered about one row on average and a new row finds both ways pending about one time in
+   three. Such a row parks in the retry queue until a way of its set is freed. We computed the
+   parked count with a cycle-level occupancy calculation (uniform random sets, one unique row
+   every 8 cycles, a way held for ``L + 9`` cycles, parked rows of a set served in arrival order).
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Round trip (cycles)
+        - Mean parked rows
+        - Largest parked count, unbounded queue
+        - Cycles per row with 32 retry entries
+      * - 500
+        - 2.3
+        - 11
+        - 8.00
+      * - 800
+        - 9.9
+        - 25
+        - 8.00
+      * - 900
+        - 14.7
+        - 32
+        - 8.00
+      * - 1,000
+        - 21.1
+        - 41
+        - 8.02
+
+   With 32 retry entries the queue holds full rate to a round trip of 900 cycles. At 1,000
+   cycles it is full 0.5% of the time. With indices offered exactly one every 8 cycles each such
+   stall is lost (8.02 cycles a row). A stream that can run ahead, as in the bag table below,
+   makes them up from the pooling backlog. Waiters are not a limit
+   below a round trip of about 4,000 cycles (512 waiters at one pooled row every 8 cycles).
+
+Bag slots
+   A bag holds its slot from its first index to its last output beat. Without parking a bag of
+   ``n`` rows holds it for about ``L + 35 + 8(n - 1)`` cycles, so 32 slots keep full rate while
+   ``L <= 248n - 27`` (221 cycles for one-row bags, 965 for four rows). A parked row holds its
+   bag's slot for up to another round trip, so the second limit is tighter than this formula.
+   The same calculation, with bags of ``n`` unique rows and the 32 bag slots, gives these cycles
+   per pooled row.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Round trip
+        - n = 1
+        - n = 2
+        - n = 3
+        - n = 4
+        - n = 5
+        - n = 6
+        - n = 8
+        - n = 10
+      * - 220
+        - 8.08
+        - 8.00
+        - 8.00
+        - 8.00
+        - 8.00
+        - 8.00
+        - 8.00
+        - 8.00
+      * - 500
+        - 16.8
+        - 9.01
+        - 8.00
+        - 8.00
+        - 8.00
+        - 8.00
+        - 8.00
+        - 8.00
+      * - 700
+        - 23.1
+        - 12.3
+        - 9.10
+        - 8.03
+        - 8.00
+        - 8.00
+        - 8.00
+        - 8.00
+      * - 800
+        - 26.2
+        - 13.9
+        - 10.3
+        - 8.69
+        - 8.06
+        - 8.00
+        - 8.00
+        - 8.00
+      * - 900
+        - 29.4
+        - 15.6
+        - 11.5
+        - 9.65
+        - 8.64
+        - 8.16
+        - 8.00
+        - 8.00
+      * - 1,000
+        - 32.5
+        - 17.2
+        - 12.7
+        - 10.7
+        - 9.48
+        - 8.74
+        - 8.04
+        - 8.00
+
+The supported range for full rate with unique rows is therefore:
+
+- any bag size up to a round trip of about 200 cycles,
+- bags of 3 rows or more up to 500 cycles,
+- bags of 6 rows or more up to 800 cycles,
+- bags of 8 rows or more up to 900 cycles,
+- bags of 10 rows or more up to 1,000 cycles.
+
+Duplicates merge into entries already in flight, so they lower the entry and retry load but not
+the bag slot load. Outside the range the design stays correct and runs slower. The workload runs
+at a round trip of 500 cycles with unique and duplicate rows and bags of mixed size, and measures
+``cycles_per_row`` on the part whose bags are 3 rows or more. A run at a round trip of 1,000
+cycles reports the largest parked count and the rate against the tables above.
+
+Units
+=====
+
+Every module has its own file. SRAMs, clock gates and synchronizers sit behind wrappers
+(``sram_2p_128x64``, ``sram_1p_256x32``, ``clock_gate``, ``sync_2ff``, ``reset_sync``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+     - Cells (estimate)
+   * - ``idx_ingress``
+     - input skid, field decode, bag slot of the open bag, admission
+     - 1,500
+   * - ``bag_table``
+     - 32 bag slots with bag ID, outstanding count, last seen and empty bit
+     - 1,500
+   * - ``set_hash``
+     - key to set
+     - 300
+   * - ``merge_table``
+     - lookup pipeline, valid and closed bits, forwarding, retry queue
+     - 4,500
+   * - ``waiter_list``
+     - 512 waiters in two banks, free maps, append and walk
+     - 2,500
+   * - ``req_issue``
+     - request queue, base lookup, address add
+     - 2,000
+   * - ``rsp_ingress``
+     - response skid, row slots, beat count, ready queue
+     - 2,500
+   * - ``row_buffer``
+     - four row buffer SRAMs
+     - 800
+   * - ``drain_ctrl``
+     - walks the waiters of each returned row, frees waiters
+     - 1,500
+   * - ``pool_ctrl``
+     - beat sequencing, read-modify-write forwarding, egress reads
+     - 3,000
+   * - ``pool_lane`` x 8
+     - BF16 into FP32 add, pipelined
+     - 8 x 3,300
+   * - ``pool_egress``
+     - FP32 to BF16, output skid, bag slot release
+     - 2,500
+   * - ``apb_bridge`` (``pclk``)
+     - APB slave, four-phase handshake to the core
+     - 600
+   * - ``cfg_regs``
+     - control, status, table bases, counters
+     - 3,000
+   * - Total
+     -
+     - about 52,600
+
+The lane figure keeps the lanes well over half of the cells. A bottom-up count gives about 2,000
+cells a lane, so the first synthesis settles the share. ``LANES`` is a parameter (8 or 16, a
+power of two that divides the 16 elements of a beat). Four lanes take 16 cycles a row and miss
+the target. We take whichever of 8 and 16 comes nearer 48,000 cells at the first synthesis and
+record the choice with that run.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macros
+     - Address
+     - Word
+   * - Merge table, lookup copy
+     - 2 x ``fakeregfile_128x64`` (one a way)
+     - set
+     - ``{count[9:0], head[8:0]}`` in [63:45], key in [35:0]
+   * - Merge table, drain copy
+     - 2 x ``fakeregfile_128x64`` (one a way)
+     - set
+     - ``{count[9:0], head[8:0]}`` in [18:0]
+   * - Waiter list
+     - 2 x ``fakeram7_256x32`` (bank = waiter ID bit 0)
+     - waiter ID [8:1]
+     - ``{next[8:0], bag_slot[4:0]}`` in [13:0]
+   * - Row buffer
+     - 4 x ``fakeregfile_128x64``
+     - ``{row_slot, beat}``
+     - macro k holds elements 4k to 4k+3 of the beat
+   * - Accumulators
+     - 8 x ``fakeregfile_128x64``
+     - ``{bag_slot, beat}``
+     - macro m holds FP32 elements 2m and 2m+1 of the beat
+
+The regfile has one read and one write port with a bit write mask, ``rclk`` and ``wclk`` of 25 fF
+each, 218 ps clock to output, and 50 ps setup and hold. Read data is registered in the macro and
+valid in the cycle after the read. A read and a write of one address in one cycle return
+undefined data, so the design never uses read data from such a cycle (the accumulators forward
+instead, section Pooling and output). The 256x32 macro is single-port with one clock
+pin and the same timing. Both macros have a typical view only, so their arcs carry a 10% derate
+and every figure that rests on them is an estimate. The kit's regfile model has the wrong ports,
+so we use our own simulation models of both macros, whose content starts random.
+
+Both copies of the merge table are written together. The drain copy is read only by
+``rsp_ingress``, so a lookup and a drain never meet on one read port.
+
+Lookup pipeline
+===============
+
+Cycle A is the cycle of the index transfer. One index enters each cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - L0
+     - A
+     - index registered at the west port
+   * - L1
+     - A+1
+     - admission, hash, read address to both lookup-copy macros
+   * - L2
+     - A+2
+     - key words out of the macros, forwarding, compare of both ways, retry queue search, outcome
+   * - L3 to L5
+     - A+3 to A+5
+     - request queue, base lookup, address add, request register
+
+A read is offered on ``req_valid`` at A+5 without contention, within the limit of 6.
+
+The L1 read is sampled at the edge ending L1 and the L2 write lands at the edge ending L2. The
+write of the lookup one cycle ahead therefore collides with this lookup's read and must be
+forwarded. At L2 the macros' words are overlaid with the updates of the two lookups ahead
+(matched by set), the second of which is already in the macro. The valid and closed bits come
+from flops with this cycle's closes and frees applied, so a closing way takes no merge and a
+freed way looks free. When an allocation and a free meet on one way in one cycle, the allocation
+wins. Exactly one outcome follows:
+
+#. Hit on way w. A waiter is pushed (its next is the old head), and head and count + 1 are
+   written to both copies of way w. Counted as a merge.
+#. No hit, and the key matches a retry entry. The waiter is pushed onto that entry's list.
+   Counted as a merge.
+#. No hit, no retry match, and a way is free. The way is allocated (valid, open) with the key,
+   head = new waiter, count = 1, and a request ``{table, row, tag}`` enters the request queue.
+#. No hit, no retry match, and both ways are pending. A retry entry is allocated with the key, the
+   set, head = new waiter and count = 1. Counted as a set-full retry.
+
+L2 never stalls. A new index enters L1 only when the free waiters and the free retry entries
+each exceed the new indices in L1 and L2, and the free request queue places exceed all indices in
+L1 and L2. A re-entry needs only a request queue place. The counts come from registered flags in
+their owners, and frees in the same cycle are not counted. The lowest ready retry entry goes
+ahead of new indices, and no new index enters L1 in its cycle. The bag slot of a bag is taken
+when its first index leaves L1, and with no free slot the index waits there and ``idx_ready``
+falls.
+
+The lookup loop closes through the key macros every cycle, so the key macros, the forwarding
+registers and the compare logic are placed together (section Timing budgets).
+
+Retry queue
+===========
+
+The retry queue holds 32 entries in flops, each with a key, a set, a waiter head, a waiter count
+and a state (free, waiting, ready, in flight). It holds one entry per row, and later duplicates of
+a parked row join that entry's list, so duplicates never fill it.
+
+A free event from ``rsp_ingress`` makes every waiting entry of that set ready, after the L2
+update of the same cycle, so an entry that L2 sends back to waiting in that cycle is woken too.
+Ready entries re-enter at L1 one a cycle, lowest index first. The search at L2 matches waiting,
+ready and in-flight entries, so a duplicate can join an entry that is re-entering. At L2 a re-entry allocates a free way of its set
+with the entry's current head and count (read from the flops at L2, so a duplicate that joined in
+the meantime is included), frees the retry entry and pushes a request. It pushes no waiter. With
+no free way it goes back to waiting. A re-entry never hits, because no open entry for a key
+exists while a retry entry holds it.
+
+Indices behind a parked one go on, so rows of one bag may be read out of order. The bag's
+outstanding count is taken at ingress, so this is safe. It covers the waiters in use and the
+indices still in the skid register and L0 to L2, so it has 10 bits. The stream stalls only while the retry
+queue, the waiters, the request queue or the bag slots are exhausted.
+
+Response and drain
+==================
+
+``rsp_ingress`` registers the response port and counts four transfers to a row. On beat 0 the tag
+is pending when its entry is valid and open. A pending row closes the entry and takes a row slot
+(``rsp_ready`` is low while no row slot is free and a beat 0 waits). The close takes effect in
+the cycle after beat 0. Each beat is written to the row buffer at ``{row_slot, beat}``. Beat 3
+comes at least 3 cycles after beat 0 and reads head and count from the drain copy, which by then
+holds every append made while the entry was open. In the next cycle the way is freed, the retry
+queue is told the set, and ``{row_slot, head, count}`` enters the 32-entry ready queue (one per
+row slot, so it never overflows). Freeing the way a cycle after the read keeps a new allocation
+from writing the address being read. A row whose tag is not pending also waits for a free row
+slot at beat 0, and is then taken as four beats and dropped. The framing is by count, so a
+``rsp_last`` away from beat 3 or a tag change within a row is counted as a protocol
+error and the row is still taken as four beats.
+
+An entry is closed from its first beat, so a later duplicate allocates a second entry and a
+second read. A list is appended only while its entry is open and walked only after it is closed.
+An entry lives for one fabric round trip.
+
+``drain_ctrl`` pops the ready queue and walks ``count`` nodes from the head, one node a job and
+at most one read every two cycles. It reads each node, frees it, and sends a job
+``{bag_slot, row_slot, last_of_row}`` to pooling through a 4-entry job queue. The append at L2 takes a free waiter in the bank that the drain does not read in that cycle. When
+that bank has none, the append takes the other bank and the drain yields that cycle.
+
+Pooling and output
+==================
+
+A job adds one row into one bag in four beats. For each beat ``pool_ctrl`` reads the row buffer
+(16 BF16) and the accumulators (16 FP32) once. With 8 lanes, lane l owns accumulator macro l, adds
+element 2l in one cycle and 2l+1 in the next, and writes each back under the write mask. A job
+takes 8 cycles and leaves the accumulator read port free every other cycle. Writes still in the
+add pipeline (about 3 stages) are forwarded to a read of the same address, so back-to-back jobs of
+one bag are exact at any lane count. The row slot is released after the last job of the row has
+read its last beat.
+
+Accumulators are never cleared in place. ``bag_table`` keeps an empty bit per slot, set by reset
+and on allocation, and the first job of a slot adds to zero in all four beats and clears it.
+
+A bag is finished when its last index has been seen and its outstanding count is zero, after its
+last accumulator write. ``pool_egress`` reads its four beats in the cycles that pooling leaves
+free, rounds them to BF16 and sends them with ``pool_bag``, ``pool_last`` on beat 3. At 16 lanes
+pooling reads every cycle, so ``pool_egress`` then takes the read port whenever a finished bag
+waits (4 cycles a bag). The slot is released when beat 3 has been accepted.
+
+Clocks and resets
+=================
+
+``clk`` is the core clock (888.9 ps). ``pclk`` is the APB clock (10 ns), asynchronous to it. In
+scan shift both run at 100 MHz. The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and
+``shift`` (``test_mode`` = 1, ``scan_en`` left free, so capture at 100 MHz is timed as well).
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each passes a ``reset_sync`` of
+two flops clocked by its own domain, with the raw pin as the D input of the first and no
+asynchronous reset on either. Assertion and release are therefore both synchronous, and the port
+gates change only after a clock edge. In ``test_mode`` the output is the raw pin. These four flops
+are the only unscanned ones. Every other flop has a synchronous reset from its domain's
+synchronizer or none, because ASAP7's scan flops have no reset pin. Clock gate enables are forced
+on while the core reset is asserted.
+
+No port accepts a transfer while the logic behind it is in reset. ``idx_ready``, ``rsp_ready``,
+``pool_valid`` and ``req_valid`` are their flops ANDed with the synchronized core reset, and
+``apb_pready`` and ``apb_pslverr`` come from flops reset by the synchronized APB reset.
+
+Core reset alone
+   The core abandons all work in flight. Bag slots, merge entries, waiters, retry entries, queues
+   and row slots are freed, every empty bit is set, and the counters, the table bases and
+   ``CTRL.enable`` are cleared. The four port gates are low from the second ``clk`` edge after
+   ``rst_n`` falls to the second edge after it rises. Afterwards ``idx_ready`` stays low until
+   software has written the bases and set the enable, and responses are taken and dropped because
+   no tag is pending. The APB domain runs on. While the bridge sees the core in reset it ends
+   every access with ``apb_pslverr`` and raises no request. A transfer that the core reset
+   overlaps may end either way, and leaves no lasting write.
+
+APB reset alone
+   The bridge returns to idle and its request line to 0, and the APB master gets no response for
+   a cut transfer. The core keeps running with its configuration, its traffic and its counters,
+   and drops its acknowledge when it sees the request fall. A request that was raised before the
+   reset has been high for at least one ``pclk`` cycle, so the core carries it out once with the
+   held address and data. A cut write therefore takes effect whole or not at all.
+
+Both resets
+   Each domain behaves as alone, and every RW register ends at its reset value. The resets may be
+   released in either order.
+
+Minimum lengths count rising edges of the pin's own clock, and both clocks must run during
+either reset. ``reset_sync`` delays assertion and release by two edges each, so the synchronized
+reset is low for exactly the length of the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Needed by the crossing
+   * - ``rst_n``
+     - 64 ``clk`` cycles (56.9 ns)
+     - 2 ``pclk`` + 3 ``clk`` cycles (22.7 ns, 26 ``clk`` cycles)
+   * - ``presetn``
+     - 4 ``pclk`` cycles (40 ns)
+     - 2 ``pclk`` cycles
+   * - Both
+     - 64 ``clk`` cycles and 4 ``pclk`` cycles
+     - as each alone
+
+The bridge may raise a request up to the ``pclk`` edge at which its synchronizer shows the core in
+reset, at most 2 ``pclk`` cycles after the core reset asserts, and that request reaches
+``cfg_regs`` within 3 ``clk`` cycles. It must arrive while ``cfg_regs`` is still in reset.
+``cfg_regs`` takes a request after a core reset only once it has seen the request line low, so a
+request raised before the reset is never carried out after it. The same length lets the bridge
+see the reset at all, which needs one ``pclk`` cycle and the sampling window. Every other core
+flop needs one edge with the synchronized reset low. The 64 cycles cover a ``pclk`` period of up
+to about 27 ns. They also cover the longer case in which the bridge drops the request and the
+core sees it drop before its reset ends (3 ``pclk`` + 3 ``clk`` cycles, about 37 ``clk`` cycles),
+so the rule in ``cfg_regs`` is a second safeguard at the specified length.
+
+A request cut by ``presetn`` was high for at least one ``pclk`` cycle, so the core takes it within 4
+``clk`` cycles and drops the acknowledge within 4 ``clk`` cycles of the request falling. The bridge
+raises no new request until its synchronizer shows the acknowledge low, 2 ``pclk`` cycles after
+the request falls. The 4 cycles leave one cycle of margin on each side of the synchronizer.
+
+Enable
+======
+
+``CTRL.enable`` (bit 0, cleared by the core reset) lets the index stream in. While it is clear
+``idx_ready`` is low, except that clearing it stops at a bag boundary. An open bag is accepted to
+its last index. The table bases can be written only while the enable is clear and the core is
+idle (``STATUS.idle``), otherwise the write ends with ``apb_pslverr`` and changes nothing. The
+sequence after a core reset is to write the bases of every table in use and then set the enable.
+To change a base in operation, software clears the enable, waits for ``STATUS.idle``, writes the
+base and sets the enable again.
+
+Integration rules
+=================
+
+Three rules keep a core reset alone from corrupting traffic outside the block:
+
+- The fabric port is flushed with the core reset. No response to a request issued before the
+  reset may arrive after it, because a tag may be allocated again and would take the stale row.
+- The dispatcher restarts at a bag boundary. The remaining indices of a bag cut by the reset are
+  never sent.
+- The consumer drops a bag that ends without ``pool_last``, since the reset may cut a bag after
+  any beat.
+
+Clock domain crossing
+=====================
+
+APB accesses cross to ``cfg_regs`` over a four-phase request and acknowledge handshake. The bridge
+holds address, write data and direction while the request is high, and ``cfg_regs`` holds read
+data and error while the acknowledge is high. Each handshake line has its own ``sync_2ff``, and the
+core reset state crosses into ``pclk`` through another. The held registers have no reset and load
+only on a new access, so a reset on one side never changes data that the other side is still
+sampling. Each reset returns its own handshake line to 0, so the protocol recovers from a reset on
+either side. No other signal crosses.
+
+The first stages of the three synchronizers are each fed straight from a flop. The held address,
+data and direction have at least 2 ``clk`` cycles from the edge that loads them to the edge at
+which the core uses them, and the held read data and error at least 2 ``pclk`` cycles. Every
+crossing path is bounded by a maximum delay of one ``clk`` period (0.889 ns, data path only) with
+no hold check, which leaves a full cycle of margin on the shorter side.
+
+Floorplan
+=========
+
+The outline is a 3:2 rectangle at a starting utilization of 52% (cells and macros over the core
+area). The macro area is fixed and the cell area comes from the synthesized netlist with scan
+flops and clock gates mapped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area each (um2)
+     - Area (um2)
+   * - ``fakeregfile_128x64`` (8.36 x 33.6 um)
+     - 16
+     - 280.9
+     - 4,494
+   * - ``fakeram7_256x32`` (8.36 x 42.0 um)
+     - 2
+     - 351.1
+     - 702
+   * - Scan flops (SDFH)
+     - about 8,500
+     - 0.36
+     - 3,060
+   * - Other cells at the unit estimate
+     - about 44,100
+     - 0.10
+     - 4,410
+   * - Total
+     -
+     -
+     - 12,670
+
+The core area is the total over 0.52. The die adds a margin of 0.54 um (two rows) on each side,
+and its width is 1.5 times its height, so ``(1.5 H - 1.08) (H - 1.08) = area / 0.52``. The
+height is rounded up to 1.08 um (four rows) so that the width falls on the site grid. The
+estimate gives a core of 24,360 um2 and a die of about 192.8 x 128.5 um. The outline is set from the
+first synthesis's cell area, with every flop counted as its scan flop, and fixed at RTL freeze.
+The figure is to be filled from that run. The die height is at least 125.3 um, because a column
+shared by a north and a south regfile needs the two 33.6 um macros and 57 um between them, and
+the larger of the two outlines is taken.
+
+Macro pins are all on the left edge on M4, so macros stand in facing pairs with a 12 um channel
+between them for the pin logic (28.7 um a pair). South pairs are MY and R0, and north pairs are
+R180 and MX, so every clock pin faces the middle of the die.
+
+- North-west: the waiter list pair in the corner, then the lookup copy pair and the drain copy
+  pair of the merge table along the north edge, with the lookup logic in their channels and
+  below them near the index pins.
+- North-east: the two row buffer pairs along the north edge, with a 16 um strip between them and
+  the east edge for the response registers.
+- South: the eight accumulator macros in four pairs against the south edge (115 um). They start
+  east of the waiter column, past a 14 um strip for ``pool_egress`` near the west output pins.
+  Lanes 2i and 2i+1 sit in and above the channel of pair i.
+- Middle: drain and pooling control, the request queue towards the east, the APB bridge under
+  its pins.
+
+The waiter pair keeps out of every accumulator column, because a 42 um macro over a lane pair
+would leave less than 57 um between them. Every other column shared by a north and a south pair
+keeps at least 57 um for the lane and lookup logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - West
+     - index stream, pooled output
+     - 341
+     - M4
+   * - East
+     - fabric request and response
+     - 325
+     - M4
+   * - North
+     - APB, ``pclk``, ``presetn``
+     - 84
+     - M5
+   * - South
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 38
+     - M5
+
+On the west edge the index stream sits just under the waiter pair, near the lookup logic, and the
+pooled output below it, near the egress. On the east edge the response sits beside the row
+buffers and the request below it. The APB pins lie between the two north macro groups. The clock
+pin is on the south edge in the accumulator channel nearest the middle, with reset, test and scan
+inputs south-west and scan outputs south-east, so that the chains cross the die. Signals use M1
+to M7.
+
+Timing budgets
+==============
+
+Every port is registered next to its pin, and every valid and ready is driven from a flop and
+gated only by the synchronized reset. Port delays count from the mean clock arrival at the
+registers, and the port registers stay within 30 ps of that mean. The budgets below use the SS
+corner, 27 ps of setup uncertainty, 28 ps setup and 75 ps clock to output of a scan flop, 30 ps for
+a port register's distance from the mean, and 5% OCV on the path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - External delay
+     - Inside the block (after OCV)
+     - Left for wire and gating
+   * - Index stream inputs
+     - west
+     - 355 ps
+     - 428 ps pin to register
+     - 428 ps
+   * - ``idx_ready``
+     - west
+     - 355 ps
+     - 454 ps register to pin
+     - 379 ps
+   * - ``pool_ready``
+     - west
+     - 400 ps
+     - 385 ps pin to register
+     - 385 ps
+   * - Pooled outputs
+     - west
+     - 400 ps
+     - 411 ps register to pin
+     - 336 ps
+   * - ``req_ready`` and response inputs
+     - east
+     - 480 ps
+     - 308 ps pin to register
+     - 308 ps
+   * - Request outputs and ``rsp_ready``
+     - east
+     - 480 ps
+     - 335 ps register to pin
+     - 260 ps
+   * - APB inputs
+     - north
+     - 5 ns on ``pclk``
+     - 4.68 ns pin to register
+     - 4.68 ns
+   * - APB outputs
+     - north
+     - 5 ns on ``pclk``
+     - 4.71 ns register to pin
+     - 4.63 ns
+   * - Reset, test and scan inputs on ``clk``
+     - south
+     - 30% of the period
+     - 512 ps
+     - 512 ps
+   * - ``presetn``
+     - north
+     - 30% of the ``pclk`` period
+     - 6.59 ns
+     - 6.59 ns
+
+For an input the inside budget is ``(888.9 - external - 27 - 28 - 30) / 1.05``, and for an output
+``(888.9 - external - 27 - 30) / 1.05`` less the clock to output. The east budgets are the
+tightest, so the response registers sit between the east pins and the row buffer, and the
+request register next to its pins.
+
+The lookup loop runs from the key macros' read data through forwarding, compare and update back
+into the write path of the key macros and the forwarding registers every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 888.9
+   * - Macro clock to output (218 ps with 10% derate)
+     - 240
+   * - Setup at the macro's write inputs (50 ps with 10% derate)
+     - 55
+   * - Setup uncertainty
+     - 27
+   * - Clock derate on the uncommon path and local skew
+     - 20
+   * - Left for forwarding mux, compare, outcome and update, before 5% OCV
+     - 547
+   * - Same after OCV
+     - 521
+   * - Estimate of that logic and its wires
+     - about 250
+   * - Margin
+     - about 270
+
+The margin holds only if the key macros and the lookup logic sit together in the north-west. The
+other macro read paths (row buffer to lanes, accumulators to lanes, waiter nodes to the drain)
+have ``888.9 - 240 - 28 - 27 - 20`` = 574 ps, 547 ps after OCV, and are registered next to their
+readers. The lanes are pipelined to fit the FP32 add in about 3 stages at SS.
+
+Clock tree
+==========
+
+Flops and all 34 SRAM clock pins (``rclk`` and ``wclk`` of 16 regfiles, ``clk`` of 2 RAMs) are
+sinks of one tree on ``clk``, balanced to at most 350 ps insertion and 80 ps skew. The macros'
+Liberty models give no internal clock delay, so insertion counts to their pins. CTS sees the
+macros' 25 fF pins as sinks, or a driver per macro placed before CTS and balanced with the
+flops. No pin joins the tree after CTS, because a 65 fF load added to a leaf breaks the 60 ps
+clock slew limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Insertion limit
+     - 350 ps
+   * - Insertion estimate at SS before CTS
+     - about 300 ps
+   * - Skew limit
+     - 80 ps
+   * - Port registers from the mean arrival
+     - 30 ps
+   * - Clock slew at TT
+     - 60 ps
+   * - SRAM clock pins
+     - 34 of 25 fF (850 fF)
+
+The trunk runs on M6 and M7 from the south pin, and every path has one clock gate level. The
+farthest sinks are about 220 um from the pin in Manhattan distance. Insertion is watched from the
+first tree on, since the margin under 350 ps is about 50 ps. ``pclk`` has its own small tree for
+the bridge and its synchronizers. Clock gates use the kit's ICG with the test enable on
+``test_mode``.
+
+Power
+=====
+
+The grid has M1 and M2 rails, M5 and M6 straps (M5 also over the macros' M4 supply pins), a
+sparse M7 strap, and an M8 and M9 mesh. The block's supply pins are on M9. The IR drop limit of 3% of the 0.70 V typical
+supply (21 mV) applies to each rail, measured from the block's M9 pins, and is split between the
+grid levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the drop
+   * - M8 and M9 mesh
+     - 6 mV
+   * - M5 to M7 straps and vias
+     - 6 mV
+   * - M1 and M2 rails and their vias
+     - 9 mV
+   * - Total on each rail
+     - 21 mV
+
+The power for analysis is about 130 mW: 30.8 mW for the macros by the specification's figures
+(1.8 mW a regfile, 1.0 mW a RAM) and about 100 mW of cells, to be replaced by the activity of the
+workload run. That is about 186 mA on each rail.
+
+Vt and hold
+===========
+
+Cells are LVT, and SLVT is used in repair up to 35% of the cells. Flops and clock buffers stay
+LVT.
+
+Hold buffering grows at the macro inputs. At FF a macro needs 55 ps of derated hold plus 8 ps of
+uncertainty, against about 31 ps of clock to output from a flop, and the macro pin may sit up to
+20 ps later than the flop's clock. About 55 ps of delay (two hold buffers) is added at each
+switching macro input, about 1,900 pins (the accumulators' 1,152 including masks, 320 in the merge
+table, 320 in the row buffer, 84 in the waiter list). That is about 280 um2, or 4% of the cell
+area, with the input ports and the rest of the block well inside the 10% limit. The macros' read
+data has 196 ps of clock to output at FF and needs no hold buffering.
+
+Test
+====
+
+The design is fully scanned, with 16 chains on ``clk`` (about 530 flops each, ``scan_in[15:0]`` to
+``scan_out[15:0]``) and one chain on ``pclk`` (``scan_in[16]`` to ``scan_out[16]``). No chain
+mixes clocks and no chain ends on a synchronizer's first stage. Chains are stitched by placement,
+and ``scan_out`` is tied to 0 in the RTL until then. The four ``reset_sync`` flops are the only
+unscanned flops. ASAP7 scan flops have QN only, so the chains invert. A chain load takes about
+5.3 us at 100 MHz.
+
+Verification
+============
+
+The specification and a Python reference model come first. The testbench is written from the
+specification by someone other than the RTL's author and checks every bag against the model. Its
+workload run prints ``FIGURE cycles_per_row``, ``FIGURE cycles_per_lookup`` (over a burst of
+duplicates with responses held back) and ``FIGURE lookup_latency`` (largest uncontended
+latency). Project scripts measure utilization, insertion and skew at every flop and SRAM clock
+pin, hold buffer area, the SLVT share, the scan chains by shift simulation, and a four-state
+reset check.
+
+Model checking
+--------------
+
+The merge table's entry protocol and its lookup pipeline are model-checked in Murphi
+(``make model``) before the merge table RTL is written. Fields that the design must not use are
+left undefined, so a read of a stale lookup word, of a free way's word or of an empty stage is an
+error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Time
+   * - ``merge_protocol`` (messages)
+     - 1 set, 2 ways, 3 keys, 3 waiters, 2 bags, 2 retry entries, 2 row slots
+     - 2,215
+     - 0.1 s
+   * - ``lookup_pipeline`` (cycle by cycle)
+     - the same, with 3 request places and 4-beat rows
+     - 579,695
+     - 157 s
+
+Both check that a key has at most one live entry (open way or retry entry), that an open entry
+has one read outstanding and its tag is not reused meanwhile, that every waiter in use is on
+exactly one list of its own key, that a drained waiter gets its own row for a bag that still owes
+it, that a bag leaves only when all its rows are pooled, and that the block drains to idle from
+every state. The pipeline model adds that L2 never uses a word read in the cycle it was written,
+that the drain-copy read is never corrupted by an L2 write, that a waiter bank is never read and
+written in one cycle, that L2 always finds what admission reserved, that allocation never lands
+on a valid way, and that a re-entry never hits.
+
+Each counterexample of a seeded fault is a directed case in the testbench:
+
+- a set filled with two keys, a third parked, both rows returned, and the third read expected
+  (a free that wakes no retry entry),
+- back-to-back duplicates of one row, with one read and the rest merges expected (no L2
+  forwarding),
+- a response whose last beat meets a miss of the same set (a way freed in the cycle of the
+  drain-copy read),
+- the waiters full with a burst of duplicates behind them (admission that counts only L1).
+
+The models leave out several sets (so forwarding by set is not exercised for unequal sets),
+gaps between beats, ``req_ready`` low, protocol errors, stale responses in the pipeline model,
+pooling and egress, counters, the enable and the resets. The message model also leaves out
+timing, beats 1 and 2, the waiter banks and admission. Three waiters do not reach a duplicate
+joining a retry entry while it re-enters, or a duplicate reaching L2 with a free way while its key
+is parked. These two cases are run at 4 waiters, and their result is to be filled from that run.
