@@ -1,0 +1,18 @@
+# PROJECT CHECKS
+RESULTS ?= build/flow/results/asap7/layton_emb/base
+SCAN_NETLIST ?= $(RESULTS)/3_place.odb
+CLOCK_ODB ?= $(RESULTS)/4_cts.odb
+CLOCK_SPEF_SLOW ?=
+CLOCK_SPEF_FAST ?=
+
+.PHONY: check_floorplan scan_shift clock_report
+
+check_floorplan: place
+	scripts/check_floorplan $(RESULTS)/3_place.odb --config flow/config.mk
+
+scan_shift: place
+	scripts/scan_shift_sim $(SCAN_NETLIST) $(RESULTS)/scan_chains.txt
+
+clock_report:
+	scripts/clock_report $(CLOCK_ODB) --corner slow $(if $(CLOCK_SPEF_SLOW),--spef $(CLOCK_SPEF_SLOW))
+	scripts/clock_report $(CLOCK_ODB) --corner fast $(if $(CLOCK_SPEF_FAST),--spef $(CLOCK_SPEF_FAST))
