@@ -1,0 +1,68 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+BUILD = build/flow
+RESULTS = $(BUILD)/results/asap7/layton_emb/$(FLOW_VARIANT)
+STAMPS = $(BUILD)/stamps/$(FLOW_VARIANT)
+
+# The platform overwrites DONT_USE_CELLS, so the list is given here. DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	FLOW_VARIANT=$(FLOW_VARIANT) DONT_USE_CELLS="$(DONT_USE)"
+
+RTL = $(sort $(wildcard rtl/*.sv))
+SDC = constraints/func.sdc constraints/shift.sdc
+YOSYS_INPUTS = $(RTL) flow/config.mk
+FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
+PLACE_INPUTS = flow/pins.tcl flow/post_place.tcl flow/scan_stitch.tcl
+
+.PHONY: all synth floorplan place units images clean_flow
+all: place
+
+-include model/model.mk
+-include scripts/checks.mk
+
+# STAGES
+# A stage runs when the hash of its inputs, its settings and the stage before it differs from the
+# hash in its stamp. File dates are not used, since a new checkout gives every file a new date.
+define stage_hash
+cat $(STAMPS)/$(1) 2>/dev/null; echo '$(DONT_USE) $(FLOW_VARIANT)'; cat $(2) | sha256sum
+endef
+
+define run_stage
+@mkdir -p $(STAMPS)
+@hash=$$( ( $(call stage_hash,$(1),$(2)) ) | sha256sum | cut -d' ' -f1 ); \
+if [ "$$hash" = "$$(cat $(STAMPS)/$(3) 2>/dev/null)" ]; then \
+	echo "$(3): up to date"; \
+else \
+	rm -f $(STAMPS)/$(3) && $(4) && echo $$hash > $(STAMPS)/$(3); \
+fi
+endef
+
+# A change of constraints alone reloads the netlist without running Yosys again.
+synth:
+	$(call run_stage,none,$(YOSYS_INPUTS),yosys,$(ORFS) do-yosys-canonicalize do-yosys)
+	$(call run_stage,yosys,$(SDC),synth,cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth)
+
+floorplan: synth
+	$(call run_stage,synth,$(FLOORPLAN_INPUTS),floorplan,\
+		RESULTS_DIR=$(RESULTS) openroad -exit -no_init -threads 1 flow/outline.tcl && $(ORFS) do-floorplan)
+
+place: floorplan
+	$(call run_stage,floorplan,$(PLACE_INPUTS),place,$(ORFS) do-place)
+
+clean_flow:
+	rm -rf $(BUILD)/results/asap7/layton_emb/$(FLOW_VARIANT) $(BUILD)/logs/asap7/layton_emb/$(FLOW_VARIANT) \
+		$(BUILD)/reports/asap7/layton_emb/$(FLOW_VARIANT) $(BUILD)/objects/asap7/layton_emb/$(FLOW_VARIANT) $(STAMPS)
+
+# CELLS BY UNIT
+# A second synthesis that keeps every module, for the cell count of each unit.
+units:
+	$(call run_stage,none,$(YOSYS_INPUTS),units,$(ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 \
+		SYNTH_MINIMUM_KEEP_SIZE=0 do-yosys-canonicalize do-yosys)
+
+# PICTURES
+images: place
+	IMAGE_ODB=$(RESULTS)/2_floorplan.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/floorplan.png QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init flow/images.tcl
+	IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/placement.png QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init flow/images.tcl

@@ -1,0 +1,55 @@
+export DESIGN_NAME = layton_emb
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+
+# BUILD FOLDERS
+export WORK_HOME ?= $(PROJECT_DIR)/build/flow
+export FLOW_VARIANT ?= base
+export NUM_CORES = 8
+
+# SOURCES
+RTL_PACKAGES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*_pkg.sv))
+export VERILOG_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 888.9
+
+# MACROS
+MACRO_NAMES = fakeregfile_128x64 fakeram7_256x32
+MACRO_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS AND VT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ASAP7_USE_VT = LVT SLVT
+
+# SYNTHESIS
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE :=
+
+# FLOORPLAN
+# DIE_AREA and CORE_AREA come from flow/outline.tcl, run on the synthesized netlist.
+-include $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)/outline.mk
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export SCAN_SWAP_TCL ?= $(FLOW_DIR)/scan_swap.tcl
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
+export SCAN_STITCH_TCL ?= $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.62
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,15 @@
+# Picture of a stage's database, for the run records
+read_db $::env(IMAGE_ODB)
+
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+if {[info exists ::env(IMAGE_GRID)]} {
+  gui::set_display_controls "Layers/M5" visible true
+  gui::set_display_controls "Layers/M8" visible true
+  gui::set_display_controls "Layers/M9" visible true
+}
+set die [[ord::get_db_block] getDieArea]
+set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+save_image -area [list 0 0 [expr {[$die xMax] / $micron}] [expr {[$die yMax] / $micron}]] -resolution 0.1 $::env(IMAGE_PNG)
+exit
