@@ -66,3 +66,4 @@ images: place
 		openroad -gui -no_init flow/images.tcl
 	IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/placement.png QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_init flow/images.tcl
+-include signoff/signoff.mk

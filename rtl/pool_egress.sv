@@ -166,14 +166,25 @@ module pool_egress (
     if (output_free & skid_valid_q) begin
       output_data_q <= skid_data_q;
       output_bag_q <= skid_bag_q;
-      output_last_q <= skid_last_q;
       output_slot_q <= skid_slot_q;
     end
     else if (output_free & convert_valid_q) begin
       output_data_q <= converted;
       output_bag_q <= convert_bag_q;
-      output_last_q <= convert_last_q;
       output_slot_q <= convert_slot_q;
+    end
+  end
+
+  // pool_last is a control output, so it is reset like pool_valid.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      output_last_q <= 1'b0;
+    end
+    else if (output_free & skid_valid_q) begin
+      output_last_q <= skid_last_q;
+    end
+    else if (output_free & convert_valid_q) begin
+      output_last_q <= convert_last_q;
     end
   end
 
