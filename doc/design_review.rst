@@ -103,15 +103,18 @@ Bench runs are named by their plusarg. The Murphi models run with ``make model``
      - medium
      - The outline is set from the first synthesis with scan flops and clock gates mapped. The
        waiter pair stays out of lane columns and shared columns keep 57 um between macros.
-     - the first synthesis's cell area (to come), ``scripts/check_floorplan`` in CI, the macro
-       placement script's column checks
+     - the first synthesis's cell area (13,117 um2 with macros, 202.5 x 135.0 um die),
+       ``scripts/check_floorplan`` in CI (51.9% at placement), the macro placement script's
+       column checks
    * - R11
      - The lanes were 51% of the estimated cells, not well over half, and below 1,900 cells a
        lane the sizing rule picks 16 lanes, where egress had no read slot.
      - medium
      - The first synthesis gives the lane share, which is recorded with the run. The sizing rule
        stands and 16 lanes get the egress priority of R3.
-     - the first synthesis's per-unit cell report and the ``LANES`` decision (to come)
+     - the first synthesis's per-unit cell report: the lanes are 19,221 of 63,869 cells (30%),
+       so the estimate's lane share does not hold. ``LANES`` is 8, since 16 lanes would give
+       about 83,000 cells
    * - S1
      - No stall was defined for exhausted waiters. An L2 stall would outlive the forwarding of the
        two updates in the write path, and a lookup would compare against a stale word.
@@ -139,8 +142,9 @@ Bench runs are named by their plusarg. The Murphi models run with ``make model``
      - high
      - One retry entry per row with its own waiter list. Later duplicates join it, and its
        re-entry takes its current head and count.
-     - ``+test=set_full`` (duplicates join parked rows), the lookup pipeline model at 4 waiters
-       (to come)
+     - ``+test=set_full`` (duplicates join parked rows), the lookup pipeline model (at 4 waiters
+       the two wrong orders fail it, but the search of the design's own order stops unfinished
+       after 4.03 million states, so that case is open)
    * - S5
      - The full-rate limits at a 1,000-cycle round trip left out the time rows spend parked. A
        parked row also holds its bag slot.

@@ -302,8 +302,14 @@ Every module has its own file. SRAMs, clock gates and synchronizers sit behind w
 The lane figure keeps the lanes well over half of the cells. A bottom-up count gives about 2,000
 cells a lane, so the first synthesis settles the share. ``LANES`` is a parameter (8 or 16, a
 power of two that divides the 16 elements of a beat). Four lanes take 16 cycles a row and miss
-the target. We take whichever of 8 and 16 comes nearer 48,000 cells at the first synthesis and
-record the choice with that run.
+the target. We take whichever of 8 and 16 comes nearer 48,000 cells at the first synthesis.
+
+The first synthesis at 8 lanes gave 63,869 cells, of which the lanes are 19,221 (2,400 a lane,
+30%). At 16 lanes the block would have about 83,000 cells, so ``LANES`` is 8. The lanes are
+therefore well under half of the cells, unlike the estimate above. The control units came out
+larger than estimated, mainly the merge table (14,557 cells, with the 32-entry retry queue and the
+512 valid and closed flops) and ``cfg_regs`` (5,871 cells, most of them the 16 table bases and the
+counters). The run record keeps the per-unit counts.
 
 Memories
 ========
@@ -624,7 +630,8 @@ and its width is 1.5 times its height, so ``(1.5 H - 1.08) (H - 1.08) = area / 0
 height is rounded up to 1.08 um (four rows) so that the width falls on the site grid. The
 estimate gives a core of 24,360 um2 and a die of about 192.8 x 128.5 um. The outline is set from the
 first synthesis's cell area, with every flop counted as its scan flop, and fixed at RTL freeze.
-The figure is to be filled from that run. The die height is at least 125.3 um, because a column
+From the first synthesis (13,117 um2 with the macros, 10,612 flops counted at their scan flop's
+size) the die is 202.5 x 135.0 um (27,338 um2) and the core 201.42 x 133.92 um. The die height is at least 125.3 um, because a column
 shared by a north and a south regfile needs the two 33.6 um macros and 57 um between them, and
 the larger of the two outlines is taken.
 
@@ -926,4 +933,7 @@ gaps between beats, ``req_ready`` low, protocol errors, stale responses in the p
 pooling and egress, counters, the enable and the resets. The message model also leaves out
 timing, beats 1 and 2, the waiter banks and admission. Three waiters do not reach a duplicate
 joining a retry entry while it re-enters, or a duplicate reaching L2 with a free way while its key
-is parked. These two cases are run at 4 waiters, and their result is to be filled from that run.
+is parked. These two cases were run at 4 waiters. Each wrong order fails there (a key with both
+an open way and a retry entry in cycle 9, and a lost waiter in cycle 12), while the search of the
+design's own order stopped without an error after 4.03 million states at the five-minute limit.
+That search is partial, so ``make model`` runs the 3-waiter size, which finishes.

@@ -2,9 +2,12 @@ include = "signoff/layton_emb.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+final = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/layton_emb/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/layton_emb/base/6_final.odb"
+odb = "build/flow/results/asap7/layton_emb/base/$final.odb"
 gds = "build/flow/results/asap7/layton_emb/base/6_final.gds"
 
 # MACROS
@@ -24,3 +27,42 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]", "req_addr[6]"]
+reason = "rows are 128 bytes and table bases are 128-byte aligned, so the low seven address bits are always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["idx_data[52]", "idx_data[53]", "idx_data[54]", "idx_data[55]", "idx_data[56]", "idx_data[57]", "idx_data[58]", "idx_data[59]", "idx_data[60]", "idx_data[61]", "idx_data[62]"]
+reason = "bits 62 to 52 of the index word are reserved and ignored"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.cfg_request", "u_cfg_regs.cfg_acknowledge"]
+reason = "the request and acknowledge lines of the four-phase APB handshake, each through its own sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2"]
+reason = "the synchronized core reset is synchronized again into pclk, so that the bridge ends an access to a core in reset with apb_pslverr"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.cfg_write_data", "u_apb_bridge.cfg_address", "u_apb_bridge.cfg_write"]
+reason = "held by the bridge from before the request rises until the acknowledge is seen, and read by cfg_regs only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.cfg_error", "u_cfg_regs.cfg_read_data"]
+reason = "held by cfg_regs while the acknowledge is high, and taken by the bridge only on the synchronized acknowledge"
