@@ -1,0 +1,54 @@
+==============
+Layton-EMB runs
+==============
+
+Every run of the flow or of a check that decided something, newest last. Timing is at the SS
+corner (0.63 V, 100 C) at 888.9 ps, with OCV and uncertainty in. Placement figures are with ideal
+clocks and estimated wires. The SRAM views are typical only, so every figure that rests on them is
+an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth-1
+     - d0cb373
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13,117 (with macros)
+     - :doc:`synth-1`
+   * - place-1
+     - before d0cb373
+     - global placement
+     - -47
+     - not kept
+     - not kept
+     - not kept
+     - n/a
+     - not kept
+     - :doc:`place-1-2`
+   * - place-2
+     - 83dd352
+     - detailed placement
+     - -11.1
+     - -54.5
+     - -10.1
+     - 0.193 (placement density)
+     - n/a
+     - 14,332 (with macros, 53%)
+     - :doc:`place-1-2`
+
+Checks that are not flow runs are recorded in :doc:`checks-1`.
