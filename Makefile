@@ -14,9 +14,13 @@ SDC = constraints/func.sdc constraints/shift.sdc
 YOSYS_INPUTS = $(RTL) flow/config.mk
 FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS = flow/pins.tcl flow/post_place.tcl flow/scan_stitch.tcl
+CTS_INPUTS = flow/config.mk flow/cts.tcl flow/post_cts.tcl constraints/func.sdc
+GRT_INPUTS = flow/config.mk
+ROUTE_INPUTS = flow/config.mk
+FINAL_INPUTS = flow/config.mk flow/final.tcl
 
-.PHONY: all synth floorplan place units images clean_flow
-all: place
+.PHONY: all synth floorplan place cts grt route final units images routed_image clean_flow
+all: final
 
 -include model/model.mk
 -include scripts/checks.mk
@@ -50,6 +54,18 @@ floorplan: synth
 place: floorplan
 	$(call run_stage,floorplan,$(PLACE_INPUTS),place,$(ORFS) do-place)
 
+cts: place
+	$(call run_stage,place,$(CTS_INPUTS),cts,$(ORFS) do-cts)
+
+grt: cts
+	$(call run_stage,cts,$(GRT_INPUTS),grt,$(ORFS) do-grt)
+
+route: grt
+	$(call run_stage,grt,$(ROUTE_INPUTS),route,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final: route
+	$(call run_stage,route,$(FINAL_INPUTS),final,$(ORFS) do-finish do-gds)
+
 clean_flow:
 	rm -rf $(BUILD)/results/asap7/layton_emb/$(FLOW_VARIANT) $(BUILD)/logs/asap7/layton_emb/$(FLOW_VARIANT) \
 		$(BUILD)/reports/asap7/layton_emb/$(FLOW_VARIANT) $(BUILD)/objects/asap7/layton_emb/$(FLOW_VARIANT) $(STAMPS)
@@ -65,5 +81,9 @@ images: place
 	IMAGE_ODB=$(RESULTS)/2_floorplan.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/floorplan.png QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_init flow/images.tcl
 	IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/placement.png QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init flow/images.tcl
+
+routed_image: final
+	IMAGE_ODB=$(RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/routed.png IMAGE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_init flow/images.tcl
 -include signoff/signoff.mk

@@ -50,6 +50,23 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 export SCAN_STITCH_TCL ?= $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.62
 
+# CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 40
+
+# POST-CTS REPAIR
+# The stock repair after the tree would run on the placement's port budgets, so the hook repairs instead.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

@@ -4,6 +4,13 @@ read_db $::env(IMAGE_ODB)
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
+if {[info exists ::env(IMAGE_ROUTING)]} {
+  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+}
 if {[info exists ::env(IMAGE_GRID)]} {
   gui::set_display_controls "Layers/M5" visible true
   gui::set_display_controls "Layers/M8" visible true

@@ -1,0 +1,31 @@
+# PORT BUDGETS
+# The constraints are read again with the tree built, so that every port budget counts from the mean
+# arrival of the registers' clocks.
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# scan_en is freed for the repair, so that shift paths between flops on different branches of the tree
+# get their hold buffers here. Its own paths to the scan flops are false for the repair, since the port
+# would otherwise reach the pclk chain from clk. The functional constraints return before the SDC is written.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_timing_helper
+unset_path_exceptions -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# SUMMARY
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 1 -format end -digits 1
+  report_checks -path_delay min -scenes $corner -group_path_count 1 -format end -digits 1
+}
