@@ -50,5 +50,25 @@ an estimate.
      - n/a
      - 14,332 (with macros, 53%)
      - :doc:`place-1-2`
+   * - cts-1
+     - 2aa52ce (flow), netlist of place-2
+     - global route; detailed route stopped (DRT-0255)
+     - +1.5
+     - 0
+     - +2.3
+     - 0
+     - not reached
+     - 14,616 (with macros, 54%)
+     - :doc:`cts-1`
+   * - ci-1
+     - ffd0087
+     - detailed placement (clean checkout, ``.ci/run``)
+     - not read
+     - not read
+     - not read
+     - 0.192 (placement density)
+     - n/a
+     - 204.12 x 136.08 um die, 52.5% with repair
+     - this table
 
 Checks that are not flow runs are recorded in :doc:`checks-1`.

@@ -25,30 +25,39 @@ timing that rests on them is an estimate.
 | Pooled rows | at most 8 cycles a row | 8.00 | bench `+test=workload`, f9d8ae3 |
 | Lookups while duplicates merge | 1 a cycle | 1.000 | bench `+test=workload`, f9d8ae3 |
 | Lookup latency, uncontended | at most 6 cycles | 5 | bench `+test=workload`, f9d8ae3 |
-| Setup at SS, 888.9 ps | WNS >= 0 | -11.1 ps (placed, ideal clocks) | place-2, 83dd352 |
-| Hold at FF | >= 0 | not run yet | |
-| Outline | 3:2 at 52% | 202.5 x 135.0 um, 51.9% before repair | place-2, 83dd352 |
+| Setup at SS, 888.9 ps | WNS >= 0 | +1.5 ps at global route (-11.1 ps placed, ideal clocks) | cts-1, 2aa52ce |
+| Hold at FF | >= 0 | +2.3 ps at global route | cts-1, 2aa52ce |
+| Outline | 3:2 at 52% | 204.12 x 136.08 um, 50.5% before repair | ci-1, ffd0087 |
 | Cells | planned 48,000, ceiling 96,000 | 63,869 | synth-1, d0cb373 |
-| SLVT share | at most 35% of cells | 5.5% (placed) | place-2, 83dd352 |
-| Clock insertion, every flop and SRAM clock pin | at most 350 ps | not run yet | |
-| Clock skew, same points | at most 80 ps | not run yet | |
-| Hold buffers | under 10% of cell area | not run yet | |
+| SLVT share | at most 35% of cells | 6.8% | cts-1, 2aa52ce |
+| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 274.5 to 350.6 ps at SS (estimated wires): missed | cts-1, 2aa52ce |
+| Clock skew, same points | at most 80 ps | 76.2 ps at SS, 91.1 ps at FF: missed | cts-1, 2aa52ce |
+| Hold buffers | under 10% of cell area | 6.0% | cts-1, 2aa52ce |
 | IR drop | at most 3% per rail | not run yet | |
-| Signal layers | M1 to M7, power on M8 and M9 | M7 top (settings and pins) | place-2, 83dd352 |
+| Signal layers | M1 to M7, power on M8 and M9 | M7 top, no overflow at global route | cts-1, 2aa52ce |
+
+The cts-1 figures come from a netlist synthesized just before d0cb373, so they describe the tree
+and the grid rather than the committed RTL.
 
 ## Closed and open
 
-Closed at the last commit: the full RTL at `LANES = 8` with its bench (`signoff run --only
-lock,design,bench` passes, coverage passes), the Murphi models of the merge table (`make
-model`), the constraints of both modes (`signoff run --early` on the placed database passes sdc,
-constrained, exceptions and taps), crossings and structure on the placed netlist, the floorplan and
-scan checks, and the scan shift simulation through all 17 chains.
+Closed at the last commit: the full RTL at `LANES = 8` with its bench (`make test`: lock, design,
+bench, coverage and mutants pass, 29 of 30 and 17 of 20 mutants caught), the Murphi models of the
+merge table (`make model`), the constraints of both modes (`signoff run --early` on the placed
+database passes sdc, constrained, exceptions and taps), the floorplan and scan checks, the scan shift simulation through all 17 chains, and the four-state
+reset check. `.ci/run` passed on a clean checkout of ffd0087 in 18 minutes. On the netlists of
+place-2 (synthesized just before d0cb373), signoff's gatesim, crossings, structure, size and equiv
+(synthesized against placed) pass.
 
 Open:
 
-- Mutants: 24 of 30 caught in the whole draw, where 26 are needed (checks-1).
-- The clock tree, routing, GDS and a full sign-off run have not been made. Setup at placement
-  misses by 11.1 ps in the merge table's lookup loop.
+- Detailed routing stops with DRT-0255 at the row buffer pins (cts-1). There is no routed
+  database, GDS or full sign-off run yet.
+- Clock insertion misses the 350 ps cap by 0.6 ps and the skew misses 80 ps at FF (91.1 ps).
+- `signoff`'s rtl check fails: the flow's synthesis names the bits of unpacked register arrays
+  differently from sign-off's reading of the RTL, so 3,757 registers do not pair
+  (`signoff/pending`).
+- Power and IR drop have not been run.
 - The design is not signed off.
 
 ## Tools and commands
