@@ -54,9 +54,9 @@ Open:
 - Detailed routing stops with DRT-0255 at the row buffer pins (cts-1). There is no routed
   database, GDS or full sign-off run yet.
 - Clock insertion misses the 350 ps cap by 0.6 ps and the skew misses 80 ps at FF (91.1 ps).
-- `signoff`'s rtl check fails: the flow's synthesis names the bits of unpacked register arrays
-  differently from sign-off's reading of the RTL, so 3,757 registers do not pair
-  (`signoff/pending`).
+- `signoff`'s rtl check fails: 3,757 of 10,510 registers do not pair with the RTL or differ,
+  because the flow's synthesis renames some registers after their output nets and re-encodes
+  others, and what depends on them is then not proved (`signoff/pending`).
 - Power and IR drop have not been run.
 - The design is not signed off.
 
