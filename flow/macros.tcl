@@ -38,11 +38,13 @@ proc place_pair {insts x side} {
   global width channel core_top core_bottom
   lassign $insts left right
   set height [expr {[[$left getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  # The macro pins lie 12 nm off the M4 tracks when a macro is flush with the core edge, which the
+  # router cannot reach (DRT-0255). A 36 nm step away from the edge puts them on the tracks.
   if {$side eq "north"} {
-    set y [expr {$core_top - $height}]
+    set y [expr {$core_top - $height - 0.036}]
     set orient {R180 MX}
   } else {
-    set y $core_bottom
+    set y [expr {$core_bottom + 0.036}]
     set orient {MY R0}
   }
   place_macro -macro_name [$left getName] -location [list $x $y] -orientation [lindex $orient 0] -exact

@@ -9,7 +9,9 @@ proc bus {name} {
 }
 
 # MACRO EDGES
-# Pins keep clear of edges where a macro stands flush with the core, since macros block M1 to M4.
+# Pins keep clear of edges where a macro stands at the core, since macros block M1 to M4. A macro
+# counts as standing at an edge within 0.1 um, since macros sit 36 nm off the edge for the M4 tracks.
+set near [expr {$micron / 10}]
 set west_top $die_height
 set north_west_end 0.0
 set north_east_start $die_width
@@ -19,8 +21,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set left [expr {[$box xMin] / $micron}]
   set right [expr {[$box xMax] / $micron}]
-  if {[$box yMax] == [$core yMax]} {
-    if {[$box xMin] == [$core xMin]} {
+  if {abs([$box yMax] - [$core yMax]) < $near} {
+    if {abs([$box xMin] - [$core xMin]) < $near} {
       set west_top [expr {min($west_top, [$box yMin] / $micron)}]
     }
     if {$right < $die_width / 2} {
@@ -28,7 +30,7 @@ foreach inst [$block getInsts] {
     } else {
       set north_east_start [expr {min($north_east_start, $left)}]
     }
-  } elseif {[$box yMin] == [$core yMin]} {
+  } elseif {abs([$box yMin] - [$core yMin]) < $near} {
     lappend south_macros [list $left $right]
   }
 }

@@ -59,6 +59,23 @@ Detailed routing then stopped after its first iterations::
    [ERROR DRT-0255] Maze Route cannot find path of net u_row_buffer.g_row\[3\].u_row.read_data\[25\]
    in worker of routeBox ( 175560 127680 ) ( 179550 131670 ).
 
-The failing boxes lie at the pins of the north-east row buffer pairs, where the 64 read data,
-64 write data and 64 mask pins of each macro leave its left edge on M4 into a 12 um channel. This
-is open. The next run looks at the pin access and the cell density in those channels.
+The router also warned DRT-0419 on every macro pin. The macro pins are 24 nm squares on M4,
+whose tracks lie at 0.012 + k x 0.048 um, and a macro placed flush with the core edge puts them
+12 nm off the tracks (one way for south macros, the other way for north ones). A copy of this run
+with every macro moved 36 nm onto the grid gave no DRT-0419 or DRT-0255 and was converging
+(24,435 violations after the first iteration, 2,645 after the second) when it was stopped at the
+time limit. That copy is not a deliverable, since its macro power vias were not moved with the
+macros. ``flow/macros.tcl`` now places every macro 36 nm from the core edge, and a routed run on
+it is still to come.
+
+The skew comes from the tree builder's latency balancer, which pads every branch to the slowest
+gated one (a lane clock gate with 226 to 274 sinks and three tree levels) at the slow corner only.
+Its delay-buffer chains scale differently at the fast corner, hence 91 ps there. Splitting the
+wide gates so that gated branches are one level deep is the next step, measured on extracted
+parasitics.
+
+place-3 placed the committed RTL with the macros 36 nm off the core edge (``make place
+FLOW_VARIANT=v3``). The pin script now takes a macro within 0.1 um of an edge as standing at it.
+The floorplan check passed every item (204.12 x 136.08 um, 50.5% before repair, no cell in a
+halo, nine facing pairs, 17 chains), and ``signoff run --early`` passed lock, placement, sdc,
+constrained and exceptions. Its timing, the tree and the routing are still to be run.

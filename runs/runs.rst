@@ -70,5 +70,15 @@ an estimate.
      - n/a
      - 204.12 x 136.08 um die, 52.5% with repair
      - this table
+   * - place-3
+     - this commit's flow, ffd0087's RTL
+     - detailed placement, macros 36 nm off the core edge
+     - not read
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - 52.6% with repair
+     - :doc:`cts-1` (last part)
 
 Checks that are not flow runs are recorded in :doc:`checks-1`.

@@ -51,8 +51,9 @@ place-2 (synthesized just before d0cb373), signoff's gatesim, crossings, structu
 
 Open:
 
-- Detailed routing stops with DRT-0255 at the row buffer pins (cts-1). There is no routed
-  database, GDS or full sign-off run yet.
+- Detailed routing stopped with DRT-0255, because flush macros put their pins 12 nm off the M4
+  tracks (cts-1). The macros now stand 36 nm from the core edge, which routed cleanly in a trial
+  copy, but there is no routed database, GDS or full sign-off run yet.
 - Clock insertion misses the 350 ps cap by 0.6 ps and the skew misses 80 ps at FF (91.1 ps).
 - `signoff`'s rtl check fails: 3,757 of 10,510 registers do not pair with the RTL or differ,
   because the flow's synthesis renames some registers after their output nets and re-encodes
