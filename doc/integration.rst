@@ -137,7 +137,7 @@ the period on reset, test and scan ports. The chip must meet them outside the bl
 Power
 =====
 
-The block's supply pins ``VDD`` and ``VSS`` are M9 straps (1.6 um wide, 21.6 um pitch) across the
+The block's supply pins ``VDD`` and ``VSS`` are M9 straps (1.6 um wide, 10.8 um pitch) across the
 whole block. The chip grid connects to them from above. The block uses M1 to M7 for signals and
 M8 and M9 for its own grid, so no chip wiring crosses it below M9.
 

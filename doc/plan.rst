@@ -828,14 +828,46 @@ Each lane's clock gate has 274 sinks, and a gated branch that deep makes the tre
 every other branch to it at the slow corner only, which leaves the fast corner unbalanced. Before
 CTS, every gate with more than 64 sinks is therefore cloned, one copy per cluster of at most 28
 sinks within 30 um, each on the original's enable and test enable and placed at its cluster's
-centre. Every gated branch is then one buffer level deep. Each SRAM gets its own clock driver
+centre. Sinks further apart than 30 um are always cut, down to a gate each, because a few
+scattered sinks on one gated net gave 96 ps of clock slew at TT (route-1). Every gated branch is
+then one buffer level deep. Each split gate and its clones get a test enable buffer of their own,
+and the test enable nets are repaired after the tree with ``test_mode`` freed, to meet the 320 ps
+slew limit of the gates' SE pins. Each SRAM gets its own clock driver
 beside its pins before CTS, so that the tree balances one small sink per macro.
 
 Power
 =====
 
-The grid has M1 and M2 rails, M5 and M6 straps (M5 also over the macros' M4 supply pins), a
-sparse M7 strap, and an M8 and M9 mesh. The block's supply pins are on M9. The IR drop limit of 3% of the 0.70 V typical
+The grid has M1 and M2 rails, M5, M6 and M7 straps (M5 also over the macros' M4 supply pins),
+and an M8 and M9 mesh. The block's supply pins are on M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch of each net (um)
+   * - M5
+     - 0.12 (0.12 at 2.7 over macros)
+     - 5.4
+   * - M6
+     - 0.544
+     - 5.4
+   * - M7
+     - 0.544
+     - 5.4
+   * - M8
+     - 1.6
+     - 10.8
+   * - M9 (pins)
+     - 1.6
+     - 10.8
+
+M6 and M7 carry most of the drop, so their straps are at the widest width that the layers allow.
+Each VDD strap on M9 lies over a VDD strap on M7, and each VSS strap on M9 is 2.7 um from one, so
+little current runs along M8. Signal routing uses about 32 mm of M6 and almost no M7 (route-1), so
+the wider straps cost few tracks. The first grid, with M7, M8 and M9 at a 21.6 um pitch, gave
+5.68% on VDD and 4.46% on VSS at signoff-1. The IR drop limit of 3% of the 0.70 V typical
 supply (21 mV) applies to each rail, measured from the block's M9 pins, and is split between the
 grid levels.
 

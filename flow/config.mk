@@ -57,8 +57,9 @@ export PLACE_DENSITY = 0.62
 # CLOCK TREE
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+# Leaf clusters of 30 sinks over 40 um reached 81 ps of clock slew at the typical corner, against 60.
 export CTS_CLUSTER_SIZE = 30
-export CTS_CLUSTER_DIAMETER = 40
+export CTS_CLUSTER_DIAMETER = 25
 
 # POST-CTS REPAIR
 # The stock repair after the tree would run on the placement's port budgets, so the hook repairs instead.

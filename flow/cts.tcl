@@ -25,24 +25,23 @@ $input_buffer rename clock_input
 set split_fanout 64
 set cluster_sinks 28
 set cluster_span [expr {30 * $micron}]
-set cluster_least 8
 
-# Median cut along the longer side until a part is small in count and span. A few scattered sinks
-# are left together rather than given a gate each.
-proc clock_split_sinks {sinks most span least} {
+# Median cut along the longer side until a part is small in count and span. Scattered sinks are cut
+# too, down to a gate each, since a few sinks 100 um apart on one gated net break the clock slew.
+proc clock_split_sinks {sinks most span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set count [llength $sinks]
-  if {($count <= $most && max($width, $height) <= $span) || $count < 2 * $least} {
+  if {$count <= $most && max($width, $height) <= $span} {
     return [list $sinks]
   }
   set parts [expr {max(2, ($count + $most - 1) / $most)}]
   set cut [expr {int(round($count * double($parts / 2) / $parts))}]
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  return [concat [clock_split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $most $span $least] \
-    [clock_split_sinks [lrange $sorted $cut end] $most $span $least]]
+  return [concat [clock_split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $most $span] \
+    [clock_split_sinks [lrange $sorted $cut end] $most $span]]
 }
 
 set gates {}
@@ -63,7 +62,7 @@ foreach gate $gates {
   }
   if {[llength $sinks] <= $split_fanout} continue
 
-  set clusters [clock_split_sinks $sinks $cluster_sinks $cluster_span $cluster_least]
+  set clusters [clock_split_sinks $sinks $cluster_sinks $cluster_span]
   set master [$gate getMaster]
   set name [$gate getName]
   set index 0
@@ -75,7 +74,7 @@ foreach gate $gates {
       foreach pin {CLK ENA SE} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set net [odb::dbNet_create $block ${name}_clone$index]
+      set net [odb::dbNet_create $block ${name}_clone${index}_gclk]
       [$copy findITerm GCLK] connect $net
       foreach sink $cluster {
         set iterm [lindex $sink 0]
@@ -101,6 +100,38 @@ foreach gate $gates {
   puts "clock gate split: $name, [llength $sinks] sinks in [llength $clusters] parts"
 }
 puts "clock gate split: $clone_count clones"
+
+# TEST ENABLE
+# The clones of a split gate spread the gate's test enable over its sinks, and that net already went
+# through the repair after placement. Each split gate and its clones get a buffer of their own at
+# their centre, to meet the 320 ps slew limit of the SE pins.
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict lappend groups [regsub {_clone[0-9]+$} [$inst getName] {}] $inst
+  }
+}
+dict for {name group} $groups {
+  set count [llength $group]
+  if {$count == 1} continue
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach inst $group {
+    lappend pins [get_pins [$inst getName]/SE]
+    set box [$inst getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set location [list [expr {double($sum_x) / $count / $micron}] [expr {double($sum_y) / $count / $micron}]]
+  set label [regsub -all {[^A-Za-z0-9]+} $name _]
+  set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins -location $location \
+    -buffer_name ${label}_test_enable -net_name ${label}_test_enable_net]
+  set driver [$block findInst [get_full_name $buffer]]
+  $driver rename ${label}_test_enable
+  [[$driver findITerm Y] getNet] rename ${label}_test_enable_net
+  puts "clock gate split: test enable buffer ${label}_test_enable for $count gates"
+}
 
 # CLOCK GATES
 # SLVT gates sized by fanout. The kit's x1 gate puts 65 ps and a 140 ps slew on the wire to its subtree.
@@ -133,9 +164,9 @@ foreach inst [$block getInsts] {
   set location [list [expr {$sum_x / $count / $micron}] [expr {$sum_y / $count / $micron}]]
   set name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
   set buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins $pins -location $location \
-    -buffer_name ${name}_clock -net_name ${name}_clock]
+    -buffer_name ${name}_clock_driver -net_name ${name}_clock]
   set driver [$block findInst [get_full_name $buffer]]
-  $driver rename ${name}_clock
+  $driver rename ${name}_clock_driver
   set net [[$driver findITerm Y] getNet]
   $net rename ${name}_clock
   lappend macro_nets ${name}_clock

@@ -29,14 +29,14 @@ set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts "ECO start: setup $setup_slack ps, hold $hold_slack ps"
 
 # ROUTING CHANGES
-# The round below (test enable buffers, repair, routing the changed nets again) stopped in detailed
-# routing with DRT-1231 on a scan enable pin of an untouched flop beside a new buffer. Until the
-# neighbours' nets are routed again too, the ECO only renames nets, which needs no routing.
+# The round below (repair, routing the changed nets again) stopped in detailed routing with DRT-1231
+# on a scan enable pin of an untouched flop beside a new buffer. Until the neighbours' nets are
+# routed again too, the ECO only renames nets, which needs no routing.
 set reroute 0
 
 # NET NAMES
-# The tree stage named each SRAM clock driver and each gate clone after the net it drives, which a
-# Verilog netlist cannot hold in one scope. Those nets take a suffix.
+# A net that shares an instance's name cannot be held in one scope of a Verilog netlist. Such nets
+# take a suffix.
 set renamed 0
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
@@ -56,41 +56,10 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-# The buffer insertion below legalizes through the detailed placer, which must have run once in
-# the session (it moves nothing here).
+# The repair below legalizes through the detailed placer, which must have run once in the session
+# (it moves nothing here).
 detailed_placement
 global_route -start_incremental
-
-# TEST ENABLE
-# The clones of a split clock gate spread the gate's test enable over the lane, and the shared net
-# then breaks the 320 ps slew limit of the gates' SE pins. Each split gate and its clones get a
-# buffer of their own at their centre. The repair leaves this net alone, since test_mode is held
-# by case analysis.
-set groups [dict create]
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    dict lappend groups [regsub {_clone[0-9]+$} [$inst getName] {}] $inst
-  }
-}
-set micron [$block getDbUnitsPerMicron]
-dict for {name group} $groups {
-  set count [llength $group]
-  if {$count == 1} continue
-  set pins {}
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach inst $group {
-    lappend pins [get_pins [$inst getName]/SE]
-    set box [[$inst findITerm SE] getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-  }
-  set location [list [expr {$sum_x / $count / $micron}] [expr {$sum_y / $count / $micron}]]
-  set label [regsub -all {[^A-Za-z0-9]+} $name _]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins -location $location \
-    -buffer_name ${label}_test_enable -net_name ${label}_test_enable
-  puts "ECO: test enable buffer for $name and [expr {$count - 1}] clones"
-}
 
 # REPAIR
 # Hold first, then setup without giving hold back.

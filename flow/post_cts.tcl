@@ -6,6 +6,16 @@ source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# TEST ENABLE REPAIR
+# The split clock gates' test enable nets were buffered per gate group before the tree, but a group
+# still spans a lane and read 251 ps of slew at TT on placement parasitics. test_mode is held by case
+# analysis, which repair_design skips, so it is freed for one repair. The 20% margin is for the routed
+# wires, which run longer than the placement estimate.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # scan_en is freed for the repair, so that shift paths between flops on different branches of the tree
 # get their hold buffers here. Its own paths to the scan flops are false for the repair, since the port

@@ -342,3 +342,44 @@ if { $tie_inst != "NULL" } {
   odb::dbNet_destroy $tie_net
 }
 puts "scan_stitch: [dict size $chains] chains written to $chain_file"
+
+# PORT BUFFERS
+# The port buffering before placement skips scan outputs driven by a tie and scan inputs that drive
+# nothing yet, so a stitched chain can reach its port directly. Each such port gets a buffer at its pin.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+set buffered 0
+foreach chain [dict keys $chains] {
+  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [scan_is_repeater [[[lindex $iterms 0] getInst] getMaster]]
+        && ![scan_is_inverter [[[lindex $iterms 0] getInst] getMaster]]} {
+      continue
+    }
+    set label [regsub -all {[][]} $port _]
+    set buffer [odb::dbInst_create $block $buffer_master ${label}buffer]
+    set inner [odb::dbNet_create $block ${label}buffered]
+    if {[$bterm getIoType] == "INPUT"} {
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      $bterm disconnect
+      $bterm connect $inner
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    }
+    lassign [scan_pin_center $block $port] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr buffered
+  }
+}
+puts "scan_stitch: $buffered scan ports buffered"
