@@ -102,7 +102,11 @@ Bench runs are named by their plusarg. The Murphi models run with ``make model``
        accumulator channel, the trunk runs on M6 and M7, and every path has one clock gate level.
      - clock report on the first tree (cts-2: 232.6 to 299.7 ps at SS, 67.1 ps of skew at SS and
        60.0 ps at FF, after the lane gates were split). On the routed layout with extracted
-       wires (route-1): 197.9 to 267.7 ps, 69.8 ps of skew at SS and 47.3 ps at FF
+       wires (route-1): 197.9 to 267.7 ps, 69.8 ps of skew at SS and 47.3 ps at FF. The trunk is
+       not held to M6 and M7. On route-1 its 6.3 mm of wire lie on M4 (3.2 mm), M5 (2.5 mm) and
+       M6 (0.3 mm). A trial global route that took the leaf nets out of the clock layer range, so
+       that the range could be M6 to M7, went through 50 extra congestion iterations and
+       began a second round before it was stopped. This part of the fix is open
    * - R10
      - 8,500 scan flops at 0.36 um2 left 0.067 um2 for each other cell, and lane columns under the
        north-west macros overlapped the lookup logic by 5 to 13 um.

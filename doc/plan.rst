@@ -818,7 +818,9 @@ clock slew limit.
    * - SRAM clock pins
      - 34 of 25 fF (850 fF)
 
-The trunk runs on M6 and M7 from the south pin, and every path has one clock gate level. The
+The trunk should run on M6 and M7 from the south pin, and every path has one clock gate level.
+The router takes one layer range for all clock nets, and on route-1 the trunk lay mostly on M4 and
+M5, so that part is still open. The
 farthest sinks are about 220 um from the pin in Manhattan distance. Insertion is watched from the
 first tree on, since the margin under 350 ps is about 50 ps. ``pclk`` has its own small tree for
 the bridge and its synchronizers. Clock gates use the kit's ICG with the test enable on
