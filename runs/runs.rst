@@ -233,6 +233,16 @@ an estimate.
      - 0 router violations, DRC passed
      - 9,802 (56.1% with macros over the core)
      - :doc:`route-1`, :doc:`signoff-1`
+   * - route-2
+     - 51bfbcf, clean checkout, one ``make signoff``
+     - synthesis to GDS, views, signoff-2, own checks
+     - +9.9 (signoff-2)
+     - 0
+     - +2.8 (signoff-2)
+     - 0
+     - 0 router violations, DRC passed
+     - 9,999.5 (56.3% with macros over the core)
+     - :doc:`route-2`
 
 Checks that are not flow runs are recorded in :doc:`checks-1`.
 

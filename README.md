@@ -25,42 +25,41 @@ are typical only, so timing that rests on them is an estimate. The RTL is frozen
 | Pooled rows | at most 8 cycles a row | 8.00 | bench `+test=workload`, signoff-1 |
 | Lookups while duplicates merge | 1 a cycle | 1.000 | bench `+test=workload`, signoff-1 |
 | Lookup latency, uncontended | at most 6 cycles | 5 | bench `+test=workload`, signoff-1 |
-| Setup at SS, 888.9 ps, both modes | WNS >= 0 | +8.7 ps | signoff-1 on route-1 |
-| Hold at FF, both modes | >= 0 | +3.6 ps | signoff-1 on route-1 |
+| Setup at SS, 888.9 ps, both modes | WNS >= 0 | +9.9 ps | signoff-2 on route-2 |
+| Hold at FF, both modes | >= 0 | +2.8 ps | signoff-2 on route-2 |
 | Outline | 3:2 at 52% | 202.5 x 135.0 um = 27,337.5 um2, 51.0% before repair, 56.1% final | place-4, route-1 |
 | Cells | planned 48,000, ceiling 96,000 | 62,532 synthesized | signoff-1 |
 | SLVT share | at most 35% of cells | 6.9% | route-1, clock report |
-| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 197.9 to 267.7 ps at SS, 134.0 to 181.3 ps at FF (extracted) | route-1, clock report |
-| Clock skew, same points | at most 80 ps | 69.8 ps at SS, 47.3 ps at FF (extracted) | route-1, clock report |
-| Clock pin slew at TT | at most 60 ps | 96.0 ps on 21 pins: missed | signoff-1 |
-| Hold buffers | under 10% of cell area | 4.99% | route-1, clock report |
-| IR drop | at most 3% per rail | 5.68% VDD, 4.46% VSS at 164.3 mW: missed | signoff-1 |
-| Signal layers | M1 to M7, power on M8 and M9 | M7 top, 0 router violations, DRC and LVS passed | signoff-1 |
+| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 194.2 to 247.4 ps at SS, 132.7 to 175.4 ps at FF (extracted) | route-2, clock report |
+| Clock skew, same points | at most 80 ps | 53.2 ps at SS, 42.7 ps at FF (extracted) | route-2, clock report |
+| Clock pin slew at TT | at most 60 ps | 66.2 ps on 1 pin: missed | signoff-2 |
+| Hold buffers | under 10% of cell area | 5.19% | route-2, clock report |
+| IR drop | at most 3% per rail | 1.20% VDD, 1.51% VSS at 165.0 mW | signoff-2 |
+| Signal layers | M1 to M7, power on M8 and M9 | M7 top, 0 router violations, DRC and LVS passed | signoff-2 |
 
 ## Closed and open
 
-The figures above come from the layout built by the flow of 06000db (route-1) and the sign-off
-run signoff-1 on it. With the three misses listed in `signoff/pending`, each with its figure, the
-same run gives SIGNOFF OPEN: 26 checks pass (the record among them), and electrical, ir and clocks
-are open.
+The figures above come from route-2: one `make signoff` in a clean checkout of 51bfbcf, which built
+the layout from synthesis to GDS, wrote the views, ran the full sign-off (signoff-2) and the
+project's own checks. Older figures name route-1 and signoff-1 (flow of 06000db). signoff-2 gave
+SIGNOFF FAIL with 26 checks passed. ir and electrical failed partly because their pending rows for
+the IR drop and the port buffers no longer matched a miss, and those rows have since been removed.
 
-Closed: the full RTL at `LANES = 8`, frozen at b372000; the bench, coverage and mutants (29 of 30
-and 18 of 20 caught, the survivors argued equivalent in `runs/checks-1.rst`); the Murphi models of
-the merge table (`make model`); gatesim on the synthesized and final netlists, equiv, rtl,
-structure, crossings; setup and hold in both modes at every corner; placement, grid, routing, DRC
-on the windows drawn, LVS by trace, power; the scan shift simulation through all 17 chains; the
-clock report (insertion, skew, hold buffers, SLVT share); the four-state reset check; utilization.
-`.ci/run` (test, placement, the early constraint check and the floorplan check) passed on a clean
-clone of e90dd26 with an empty HOME in 31 minutes.
+Closed: the full RTL at `LANES = 8`, frozen at b372000; the bench, coverage and mutants; the Murphi
+models of the merge table (`make model`); gatesim on the synthesized and final netlists, equiv,
+rtl, structure, crossings; setup and hold in both modes at every corner; placement, grid, routing,
+DRC on the windows drawn, LVS by trace, power; static IR drop (1.20% and 1.51%); port buffers; the
+scan shift simulation through all 17 chains; the clock report (insertion, skew, hold buffers, SLVT
+share); the four-state reset check; utilization (56.3%).
 
-Open:
+Open (listed in `signoff/pending`):
 
-- The test enable of the split lane clock gates breaks the SE pins' 320 ps slew limit (591 ps), and
-  11 scan ports have no port buffer (electrical).
-- Static IR drop is 5.68% on VDD and 4.46% on VSS, against 3% (ir).
-- 21 lane clock pins reach 96 ps of slew at TT, against 60 ps (clocks).
-- The ECO's routing round stopped with DRT-1231, so this pass's ECO only renames nets.
-- The design is not signed off.
+- 22 pins at SS exceed the 320 ps slew limit (worst `_098657_/C`, 337.8 ps). Their nets have not
+  been read (electrical).
+- One clock pin reaches 66.2 ps of slew at TT, against 60 ps (clocks).
+- The clock trunk is not held to M6 and M7 (`doc/design_review.rst`, R9).
+- The ECO's routing round stops with DRT-1231, so the ECO only renames nets.
+- The design is not signed off. The routed picture is still route-1's.
 
 ## Tools and commands
 
