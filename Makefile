@@ -15,7 +15,7 @@ YOSYS_INPUTS = $(RTL) flow/config.mk flow/canonicalize.tcl flow/synth.tcl
 FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS = flow/pins.tcl flow/post_place.tcl flow/scan_stitch.tcl
 CTS_INPUTS = flow/config.mk flow/cts.tcl flow/post_cts.tcl constraints/func.sdc
-GRT_INPUTS = flow/config.mk
+GRT_INPUTS = flow/config.mk flow/grt.tcl
 ROUTE_INPUTS = flow/config.mk
 ECO_INPUTS = flow/config.mk flow/eco.tcl
 FINAL_INPUTS = flow/config.mk flow/final.tcl
@@ -50,7 +50,7 @@ synth:
 
 floorplan: synth
 	$(call run_stage,synth,$(FLOORPLAN_INPUTS),floorplan,\
-		RESULTS_DIR=$(RESULTS) openroad -exit -no_init -threads 1 flow/outline.tcl && $(ORFS) do-floorplan)
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=2_0_outline && $(ORFS) do-floorplan)
 
 place: floorplan
 	$(call run_stage,floorplan,$(PLACE_INPUTS),place,$(ORFS) do-place)

@@ -631,7 +631,9 @@ height is rounded up to 1.08 um (four rows) so that the width falls on the site 
 estimate gives a core of 24,360 um2 and a die of about 192.8 x 128.5 um. The outline is set from the
 first synthesis's cell area, with every flop counted as its scan flop, and fixed at RTL freeze.
 From the first synthesis (13,117 um2 with the macros, 10,612 flops counted at their scan flop's
-size) the die is 202.5 x 135.0 um (27,338 um2) and the core 201.42 x 133.92 um. The die height is at least 125.3 um, because a column
+size) the die is 202.5 x 135.0 um (27,338 um2) and the core 201.42 x 133.92 um. These figures stand as
+fixed numbers in the flow's settings, and the floorplan stage only checks that each new netlist
+still fills at most 52% of the frozen core. The die height is at least 125.3 um, because a column
 shared by a north and a south regfile needs the two 33.6 um macros and 57 um between them, and
 the larger of the two outlines is taken.
 

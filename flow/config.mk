@@ -7,7 +7,7 @@ FLOW_DIR := $(PROJECT_DIR)/flow
 # BUILD FOLDERS
 export WORK_HOME ?= $(PROJECT_DIR)/build/flow
 export FLOW_VARIANT ?= base
-export NUM_CORES = 8
+export NUM_CORES = 12
 
 # SOURCES
 RTL_PACKAGES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*_pkg.sv))
@@ -39,8 +39,10 @@ export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export ADDER_MAP_FILE :=
 
 # FLOORPLAN
-# DIE_AREA and CORE_AREA come from flow/outline.tcl, run on the synthesized netlist.
--include $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)/outline.mk
+# The outline was fixed at RTL freeze (3:2, 52% at synthesis). flow/outline.tcl checks it against each
+# synthesized netlist and sets nothing.
+export DIE_AREA = 0 0 202.500 135.000
+export CORE_AREA = 0.540 0.540 201.960 134.460
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
@@ -72,6 +74,10 @@ export SETUP_SLACK_MARGIN = 5
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt.tcl
+# Resistance-aware layer assignment takes long nets up to M5 to M7. On the route-2 tree it cut the
+# worst slack before repair from -75 to -41 ps.
+export ENABLE_RESISTANCE_AWARE = 1
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

@@ -1,16 +1,9 @@
-# Die outline from the synthesized netlist. Scan flops are counted at the size of their SDFH
-# replacement, because the swap happens after the floorplan is made. The core holds cells and
-# macros at 52% utilization, the die is core plus margin on each side, and width is 1.5 times height:
-#   (1.5 H - 2 m) (H - 2 m) = area / 0.52
-# H is rounded up to 1.08 um (4 rows), so that W falls on the site grid. A column shared by a north
-# and a south regfile needs 57 um between them, which sets the least height.
+# The die is fixed at 202.5 x 135.0 um, derived in the plan from synthesis at RTL freeze. This check
+# fails if a later netlist, with flops counted at the size of their SDFH replacement, would fill the
+# frozen core beyond the 52% that the derivation started from.
 read_db $::env(RESULTS_DIR)/1_synth.odb
 
 set utilization 0.52
-set margin 0.54
-set step 1.08
-set least_height [expr {2 * 33.6 + 57 + 2 * 0.54}]
-
 set db [ord::get_db]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -34,20 +27,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# OUTLINE
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {(5 * $margin + sqrt(25 * $margin * $margin - 6 * (4 * $margin * $margin - $core_area))) / 3}]
-set height [expr {max($least_height, ceil($height / $step - 1e-9) * $step)}]
-set width [expr {1.5 * $height}]
-
-set die [format "0 0 %.3f %.3f" $width $height]
-set core [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
-set core_used [expr {($cell_area + $macro_area) / ($width - 2 * $margin) / ($height - 2 * $margin)}]
-
+# FROZEN CORE
+lassign $::env(CORE_AREA) x0 y0 x1 y1
+set core_used [expr {($cell_area + $macro_area) / ($x1 - $x0) / ($y1 - $y0)}]
 puts [format "Outline: cells %.1f um2 (%d flops as scan flops), macros %.1f um2" $cell_area $flops $macro_area]
-puts [format "Outline: die %.3f x %.3f um, core utilization %.1f%%" $width $height [expr {100 * $core_used}]]
-
-set out [open $::env(RESULTS_DIR)/outline.mk w]
-puts $out "export DIE_AREA = $die"
-puts $out "export CORE_AREA = $core"
-close $out
+puts [format "Outline: die %s, core utilization %.2f%%" $::env(DIE_AREA) [expr {100 * $core_used}]]
+if {$core_used > $utilization} {
+  puts [format "Outline: FAIL, the netlist fills %.2f%% of the frozen core, over %.0f%%" \
+    [expr {100 * $core_used}] [expr {100 * $utilization}]]
+  exit 1
+}
