@@ -110,118 +110,6 @@ an estimate.
      - not reached
      - 14,649 (with macros, 54%)
      - :doc:`cts-2`
-==============
-Layton-EMB runs
-==============
-
-Every run of the flow or of a check that decided something, newest last. Timing is at the SS
-corner (0.63 V, 100 C) at 888.9 ps, with OCV and uncertainty in. Placement figures are with ideal
-clocks and estimated wires. The SRAM views are typical only, so every figure that rests on them is
-an estimate.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Commit
-     - Stage
-     - WNS (ps)
-     - TNS (ps)
-     - Hold (ps)
-     - Overflow
-     - DRC
-     - Cell area (um2)
-     - Record
-   * - synth-1
-     - d0cb373
-     - synthesis
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - 13,117 (with macros)
-     - :doc:`synth-1`
-   * - place-1
-     - before d0cb373
-     - global placement
-     - -47
-     - not kept
-     - not kept
-     - not kept
-     - n/a
-     - not kept
-     - :doc:`place-1-2`
-   * - place-2
-     - 83dd352
-     - detailed placement
-     - -11.1
-     - -54.5
-     - -10.1
-     - 0.193 (placement density)
-     - n/a
-     - 14,332 (with macros, 53%)
-     - :doc:`place-1-2`
-   * - cts-1
-     - 2aa52ce (flow), netlist of place-2
-     - global route; detailed route stopped (DRT-0255)
-     - +1.5
-     - 0
-     - +2.3
-     - 0
-     - not reached
-     - 14,616 (with macros, 54%)
-     - :doc:`cts-1`
-   * - ci-1
-     - ffd0087
-     - detailed placement (clean checkout, ``.ci/run``)
-     - not read
-     - not read
-     - not read
-     - 0.192 (placement density)
-     - n/a
-     - 204.12 x 136.08 um die, 52.5% with repair
-     - this table
-   * - place-3
-     - 65b53b8 (flow), ffd0087's RTL
-     - detailed placement, macros 36 nm off the core edge
-     - not read
-     - not read
-     - not read
-     - n/a
-     - n/a
-     - 52.6% with repair
-     - :doc:`cts-1` (last part)
-   * - synth-2
-     - e80ab84 (flow), the RTL of 65b53b8
-     - synthesis, and the rtl check on its database
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - 13,062 (with macros)
-     - :doc:`synth-2`
-   * - place-4
-     - 65b53b8 (flow), synth-2's netlist
-     - detailed placement
-     - -30.1
-     - -789.4
-     - -10.1
-     - 0 (floorplan check passed)
-     - n/a
-     - 14,117 (with macros, 53%)
-     - :doc:`cts-2`
-   * - cts-2
-     - ed80fbb (flow), place-4
-     - clock tree, repair, global route
-     - +5.1
-     - 0
-     - +9.7
-     - 0
-     - not reached
-     - 14,649 (with macros, 54%)
-     - :doc:`cts-2`
 
    * - route-1
      - 06000db (flow), cts-2
@@ -245,18 +133,6 @@ an estimate.
      - :doc:`route-2`
 
 Checks that are not flow runs are recorded in :doc:`checks-1`.
-
-RTL freeze
-==========
-
-The RTL is frozen at b372000, the last commit that changed ``rtl/``. The runs of the first full
-pass (synth-2, place-4, cts-2 and later) call for no RTL change: the rtl check's failures were
-fixed in synthesis (synth-2), and the clock skew, the test enable slew and the doubled names in
-the flow (cts-2). A later RTL change needs a reason from a report, a review or a failing test.
-
-At 52% starting utilization and 3:2, the synthesized area of synth-2 (13,061.9 um2 with macros)
-gives a die of 202.5 x 135.0 um (27,337.5 um2) with a core of 201.42 x 133.92 um.
- are recorded in :doc:`checks-1`.
 
 RTL freeze
 ==========

@@ -47,8 +47,15 @@ The flat synthesis that the flow places gives 61,942 to 63,055 cells (the RTL mo
 two runs), with 10,612 flops and 144 clock gates, and 13,117 um2 with the 18 macros.
 
 Decision: ``LANES`` stays at 8. At 16 lanes the count would be about 83,000 (eight more lanes at
-about 2,400 cells), further from the planned 48,000 than 63,869. Note that the lanes are 30% of
-the cells, not well over half as the specification's estimate has it. The control units are
+about 2,400 cells), further from the planned 48,000 than 63,869. At 4 lanes it would be about
+54,000, which is nearer 48,000, but 4 lanes pool a row in 16 cycles and the specification asks for
+one row every 8, so 4 lanes are not a candidate. Note that the lanes are 30% of
+the cells, not well over half as the specification's estimate has it. The specification's unit
+estimates add up to about 52,600 cells at ``LANES = 8``, and the design comes to about 63,000 at
+that size. The units over their estimates are ``merge_table`` (14,557 against 4,500),
+``rsp_ingress`` (5,680 against 2,500), ``bag_table`` (4,816 against 1,500), ``cfg_regs`` (5,871
+against 3,000), ``waiter_list`` (4,430 against 2,500), ``req_issue`` (3,180 against 2,000) and
+``pool_egress`` (3,700 against 2,500). A lane is about 2,400 cells against 3,300. The control units are
 larger than estimated, mostly the 32-entry retry queue and the valid and closed flops of the merge
 table, and the 16 table bases and counters of ``cfg_regs``. The count is under the 96,000 ceiling
 and under 1.5 times the planned size (``signoff`` size check: PASS on this netlist).
