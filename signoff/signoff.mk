@@ -23,8 +23,11 @@ signoff: final views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/layton_emb || status=1; \
 	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(FINAL).odb || status=1; \
-	$(MAKE) --no-print-directory clock_report CLOCK_ODB=$(FINAL).odb CLOCK_SPEF_SLOW=$(FINAL).spef \
-		CLOCK_SPEF_FAST=$(FINAL).spef || status=1; \
+	for corner in slow fast; do \
+		scripts/clock_report $(FINAL).odb --corner $$corner --spef $(FINAL).spef \
+			> build/views/layton_emb_clock_$$corner.txt || status=1; \
+		cat build/views/layton_emb_clock_$$corner.txt; \
+	done; \
 	scripts/utilization $(FINAL).odb || status=1; \
 	scripts/reset_x_check || status=1; \
 	scripts/reset_x_check --netlist build/flow/results/asap7/layton_emb/base/1_2_yosys.v || status=1; \
