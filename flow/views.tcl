@@ -34,5 +34,17 @@ write_timing_model -scene $corner -library_name layton_emb_$corner \
 # ABSTRACT AND NETLIST
 if {$corner == "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/layton_emb.lef
+
+  # The chip joins the supply pins from M9, so M9 carries the pins and no obstruction. M8 keeps its
+  # obstruction, since the block's own mesh runs there.
+  set stream [open $::env(VIEWS_DIR)/layton_emb.lef]
+  set text [read $stream]
+  close $stream
+  if {![regsub {\n *LAYER M9 ;\n *RECT +0 0 [0-9.]+ [0-9.]+ ;(\n *END)} $text {\1} text]} {
+    error "views: no M9 obstruction found in the abstract"
+  }
+  set stream [open $::env(VIEWS_DIR)/layton_emb.lef w]
+  puts -nonewline $stream $text
+  close $stream
   write_verilog $::env(VIEWS_DIR)/layton_emb.v
 }
