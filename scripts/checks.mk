@@ -16,3 +16,8 @@ scan_shift: place
 clock_report:
 	scripts/clock_report $(CLOCK_ODB) --corner slow $(if $(CLOCK_SPEF_SLOW),--spef $(CLOCK_SPEF_SLOW))
 	scripts/clock_report $(CLOCK_ODB) --corner fast $(if $(CLOCK_SPEF_FAST),--spef $(CLOCK_SPEF_FAST))
+
+.PHONY: check_views
+
+check_views:
+	scripts/check_views --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef

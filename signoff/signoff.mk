@@ -2,6 +2,8 @@
 # signoff is the installed sign-off command. Each run gets its own folder, since a run empties it.
 SIGNOFF_CONFIG = signoff/layton_emb.toml
 SIGNOFF_CORES ?= 8
+# --record for a run whose figures go into runs/signoff.csv
+SIGNOFF_FLAGS ?=
 PLACED_ODB = build/flow/results/asap7/layton_emb/base/3_place.odb
 
 .PHONY: test early ci signoff
@@ -21,13 +23,14 @@ ci: test early check_floorplan
 FINAL = build/flow/results/asap7/layton_emb/base/6_final
 signoff: final views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/layton_emb || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/layton_emb || status=1; \
 	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(FINAL).odb || status=1; \
 	for corner in slow fast; do \
 		scripts/clock_report $(FINAL).odb --corner $$corner --spef $(FINAL).spef \
 			> build/views/layton_emb_clock_$$corner.txt || status=1; \
 		cat build/views/layton_emb_clock_$$corner.txt; \
 	done; \
+	$(MAKE) --no-print-directory check_views || status=1; \
 	scripts/utilization $(FINAL).odb || status=1; \
 	scripts/reset_x_check || status=1; \
 	scripts/reset_x_check --netlist build/flow/results/asap7/layton_emb/base/1_2_yosys.v || status=1; \
