@@ -161,6 +161,15 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $changed cells added, resized or moved, [dict size $nets] nets to route again"
+
+# A routing round with nothing to route still walks every region of the die for about an hour, and
+# on route-3 it reported 536 violations on wires that the main route had left clean. The routed
+# database then stands as it is.
+if {[dict size $nets] == 0} {
+  global_route -end_incremental
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  exit
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
