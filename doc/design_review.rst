@@ -91,22 +91,23 @@ Bench runs are named by their plusarg. The Murphi models run with ``make model``
        placed and balanced before CTS. Nothing joins after.
      - clock report at every flop and SRAM clock pin on the first tree of the committed RTL
        (cts-2: the 34 SRAM pins at 252.1 to 281.8 ps among flops at 232.6 to 299.7 ps at SS). On the
-       routed layout (signoff-1) 21 of 10,610 clock pins miss the clock slew check at TT (96.0 ps
-       against 60 ps, the worst a lane register behind the split gates), listed as pending
+       routed layout (signoff-1) 21 of 10,610 clock pins missed the clock slew check at TT (96.0
+       ps against 60 ps). On the final layout (signoff-3) none does, and the worst is 34.5 ps
    * - R9
      - With the clock pin mid-south and the north macros' clock pins at the top of their pin
        fields, the trunk was about 200 um and insertion 300 to 335 ps before imbalance and
        derate.
      - medium
      - North pairs are R180 and MX so their clock pins face south. The clock pin sits in a middle
-       accumulator channel, the trunk runs on M6 and M7, and every path has one clock gate level.
+       accumulator channel, and every path has one clock gate level. The router takes one layer
+       range for every clock net, and two trials that gave the trunk its own range failed
+       (route-2). Resistance-aware global routing takes the trunk up to M6 and M7 instead.
      - clock report on the first tree (cts-2: 232.6 to 299.7 ps at SS, 67.1 ps of skew at SS and
-       60.0 ps at FF, after the lane gates were split). On the routed layout with extracted
-       wires (route-1): 197.9 to 267.7 ps, 69.8 ps of skew at SS and 47.3 ps at FF. The trunk is
-       not held to M6 and M7. On route-1 its 6.3 mm of wire lie on M4 (3.2 mm), M5 (2.5 mm) and
-       M6 (0.3 mm). A trial global route that took the leaf nets out of the clock layer range, so
-       that the range could be M6 to M7, went through 50 extra congestion iterations and
-       began a second round before it was stopped. This part of the fix is open
+       60.0 ps at FF, after the lane gates were split). On the final layout with extracted wires
+       (route-3): 190.0 to 242.9 ps at SS with 52.9 ps
+       of skew, 127.6 to 167.5 ps at FF with 39.9 ps, so 107 ps stay under the 350 ps limit. With
+       resistance-aware global routing, 8.4 mm of the trunk's 10.8 mm lie on M6 and M7 (0.7 mm on
+       route-2), read from the final DEF
    * - R10
      - 8,500 scan flops at 0.36 um2 left 0.067 um2 for each other cell, and lane columns under the
        north-west macros overlapped the lookup logic by 5 to 13 um.

@@ -820,10 +820,12 @@ clock slew limit.
    * - SRAM clock pins
      - 34 of 25 fF (850 fF)
 
-The trunk should run on M6 and M7 from the south pin, and every path has one clock gate level.
-The router takes one layer range for all clock nets, and on route-1 the trunk lay mostly on M4 and
-M5, so that part is still open. The
-farthest sinks are about 220 um from the pin in Manhattan distance. Insertion is watched from the
+The trunk runs on M6 and M7 from the south pin, and every path has one clock gate level. The
+router takes one layer range for every clock net, so the trunk is not given a range of its own
+(two trials of that failed on route-2). Resistance-aware global routing takes it up instead. On
+route-3, 8.4 mm of the trunk's 10.8 mm lie on M6 (5.3 mm) and M7 (3.1 mm), against 0.7 mm on
+route-2, and the rest are short drops on M2 to M5 near the buffers. The trunk is counted here as
+the clock nets that reach no register or macro clock pin, read from the final DEF. The farthest sinks are about 220 um from the pin in Manhattan distance. Insertion is watched from the
 first tree on, since the margin under 350 ps is about 50 ps. ``pclk`` has its own small tree for
 the bridge and its synchronizers. Clock gates use the kit's ICG with the test enable on
 ``test_mode``.
@@ -906,6 +908,48 @@ switching macro input, about 1,900 pins (the accumulators' 1,152 including masks
 table, 320 in the row buffer, 84 in the waiter list). That is about 280 um2, or 4% of the cell
 area, with the input ports and the rest of the block well inside the 10% limit. The macros' read
 data has 196 ps of clock to output at FF and needs no hold buffering.
+
+The clock report breaks the hold buffers of the final layout down by the endpoints that each
+buffer reaches, following its output through every combinational cell (route-3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints reached
+     - Buffers
+     - Area (um2)
+     - Share of cell area
+   * - SRAM input pins
+     - 1,031
+     - 75.2
+     - 0.77%
+   * - Flops fed from SRAM outputs
+     - 0
+     - 0.0
+     - 0.00%
+   * - Other flop-to-flop paths
+     - 1,199
+     - 87.4
+     - 0.89%
+   * - Scan shift paths (``SI`` pins)
+     - 4,214
+     - 307.2
+     - 3.13%
+   * - More than one kind
+     - 459
+     - 33.5
+     - 0.34%
+   * - All
+     - 6,903
+     - 503.2
+     - 5.13%
+
+The SRAM inputs match the estimate above: 1,462 macro input pins have hold buffers ahead of
+them, 1.89 on average (at most 6), against about two at each of about 1,900 pins. Most of the
+459 buffers that reach several kinds also reach SRAM inputs. The estimate left out scan shift,
+which takes the largest share: a chain's ``SI`` pin is fed straight from the previous flop's
+output, with no logic between. No buffer serves only flops fed from SRAM outputs, which agrees
+with the 196 ps of clock to output at FF. The hold buffer area stays well inside the 10% limit.
 
 Test
 ====

@@ -131,6 +131,16 @@ an estimate.
      - 0 router violations, DRC passed
      - 9,999.5 (56.3% with macros over the core)
      - :doc:`route-2`
+   * - route-3
+     - bea399d to 7fc13ea, clean checkout, one ``make signoff`` restarted at the ECO
+     - synthesis to GDS, views, signoff-3 (SIGNOFF PASS), own checks
+     - +6.9 (signoff-3)
+     - 0
+     - +1.4 (signoff-3)
+     - 0
+     - 0 router violations, DRC passed
+     - 9,845.1 (56.3% with macros over the core)
+     - :doc:`route-3`
 
 Checks that are not flow runs are recorded in :doc:`checks-1`.
 

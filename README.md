@@ -7,9 +7,9 @@ joins the waiter list of a row read already in flight or issues a 48-bit read to
 in the east, and each returned row (64 BF16 elements in four 256-bit beats) is added by eight
 BF16-into-FP32 lanes into its bags' accumulators. Finished bags leave to the west as four BF16
 beats. An APB slave on its own clock holds the table bases and the counters. The block has about
-63,000 cells and 18 SRAM macros, placed flat.
+63,000 cells and 18 SRAM macros, placed flat, in a 202.5 x 135.0 um outline.
 
-![Routed design, route-1](runs/routed.png)
+![Final layout, route-3](runs/routed.png)
 
 The specification is `doc/plan.rst` with `doc/interface.rst`, the integration notes are
 `doc/integration.rst`, and the design review is `doc/design_review.rst`. Runs and their records
@@ -17,55 +17,62 @@ are in `runs/`.
 
 ## Targets
 
-Figures are from the runs named (records in `runs/`, with the commit of each). The SRAM views
-are typical only, so timing that rests on them is an estimate. The RTL is frozen at b372000.
+Figures are from route-3 and its sign-off run signoff-3: one `make signoff` in a clean checkout,
+started at bea399d and restarted from the ECO stage at 7fc13ea (record `runs/route-3.rst`). The
+flow's inputs before the ECO are the same in both commits. The bench figures are from the same
+run. The SRAM views are typical only, so timing that rests on them is an estimate. The RTL is
+frozen at b372000.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Pooled rows | at most 8 cycles a row | 8.00 | bench `+test=workload`, signoff-1 |
-| Lookups while duplicates merge | 1 a cycle | 1.000 | bench `+test=workload`, signoff-1 |
-| Lookup latency, uncontended | at most 6 cycles | 5 | bench `+test=workload`, signoff-1 |
-| Setup at SS, 888.9 ps, both modes | WNS >= 0 | +9.9 ps | signoff-2 on route-2 |
-| Hold at FF, both modes | >= 0 | +2.8 ps | signoff-2 on route-2 |
-| Outline | 3:2 at 52% | 202.5 x 135.0 um = 27,337.5 um2, 51.0% before repair, 56.1% final | place-4, route-1 |
-| Cells | planned 48,000, ceiling 96,000 | 62,532 synthesized | signoff-1 |
-| SLVT share | at most 35% of cells | 6.9% | route-1, clock report |
-| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 194.2 to 247.4 ps at SS, 132.7 to 175.4 ps at FF (extracted) | route-2, clock report |
-| Clock skew, same points | at most 80 ps | 53.2 ps at SS, 42.7 ps at FF (extracted) | route-2, clock report |
-| Clock pin slew at TT | at most 60 ps | 66.2 ps on 1 pin: missed | signoff-2 |
-| Hold buffers | under 10% of cell area | 5.19% | route-2, clock report |
-| IR drop | at most 3% per rail | 1.20% VDD, 1.51% VSS at 165.0 mW | signoff-2 |
-| Signal layers | M1 to M7, power on M8 and M9 | M7 top, 0 router violations, DRC and LVS passed | signoff-2 |
+| Pooled rows | at most 8 cycles a row | 8.00 | bench `+test=workload`, signoff-3 |
+| Lookups while duplicates merge | 1 a cycle | 1.000 | bench `+test=workload`, signoff-3 |
+| Lookup latency, uncontended | at most 6 cycles | 5 | bench `+test=workload`, signoff-3 |
+| Setup at SS, 888.9 ps, both modes | WNS >= 0 | +6.9 ps | signoff-3 |
+| Hold at FF, both modes | >= 0 | +1.4 ps | signoff-3 |
+| Outline | 3:2 at 52%, fixed at RTL freeze | 202.5 x 135.0 um = 27,337.5 um2, 51.7% at synthesis, 56.3% final | route-3 |
+| Cells | planned 48,000, ceiling 96,000 | 62,532 synthesized (58,009 without buffers and ties) | signoff-3 |
+| SLVT share | at most 35% of cells | 6.9% | route-3, clock report |
+| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 190.0 to 242.9 ps at SS, 127.6 to 167.5 ps at FF (extracted) | route-3, clock report |
+| Clock skew, same points | at most 80 ps | 52.9 ps at SS, 39.9 ps at FF | route-3, clock report |
+| Clock pin slew at TT | at most 60 ps | 34.5 ps | signoff-3 |
+| Signal slew | at most 320 ps | 259.4 ps at SS | signoff-3 |
+| Hold buffers | under 10% of cell area | 5.13% | route-3, clock report |
+| IR drop | at most 3% per rail | 1.19% VDD, 1.51% VSS at 164.8 mW | signoff-3 |
+| Signal layers | M1 to M7, power on M8 and M9 | M7 top, 0 router violations, DRC and LVS passed | signoff-3 |
+| Run time of `make signoff` | about 4.5 h | 4 h 16 min at 12 threads, without a stopped ECO round | route-3 |
 
 ## Closed and open
 
-The figures above come from route-2: one `make signoff` in a clean checkout of 51bfbcf, which built
-the layout from synthesis to GDS, wrote the views, ran the full sign-off (signoff-2) and the
-project's own checks. Older figures name route-1 and signoff-1 (flow of 06000db). signoff-2 gave
-SIGNOFF FAIL with 26 checks passed. ir and electrical failed partly because their pending rows for
-the IR drop and the port buffers no longer matched a miss, and those rows have since been removed.
+signoff-3 gave SIGNOFF PASS in `func` and `shift` at SS, TT and FF, with `signoff/pending` empty,
+and the project's own checks passed in the same command: the scan shift simulation through all
+17 chains, the clock report at both corners, the view check, utilization and the four-state reset
+check. The design is signed off on route-3.
 
 Closed: the full RTL at `LANES = 8`, frozen at b372000; the bench, coverage and mutants; the Murphi
-models of the merge table (`make model`); gatesim on the synthesized and final netlists, equiv,
-rtl, structure, crossings; setup and hold in both modes at every corner; placement, grid, routing,
-DRC on the windows drawn, LVS by trace, power; static IR drop (1.20% and 1.51%); port buffers; the
-scan shift simulation through all 17 chains; the clock report (insertion, skew, hold buffers, SLVT
-share); the four-state reset check; utilization (56.3%).
+models of the merge table (`make model`); gatesim, equiv, rtl, structure, crossings; setup and hold
+in both modes at every corner; slew and capacitance; the clock slew; placement, grid, routing, DRC,
+LVS and power; static IR drop; port buffers; the clock trunk on M6 and M7 (77% of its wire); the
+outline fixed in the flow; the hold buffer breakdown (`doc/plan.rst`, Vt and hold).
 
-Open (listed in `signoff/pending`):
+Open:
 
-- 22 pins at SS exceed the 320 ps slew limit (worst `_098657_/C`, 337.8 ps). Their nets have not
-  been read (electrical).
-- One clock pin reaches 66.2 ps of slew at TT, against 60 ps (clocks).
-- The clock trunk is not held to M6 and M7 (`doc/design_review.rst`, R9).
-- The ECO's routing round stops with DRT-1231, so the ECO only renames nets.
-- The design is not signed off. The routed picture is still route-1's.
+- The ECO's routing round on a real change is not yet shown to converge. On route-2's database it
+  split one net behind four buffers and passed pin access with no DRT-1231, but its first
+  iteration reported violations away from the changed nets (`runs/route-3.rst`, ECO). On route-3
+  the ECO found nothing to repair and skips the round.
+- The Liberty models carry no OCV on their input checks, so input setup reads up to 36.1 ps
+  better than the block at SS. The integration notes ask the chip to keep 40 ps.
+- The view check's block session reads -2.0 ps of hold at FF on a `scan_in` input under the
+  `func` SDC, where signoff-3 passes. The two sessions were not reconciled.
+- Detailed routing is still half of the run time (2 h 14 min).
 
 ## Tools and commands
 
-The project needs the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts
-in `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus
-Verilog, KLayout and Python 3. `make model` also needs Debian's `rumur`.
+The project needs the installed `signoff` command, which is the project's sign-off: only its
+SIGNOFF PASS counts as signed off. It also needs OpenROAD-flow-scripts in `$FLOW_HOME` with the
+ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and
+Python 3. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
@@ -75,8 +82,11 @@ Verilog, KLayout and Python 3. `make model` also needs Debian's `rumur`.
 | `make check_floorplan`, `make scan_shift` | the project's floorplan and scan checks |
 | `make ci` | what `.ci/run` runs: test, place, early and the floorplan check |
 | `make model` | the Murphi models (outside CI) |
-| `make final`, `make views` | the flow to GDS with the ECO stage, and the hand-off views (LEF, Liberty at both corners, netlist, SPEF, SDC, GDS) in `build/views/` |
-| `make signoff` | the whole flow to GDS, the views, the full sign-off run and the project's own checks (scan shift, clock report, utilization, four-state reset) |
+| `make final`, `make views` | the flow to GDS with the ECO stage, and the hand-off views in `build/views/` |
+| `make check_views` | the abstract and the timing models under a wrapper with the port budgets, against the block's own timing |
+| `make routed_image` | the picture of the final layout |
+| `make signoff` | the whole flow to GDS, the views, the full sign-off run and the project's own checks (scan shift, clock report, view check, utilization, four-state reset); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 
-`build/` may be a link to a cache folder. A flow stage reruns when the content of its inputs
-changes, not their dates.
+The flow runs at 12 threads and `signoff` at 8 jobs, both pinned. `build/` may be a link to a
+cache folder. A flow stage reruns when the content of its inputs changes, not their dates.
+
