@@ -216,7 +216,10 @@ threads beside the main run, the round split ``net8608`` behind four BUFx4f, leg
 them within 0.7 um with every other cell locked, and destroyed the wires of five nets. Pin access
 passed with no DRT-1231, where route-1's trial had stopped. The first iteration then found 369
 violations by 30% of the die, in regions away from the five nets, the same kind of finding as the
-empty round on route-3. The trial was still in that iteration when this record was written.
+empty round on route-3. The first iteration ended after 1 h 55 min with 840 violations, 691 of
+them metal spacing on M2 and 113 on M1, and the trial was stopped there. Why the round finds
+spacing faults in regions that it did not touch, and that the main route's last check passed, was
+not found. This is one attempt, and the item stays open.
 
 Result
 ======

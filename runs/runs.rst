@@ -141,6 +141,16 @@ an estimate.
      - 0 router violations, DRC passed
      - 9,845.1 (56.3% with macros over the core)
      - :doc:`route-3`
+   * - release-1.0
+     - 7fc13ea, the build of route-3
+     - ``signoff run --record``, then ``--release``: SIGNOFF PASS
+     - +6.9
+     - 0
+     - +1.4
+     - 0
+     - 0 router violations, DRC passed
+     - 9,845.1
+     - :doc:`release-1.0`
 
 Checks that are not flow runs are recorded in :doc:`checks-1`.
 

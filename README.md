@@ -20,7 +20,8 @@ are in `runs/`.
 Figures are from route-3 and its sign-off run signoff-3: one `make signoff` in a clean checkout,
 started at bea399d and restarted from the ECO stage at 7fc13ea (record `runs/route-3.rst`). The
 flow's inputs before the ECO are the same in both commits. The bench figures are from the same
-run. The SRAM views are typical only, so timing that rests on them is an estimate. The RTL is
+run. The release run (`--release`, after a `--record` run) read the same build and gave the same
+verdict, SIGNOFF PASS. The SRAM views are typical only, so timing that rests on them is an estimate. The RTL is
 frozen at b372000.
 
 | Target | Limit | Measured | Run |
@@ -59,8 +60,9 @@ Open:
 
 - The ECO's routing round on a real change is not yet shown to converge. On route-2's database it
   split one net behind four buffers and passed pin access with no DRT-1231, but its first
-  iteration reported violations away from the changed nets (`runs/route-3.rst`, ECO). On route-3
-  the ECO found nothing to repair and skips the round.
+  iteration ended with 840 violations away from the changed nets, mostly M2 spacing, and the trial
+  was stopped (`runs/route-3.rst`, ECO). On route-3 the ECO found nothing to repair and skips the
+  round.
 - The Liberty models carry no OCV on their input checks, so input setup reads up to 36.1 ps
   better than the block at SS. The integration notes ask the chip to keep 40 ps.
 - The view check's block session reads -2.0 ps of hold at FF on a `scan_in` input under the
@@ -90,3 +92,13 @@ Python 3. `make model` also needs Debian's `rumur`.
 The flow runs at 12 threads and `signoff` at 8 jobs, both pinned. `build/` may be a link to a
 cache folder. A flow stage reruns when the content of its inputs changes, not their dates.
 
+## Release 1.0
+
+Release 1.0 is the layout of route-3, built by `make signoff` in a clean checkout with flow inputs
+of 7fc13ea. On that build, `signoff run signoff/layton_emb.toml --release` gave `SIGNOFF PASS
+layton_emb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, after a
+`--record` run that wrote `runs/signoff.csv` (record `runs/release-1.0.rst`). The delivery is what
+`make views` writes into `build/views/`: the GDS, the abstract LEF, Liberty models of the `func`
+mode at SS and FF, the final netlist with scan chains, SPEF, the SDC of each mode and the clock
+report of each corner, with the integration notes in `doc/integration.rst`. The views are built
+by `make`, not committed.
