@@ -11,6 +11,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 
 RTL = $(sort $(wildcard rtl/*.sv))
 SDC = constraints/func.sdc constraints/shift.sdc
+
 YOSYS_INPUTS = $(RTL) flow/config.mk flow/canonicalize.tcl flow/synth.tcl
 FLOORPLAN_INPUTS = flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS = flow/pins.tcl flow/post_place.tcl flow/scan_stitch.tcl
@@ -21,7 +22,7 @@ ECO_INPUTS = flow/config.mk flow/eco.tcl
 FINAL_INPUTS = flow/config.mk flow/final.tcl
 
 .PHONY: all synth floorplan place cts grt route eco final views units images routed_image clean_flow
-all: final
+all: release
 
 -include model/model.mk
 -include scripts/checks.mk
@@ -75,6 +76,74 @@ eco: route
 final: eco
 	$(call run_stage,eco,$(FINAL_INPUTS),final,$(ORFS) do-finish do-gds)
 
+# RELEASE 1.1 SOURCES
+# Release 1.1 adds READ_LIMIT by a functional ECO on the routed database of release 1.0. The RTL and
+# tests of release 1.0 stay as they are, and the change is the patches in eco/, applied to a copy.
+ECO_SOURCES = build/eco
+ECO_RTL = $(addprefix $(ECO_SOURCES)/,$(RTL))
+ECO_VERILOG = $(addprefix $(CURDIR)/,$(filter %_pkg.sv,$(ECO_RTL)) $(filter-out %_pkg.sv,$(ECO_RTL)))
+
+.PHONY: eco_sources
+# The copy is made beside the old one and then synchronized by content, so that a run reading the
+# old copy never finds a file missing.
+eco_sources:
+	@rm -rf $(ECO_SOURCES).new && mkdir -p $(ECO_SOURCES).new $(ECO_SOURCES)
+	@cp -r rtl tb model $(ECO_SOURCES).new/
+	@for patch in $(sort $(wildcard eco/*.patch)); do \
+		echo "patch $$patch"; patch -d $(ECO_SOURCES).new -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@rsync -rc --delete $(ECO_SOURCES).new/ $(ECO_SOURCES)/ && rm -rf $(ECO_SOURCES).new
+
+# RELEASE 1.1
+# The new RTL is synthesized with the flow's settings, flow/patch.py carries what differs into a copy
+# of the routed database, and the ECO stage routes the patch, repairs it on extracted parasitics and
+# routes the repair before fill and finish. No floorplan, placement or clock tree stage runs again.
+RELEASE = v1_1
+RELEASE_RESULTS = $(BUILD)/results/asap7/layton_emb/$(RELEASE)
+RELEASE_LOGS = $(BUILD)/logs/asap7/layton_emb/$(RELEASE)
+RELEASE_STAMPS = $(BUILD)/stamps/$(RELEASE)
+ORFS_RELEASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	FLOW_VARIANT=$(RELEASE) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(ECO_VERILOG)"
+RELEASE_YOSYS_INPUTS = $(ECO_RTL) flow/config.mk flow/canonicalize.tcl flow/synth.tcl
+PATCH_INPUTS = flow/patch.py $(STAMPS)/eco
+RELEASE_ECO_INPUTS = flow/config.mk flow/eco_route.tcl flow/eco_repair.tcl
+
+define release_stage
+@mkdir -p $(RELEASE_STAMPS)
+@hash=$$( ( cat $(RELEASE_STAMPS)/$(1) 2>/dev/null; echo '$(DONT_USE) $(RELEASE)'; cat $(2) | sha256sum ) | sha256sum | cut -d' ' -f1 ); \
+if [ "$$hash" = "$$(cat $(RELEASE_STAMPS)/$(3) 2>/dev/null)" ]; then \
+	echo "$(RELEASE) $(3): up to date"; \
+else \
+	rm -f $(RELEASE_STAMPS)/$(3) && $(4) && echo $$hash > $(RELEASE_STAMPS)/$(3); \
+fi
+endef
+
+.PHONY: release_synth patch release_eco release
+release_synth: eco_sources
+	$(call release_stage,none,$(RELEASE_YOSYS_INPUTS),yosys,$(ORFS_RELEASE) do-yosys-canonicalize do-yosys)
+
+patch: release_synth eco
+	$(call release_stage,yosys,$(PATCH_INPUTS),patch,\
+		mkdir -p $(RELEASE_LOGS) && cp $(RESULTS)/5_1_grt.sdc $(RELEASE_RESULTS)/ && \
+		openroad -python -exit flow/patch.py --start $(RESULTS)/5_2_route.odb \
+			--start-netlist $(RESULTS)/1_2_yosys.v --netlist $(RELEASE_RESULTS)/1_2_yosys.v \
+			--chains $(RESULTS)/scan_chains.txt --out $(RELEASE_RESULTS)/5_2_patch.odb \
+			--chains-out $(RELEASE_RESULTS)/scan_chains.txt > $(RELEASE_LOGS)/5_2_patch.log 2>&1 || \
+		{ tail -n 20 $(RELEASE_LOGS)/5_2_patch.log; exit 1; })
+
+release_eco: patch
+	$(call release_stage,patch,$(RELEASE_ECO_INPUTS),eco,\
+		$(ORFS_RELEASE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_patch_route \
+			ECO_ROUTE_INPUT=$(CURDIR)/$(RELEASE_RESULTS)/5_2_patch.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(RELEASE_RESULTS)/5_2_patch_route.odb && \
+		$(ORFS_RELEASE) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_repair_extract ECO_PHASE=extract && \
+		$(ORFS_RELEASE) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_repair ECO_PHASE=repair && \
+		$(ORFS_RELEASE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_repair_route \
+			ECO_ROUTE_INPUT=$(CURDIR)/$(RELEASE_RESULTS)/5_2_repair.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(RELEASE_RESULTS)/5_2_route.odb && \
+		$(ORFS_RELEASE) do-5_3_fillcell do-5_route do-5_route.sdc)
+
+release: release_eco
+	$(call release_stage,eco,$(FINAL_INPUTS),final,$(ORFS_RELEASE) do-finish do-gds)
+
 # HAND-OFF VIEWS
 # Abstract, netlist, parasitics, constraints and GDS of the final layout, a timing model of each
 # mode at each corner, and the clock report of each corner. Each model is written in a session of
@@ -85,11 +154,11 @@ VIEW_MODELS = func_slow func_fast shift_slow shift_fast
 VIEW_CORES ?= 3
 VIEW_FILES = layton_emb.lef layton_emb.v layton_emb.spef $(foreach model,$(VIEW_MODELS),layton_emb_$(model).lib) \
 	layton_emb_clock_slow.txt layton_emb_clock_fast.txt
-views: final
+views: release
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)/raw
 	@status=0; jobs=""; \
 	for model in $(VIEW_MODELS); do \
-		$(ORFS) NUM_CORES=$(VIEW_CORES) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$model \
+		$(ORFS_RELEASE) NUM_CORES=$(VIEW_CORES) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$model \
 			CORNERS=$${model#*_} VIEW_MODE=$${model%_*} VIEWS_DIR=$(CURDIR)/$(VIEWS) \
 			PROJECT_SDC=$(CURDIR)/constraints/$${model%_*}.sdc > $(VIEWS)/raw/$$model.log 2>&1 & \
 		jobs="$$jobs $$!"; \
@@ -99,14 +168,14 @@ views: final
 	scripts/model_margins $(foreach model,$(VIEW_MODELS),--model $(model)) --views $(VIEWS)
 	@status=0; jobs=""; \
 	for corner in slow fast; do \
-		scripts/clock_report $(RESULTS)/6_final.odb --corner $$corner --spef $(RESULTS)/6_final.spef \
+		scripts/clock_report $(RELEASE_RESULTS)/6_final.odb --corner $$corner --spef $(RELEASE_RESULTS)/6_final.spef \
 			> $(VIEWS)/layton_emb_clock_$$corner.txt & \
 		jobs="$$jobs $$!"; \
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
 	[ $$status = 0 ] || { cat $(VIEWS)/layton_emb_clock_*.txt; echo "views: the clock report failed"; exit 1; }
-	cp $(RESULTS)/6_final.gds $(VIEWS)/layton_emb.gds
-	cp $(RESULTS)/6_final.spef $(VIEWS)/layton_emb.spef
+	cp $(RELEASE_RESULTS)/6_final.gds $(VIEWS)/layton_emb.gds
+	cp $(RELEASE_RESULTS)/6_final.spef $(VIEWS)/layton_emb.spef
 	cp $(SDC) $(VIEWS)/
 	@for file in $(VIEW_FILES); do test -s $(VIEWS)/$$file || { echo "views: $$file was not written"; exit 1; }; done
 
@@ -127,7 +196,10 @@ images: place
 	IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/placement.png QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_init flow/images.tcl
 
-routed_image: final
-	IMAGE_ODB=$(RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/routed.png IMAGE_ROUTING=1 IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+routed_image: release
+	IMAGE_ODB=$(RELEASE_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/routed.png IMAGE_ROUTING=1 IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init flow/images.tcl
+	IMAGE_ODB=$(RELEASE_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/patch.png IMAGE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
+		IMAGE_HIGHLIGHT="$(RELEASE_RESULTS)/5_2_patch.cells.txt $(RELEASE_RESULTS)/5_2_repair.cells.txt" \
 		openroad -gui -no_init flow/images.tcl
 -include signoff/signoff.mk

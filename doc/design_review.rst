@@ -4,7 +4,9 @@ Layton-EMB design review
 
 The plan was reviewed twice before design work by readers who had only the requirements and the
 plan, each finding shown with a failing case. The plan was then fixed. Rows R1 to R11 are the
-first review and S1 to S5 the second, which reviewed the plan as fixed after the first.
+first review and S1 to S5 the second, which reviewed the plan as fixed after the first. Rows Q1 to
+Q6 review the ``READ_LIMIT`` change of release 1.1 (plan, section Read limit), read by a reviewer
+who had only the requirements, the plan, the interface and the proposed change with its RTL.
 
 Bench runs are named by their plusarg. The Murphi models run with ``make model``. A run marked
 "to come" has not been made yet, and the row stays open until it passes.
@@ -164,3 +166,58 @@ Bench runs are named by their plusarg. The Murphi models run with ``make model``
      - The retry queue is enlarged to 32 entries. The plan states the range with parked time
        included (bags of 10 rows or more at 1,000 cycles), and the bench measures parked counts.
      - ``+test=round_trip_1000`` (rate and largest parked count), ``+test=workload``
+   * - Q1
+     - A row for tag t arrives while t's request is still held by the limit (a row the fabric was
+       never asked for). With a count that stopped at zero the free was lost, t's later transfer
+       added one that was never taken off, and at ``limit`` 1 no read was offered again until a
+       core reset. With one read outstanding the count fell to 0 and t was offered beside it.
+     - medium
+     - The count is signed and never stops at zero, so it is right again once the held request
+       has been taken. The interface states that the cap can be passed by one for each such row
+       until then (section Where requests meet).
+     - ``+test=read_limit`` (a row sent for a held request at ``limit`` 1, then traffic that must
+       still finish)
+   * - Q2
+     - The plan said that the lookup pipeline never sees the limit, but admission and re-entry
+       read the request queue's room flags, and the limit makes a full request queue a normal
+       state. The pipeline model leaves out ``req_ready`` low, so that state was never model
+       checked.
+     - medium
+     - No model change. The limit holds requests exactly as ``req_ready`` low does, which release
+       1.0 allows, and the plan now states that the pipeline model leaves the state out and that
+       the testbench covers it.
+     - ``+test=read_limit`` (``limit`` 1 behind a full request queue and parked rows),
+       ``+test=backpressure``
+   * - Q3
+     - Open from the diff alone: a request held with the skid empty might be sent later with the
+       previous request's address and tag, if the skid payload loaded only when the output did not.
+     - high if so
+     - None needed. The skid payload loads whenever the skid is empty (release 1.0 logic), so it
+       holds the held request's own address and tag.
+     - ``+test=read_limit`` (every request's address and tag checked against the model with the
+       limit at 1)
+   * - Q4
+     - At ``limit`` 1 and a round trip of R the next request came later than R + 2 cycles after
+       the one before, as the interface stated, since the free comes a cycle after beat 3 is
+       handled and the count falls a cycle later. The reviewer found R + 3 from the documents, and
+       the testbench then measured R + 4, because the response port is registered before beat 3 is
+       handled.
+     - low
+     - The interface now says the next request can be offered from the fourth cycle after beat 3,
+       and at most ``limit`` reads start in any R + 4 cycles.
+     - ``+test=read_limit`` (rate below the round trip, ``FIGURE read_limit_rate``)
+   * - Q5
+     - A core reset clears the limit, and the enable sequence after a reset did not name
+       ``READ_LIMIT``, so reads ran uncapped until it was written.
+     - low
+     - The plan's enable sequence writes ``READ_LIMIT`` with the bases, before the enable.
+     - ``+test=read_limit`` (core reset with reads outstanding, the limit written again before the
+       enable)
+   * - Q6
+     - The documents did not say that the 19 new flops are scanned, nor where the change lives.
+     - low
+     - The plan states that each new flop joins the chain of its nearest flop. The change is the
+       patches in ``eco/``, applied to a copy of the release 1.0 sources, with a sign-off
+       configuration of its own.
+     - the scan shift simulation on the release 1.1 layout, the release 1.1 sign-off run
+

@@ -104,6 +104,8 @@ After every core reset the index stream stays closed until software has set it u
 #. Wait until ``rst_n`` has been high for 2 ``clk`` cycles and 3 ``pclk`` cycles. Earlier
    accesses may end with ``apb_pslverr``.
 #. Write ``BASE_LO[t]`` and ``BASE_HI[t]`` for every table t in use. Bases are 128-byte aligned.
+#. Write ``READ_LIMIT`` with this engine's share of the fabric's reads (0 for no cap). A core
+   reset clears it.
 #. Write 1 to ``CTRL.enable``.
 
 To change a base in operation, clear ``CTRL.enable``, wait until ``STATUS.idle`` reads 1, write
@@ -121,6 +123,11 @@ Fabric port
 - The fabric port must be flushed with a core reset of the block. No response to a read issued
   before the reset may arrive after it, because its tag may be reissued and the stale row would
   be taken for the new read.
+- ``READ_LIMIT`` (release 1.1) caps the reads outstanding, so that software can share the
+  fabric's read capacity between the 32 engines. It can be written at any time. At a limit L and
+  a round trip of R cycles an engine starts at most L reads in any R + 4 cycles, and the cap
+  never withdraws a request on offer (interface, section Fabric request). Release 1.1 changes no
+  port, pin or timing budget of release 1.0.
 - Full rate (one pooled row every 8 cycles) holds within the range of round trips and bag sizes
   in the plan, section Supported range. At a round trip of 500 cycles it needs bags of 3 rows or
   more, and at 1,000 cycles bags of 10 rows or more. Outside that range the block stays correct

@@ -244,6 +244,28 @@ A request reads one row of 128 bytes at ``req_addr``. ``req_tag`` names the merg
 and a tag is never reused before beat 3 of its response has been taken, so at most one read per
 tag is outstanding and at most 256 in all. The fabric may return rows in any order.
 
+A read is outstanding from its request transfer until beat 3 of the row that closes its entry
+has been taken. A row with a framing error ends the read of beat 0's tag in the same way, at its
+fourth beat. A dropped row ends nothing. ``READ_LIMIT.limit`` caps the reads outstanding:
+
+- A request is first offered on ``req_valid`` only in a cycle in which fewer than ``limit`` reads
+  are outstanding. A ``limit`` of 0 means no cap, and 256 or more allows all 256 tags.
+- An offered request stays offered, unchanged, until it is taken, so the cap never withdraws
+  one. A request held back waits in the request path, and indices go on until the request queue
+  is full.
+- The design goes on counting a read for 3 cycles after the cycle in which its beat 3 is taken,
+  so the next request can be offered from the fourth cycle after it. With a fabric round trip of R
+  cycles from the request transfer to the transfer of beat 3, at most ``limit`` reads start in any
+  R + 4 cycles.
+- A new limit governs every request first offered 2 or more core cycles after the core cycle in
+  which its write is taken, which lies within the APB transfer. A request first offered before
+  then was admitted under the old limit.
+- When software lowers the limit below the number outstanding, the request on offer stays
+  offered and may still be taken, so the number outstanding can exceed the new limit. No further
+  request is offered until it has fallen below the new limit.
+- A core reset clears the limit to 0 and ends every read, since the fabric port is flushed with
+  it (plan, section Integration rules).
+
 Fabric response
 ---------------
 
@@ -312,6 +334,19 @@ Where requests meet
      - They leave one after the other, whole, in a free order.
    * - Waiters exhausted (512 in use), request queue full (8) or retry queue full (32)
      - ``idx_ready`` falls and no index is lost. The lookup pipeline never stalls.
+   * - Requests held back by ``READ_LIMIT`` while indices keep arriving
+     - The request queue fills and ``idx_ready`` falls, as for a full queue. Merges into entries
+       already allocated go on until then. Parked rows that re-enter queue their requests behind
+       the held ones.
+   * - ``READ_LIMIT`` written while a request is on offer or reads are outstanding
+     - The write is taken without ``apb_pslverr``. The request on offer stays offered. Later
+       offers follow the new limit as stated in section Fabric request.
+   * - A row whose tag belongs to an entry whose read has not been transferred (a row the fabric
+       was never asked for)
+     - The row closes the entry as any pending row does. Until the held request has been taken,
+       the design counts one read too few, so the cap can be passed by one for each such row. The
+       count is right again once that request has been taken. The freed tag may be allocated again
+       while the held request waits, so two requests can then carry one tag.
    * - APB access while the bridge sees the core in reset
      - ``apb_pslverr`` after 1 wait state, ``apb_prdata`` 0, no effect.
    * - APB transfer that a core reset overlaps
@@ -335,7 +370,7 @@ a core reset.
 
 An access ends with ``apb_pslverr`` when:
 
-- the address is unmapped (bits 1:0 not zero, 0x008 to 0x0FF, 0x180 to 0x1FF, 0x220 and up),
+- the address is unmapped (bits 1:0 not zero, 0x00C to 0x0FF, 0x180 to 0x1FF, 0x220 and up),
 - it writes ``STATUS`` or a counter,
 - it writes ``BASE_LO`` or ``BASE_HI`` while ``CTRL.enable`` is 1 or ``STATUS.idle`` is 0, in the
   core cycle in which the access is taken,
@@ -385,6 +420,11 @@ registers and counters are cleared by the core reset, and the APB reset changes 
      - RO
      -
      - bit 0 ``idle``, bit 1 ``enable``
+   * - 0x008
+     - ``READ_LIMIT``
+     - RW
+     - 0
+     - bits 8:0 ``limit``, the most reads outstanding (0 for no cap)
    * - 0x100 + 8t
      - ``BASE_LO[t]``, t = 0 to 15
      - RW
@@ -440,6 +480,9 @@ registers and counters are cleared by the core reset, and the APB reset changes 
 and the lookup pipeline, the request path, the response path, the drain and their queues are
 empty. Setting ``CTRL.enable`` lets the index stream in, and clearing it stops the stream at the
 next bag boundary (plan, section Enable).
+
+``READ_LIMIT`` may be written at any time, in or out of idle, and a read returns the value
+written. Its effect on requests is given in section Fabric request.
 
 Counters
 --------

@@ -269,7 +269,7 @@ Every module has its own file. SRAMs, clock gates and synchronizers sit behind w
      - 512 waiters in two banks, free maps, append and walk
      - 2,500
    * - ``req_issue``
-     - request queue, base lookup, address add
+     - request queue, base lookup, address add, read limit
      - 2,000
    * - ``rsp_ingress``
      - response skid, row slots, beat count, ready queue
@@ -293,7 +293,7 @@ Every module has its own file. SRAMs, clock gates and synchronizers sit behind w
      - APB slave, four-phase handshake to the core
      - 600
    * - ``cfg_regs``
-     - control, status, table bases, counters
+     - control, read limit, status, table bases, counters
      - 3,000
    * - Total
      -
@@ -454,6 +454,57 @@ at most one read every two cycles. It reads each node, frees it, and sends a job
 ``{bag_slot, row_slot, last_of_row}`` to pooling through a 4-entry job queue. The append at L2 takes a free waiter in the bank that the drain does not read in that cycle. When
 that bank has none, the append takes the other bank and the drain yields that cycle.
 
+Read limit
+==========
+
+The chip carries 32 engines on one memory fabric, and each may keep 256 reads outstanding.
+``READ_LIMIT`` lets software share the fabric's read capacity between engines. It was added in
+release 1.1 as a functional ECO on the routed block, so the change is kept to one register, one
+counter, and the load of the request valid and its skid valid.
+
+``cfg_regs`` holds the 9-bit ``limit``, cleared by the core reset, and sends it to ``req_issue``
+as a flop output. ``req_issue`` keeps ``outstanding``, a count of reads transferred and not yet
+freed. It adds the registered transfer flag that also drives the ``READS`` counter, and subtracts
+the free of a way (``free_valid`` from ``rsp_ingress``, two cycles after the transfer of beat 3). The count never
+exceeds 258, and it is signed (10 bits). A row for an entry whose request is still held frees the
+entry before the transfer, which takes the count one below the truth, and the transfer then puts
+it right. A count that stopped at zero would instead stay one too high for good and could hang the
+block at ``limit`` 1.
+
+The output register and its skid load as before whenever the output is free. The valid is set
+only when ``outstanding`` plus the registered transfer flag plus the request on offer is below
+``limit`` (or ``limit`` is 0). Otherwise the request moves into the skid, or stays there, and the
+valid stays low. Counting the request on offer and the transfer of the cycle before means that a
+request first offered in a cycle finds fewer than ``limit`` reads outstanding, whether or not the
+one before it is taken in the same cycle. The frees are counted a cycle late, which only delays
+an offer. The payload registers still load while the valid is held low, which the interface
+allows.
+
+The compare uses flops only, so ``req_ready`` still reaches only the output register's load, as
+in release 1.0, and the request port's 480 ps budget is unchanged. With ``limit`` at 0 the logic
+is that of release 1.0, so the 5-cycle miss latency and the three throughput figures stay.
+
+A new limit is in the register from the cycle after the write is taken and decides the offers
+loaded in that cycle, so it governs every request first offered 2 or more cycles after the
+write. Beat 3 is handled a cycle after its transfer, since the response port is registered, the
+free comes a cycle later and the count falls a cycle after that. The next request can therefore be
+offered from the fourth cycle after beat 3, and a limit L gives at most L reads in any R + 4
+cycles at a round trip of R.
+
+Software writes ``READ_LIMIT`` before it sets ``CTRL.enable``, since a core reset clears the
+limit and reads are uncapped until it is written again.
+
+The 19 new flops (9 of ``limit`` and 10 of ``outstanding``) are scan flops like the rest. Each joins the chain of the nearest flop on the
+same clock, right after it, so two chains grow by some flops and full scan holds.
+
+The Murphi models are unchanged. The limit holds a request in the request path exactly as
+``req_ready`` low does, which release 1.0 already allows, and it changes no entry, tag, waiter or
+retry state. In the message model the fabric may return a read at any time after its request,
+which covers a request held inside the block before it leaves. The pipeline model leaves
+``req_ready`` low out (section Model checking), and so it also leaves out a request queue held
+full by the limit, in which admission stops while frees, wakes and merges go on. The testbench
+covers that state with the limit at 1 behind a full request queue and a parked row.
+
 Pooling and output
 ==================
 
@@ -557,7 +608,8 @@ Enable
 ``idx_ready`` is low, except that clearing it stops at a bag boundary. An open bag is accepted to
 its last index. The table bases can be written only while the enable is clear and the core is
 idle (``STATUS.idle``), otherwise the write ends with ``apb_pslverr`` and changes nothing. The
-sequence after a core reset is to write the bases of every table in use and then set the enable.
+sequence after a core reset is to write the bases of every table in use and ``READ_LIMIT``, and
+then set the enable.
 To change a base in operation, software clears the enable, waits for ``STATUS.idle``, writes the
 base and sets the enable again.
 

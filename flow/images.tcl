@@ -16,6 +16,18 @@ if {[info exists ::env(IMAGE_GRID)]} {
   gui::set_display_controls "Layers/M8" visible true
   gui::set_display_controls "Layers/M9" visible true
 }
+# Cells listed one per line in the files of IMAGE_HIGHLIGHT, such as an ECO's added cells
+if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
+  foreach path $::env(IMAGE_HIGHLIGHT) {
+    set stream [open $path]
+    foreach name [split [read $stream] "\n"] {
+      if {$name ne ""} {
+        select -type Inst -name $name -highlight 0
+      }
+    }
+    close $stream
+  }
+}
 set die [[ord::get_db_block] getDieArea]
 set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}]

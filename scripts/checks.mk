@@ -1,6 +1,8 @@
 # PROJECT CHECKS
 RESULTS ?= build/flow/results/asap7/layton_emb/base
 SCAN_NETLIST ?= $(RESULTS)/3_place.odb
+SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
+VIEW_RESULTS ?= $(RESULTS)
 CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 CLOCK_SPEF_SLOW ?=
 CLOCK_SPEF_FAST ?=
@@ -11,7 +13,7 @@ check_floorplan: place
 	scripts/check_floorplan $(RESULTS)/3_place.odb --config flow/config.mk
 
 scan_shift: place
-	scripts/scan_shift_sim $(SCAN_NETLIST) $(RESULTS)/scan_chains.txt
+	scripts/scan_shift_sim $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 clock_report:
 	scripts/clock_report $(CLOCK_ODB) --corner slow $(if $(CLOCK_SPEF_SLOW),--spef $(CLOCK_SPEF_SLOW))
@@ -20,4 +22,4 @@ clock_report:
 .PHONY: check_views
 
 check_views:
-	scripts/check_views --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef --table build/views/check_views_ports.txt
+	scripts/check_views --odb $(VIEW_RESULTS)/6_final.odb --spef $(VIEW_RESULTS)/6_final.spef --table build/views/check_views_ports.txt

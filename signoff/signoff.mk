@@ -1,6 +1,7 @@
 # SIGN-OFF
 # signoff is the installed sign-off command. Each run gets its own folder, since a run empties it.
-SIGNOFF_CONFIG = signoff/layton_emb.toml
+SIGNOFF_CONFIG = signoff/layton_emb_1_1.toml
+BASE_CONFIG = signoff/layton_emb.toml
 SIGNOFF_CORES ?= 8
 # --record for a run whose figures go into runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -8,9 +9,11 @@ PLACED_ODB = build/flow/results/asap7/layton_emb/base/3_place.odb
 
 .PHONY: test early ci signoff
 
-# The README's test command: lock, design, bench, coverage and mutants.
-test:
+# The README's test command: lock, design, bench, coverage and mutants of release 1.1, and the bench
+# of release 1.0.
+test: eco_sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/test
+	signoff run $(BASE_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/test_base
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(SIGNOFF_CORES) --out build/signoff/early
@@ -20,14 +23,14 @@ ci: test early check_floorplan
 
 # The whole sign-off on the final layout, then the project's own checks. Every step runs, and the
 # target fails at the end if any of them failed.
-FINAL = build/flow/results/asap7/layton_emb/base/6_final
-signoff: final views
+FINAL = build/flow/results/asap7/layton_emb/$(RELEASE)/6_final
+signoff: release views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/layton_emb || status=1; \
-	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(FINAL).odb || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/layton_emb_1_1 || status=1; \
+	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(FINAL).odb SCAN_CHAINS=$(RELEASE_RESULTS)/scan_chains.txt || status=1; \
 	cat build/views/layton_emb_clock_slow.txt build/views/layton_emb_clock_fast.txt; \
-	$(MAKE) --no-print-directory check_views || status=1; \
+	$(MAKE) --no-print-directory check_views VIEW_RESULTS=$(RELEASE_RESULTS) || status=1; \
 	scripts/utilization $(FINAL).odb || status=1; \
-	scripts/reset_x_check || status=1; \
-	scripts/reset_x_check --netlist build/flow/results/asap7/layton_emb/base/1_2_yosys.v || status=1; \
+	scripts/reset_x_check --files $(ECO_RTL) || status=1; \
+	scripts/reset_x_check --netlist build/flow/results/asap7/layton_emb/$(RELEASE)/1_2_yosys.v || status=1; \
 	exit $$status
