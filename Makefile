@@ -106,7 +106,8 @@ ORFS_RELEASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 	FLOW_VARIANT=$(RELEASE) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(ECO_VERILOG)"
 RELEASE_YOSYS_INPUTS = $(ECO_RTL) flow/config.mk flow/canonicalize.tcl flow/synth.tcl
 PATCH_INPUTS = flow/patch.py $(STAMPS)/eco
-RELEASE_ECO_INPUTS = flow/config.mk flow/eco_route.tcl flow/eco_repair.tcl
+PATCH_ROUTE_INPUTS = flow/config.mk flow/eco_route.tcl
+REPAIR_INPUTS = flow/config.mk flow/eco_repair.tcl flow/eco_route.tcl
 
 define release_stage
 @mkdir -p $(RELEASE_STAMPS)
@@ -118,7 +119,7 @@ else \
 fi
 endef
 
-.PHONY: release_synth patch release_eco release
+.PHONY: release_synth patch patch_route release_eco release
 release_synth: eco_sources
 	$(call release_stage,none,$(RELEASE_YOSYS_INPUTS),yosys,$(ORFS_RELEASE) do-yosys-canonicalize do-yosys)
 
@@ -131,10 +132,16 @@ patch: release_synth eco
 			--chains-out $(RELEASE_RESULTS)/scan_chains.txt > $(RELEASE_LOGS)/5_2_patch.log 2>&1 || \
 		{ tail -n 20 $(RELEASE_LOGS)/5_2_patch.log; exit 1; })
 
-release_eco: patch
-	$(call release_stage,patch,$(RELEASE_ECO_INPUTS),eco,\
+# The routing round holds every other wire and routes the patch's nets, with the held nets whose
+# lower-layer wires cross the patch's cells.
+patch_route: patch
+	$(call release_stage,patch,$(PATCH_ROUTE_INPUTS),patch_route,\
 		$(ORFS_RELEASE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_patch_route \
-			ECO_ROUTE_INPUT=$(CURDIR)/$(RELEASE_RESULTS)/5_2_patch.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(RELEASE_RESULTS)/5_2_patch_route.odb && \
+			ECO_ROUTE_INPUT=$(CURDIR)/$(RELEASE_RESULTS)/5_2_patch.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(RELEASE_RESULTS)/5_2_patch_route.odb)
+
+# Repair on the routed patch's extracted wires, a routing round for what the repair changed, and fill.
+release_eco: patch_route
+	$(call release_stage,patch_route,$(REPAIR_INPUTS),eco,\
 		$(ORFS_RELEASE) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_repair_extract ECO_PHASE=extract && \
 		$(ORFS_RELEASE) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_repair ECO_PHASE=repair && \
 		$(ORFS_RELEASE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_repair_route \
