@@ -170,12 +170,32 @@ foreach inst [$block getInsts] {
   }
 }
 close $listing
+
+# The patch connected its cells to nets of the start that kept their wires (clock leaves, scan
+# enables and scan chain links among them), so those nets are routed again too.
+foreach name [dict keys $patch_cells] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set listing [open $::env(RESULTS_DIR)/5_2_repair.cells.txt a]
+foreach name [dict keys $patch_cells] {
+  puts $listing $name
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+close $listing
 puts "ECO repair: $changed cells added, resized or moved, [dict size $nets] nets to route again"
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_2_repair.odb

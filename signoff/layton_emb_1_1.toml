@@ -16,8 +16,30 @@ gds = "build/flow/results/asap7/layton_emb/v1_1/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/layton_emb/base/5_2_route.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to come"
+except = [
+    "u_cfg_regs.read_limit*", "u_req_issue.outstanding_q*",
+    "_086797_", "_086804_", "_086867_", "_086868_", "_086875_", "_086882_", "_086945_", "_086946_",
+    "_086948_", "_086949_", "_086950_", "_086951_", "_086952_", "_086953_", "_086955_", "_086956_",
+    "_086958_", "_086959_", "_086960_", "_086961_", "_086962_", "_086966_", "_086973_", "_086974_",
+    "_086990_", "_086991_", "_086992_", "_086993_", "_086994_", "_086995_", "_086996_", "_086997_",
+    "_086998_", "_086999_", "_087001_", "_087002_", "_087004_", "_087005_", "_087006_", "_087007_",
+    "_087008_", "_087012_", "_087019_", "_087020_", "_087036_", "_087037_", "_087038_", "_087039_",
+    "_087040_", "_087041_", "_087043_", "_087044_", "_087045_", "_087047_", "_087048_", "_087050_",
+    "_087051_", "_087052_", "_087053_", "_087054_", "_087058_", "_087065_", "_087066_", "_087082_",
+    "_087083_", "_087084_", "_087085_", "_087086_", "_087087_", "_087088_", "_087089_", "_087090_",
+    "_087091_", "_087093_", "_087094_", "_087096_", "_087097_", "_087098_", "_087099_", "_087100_",
+    "_087104_", "_087111_", "_087112_", "_087129_", "_087130_", "_087131_", "_087132_", "_087133_",
+    "_087134_", "_087135_", "_087136_", "_087137_", "_087138_", "_087140_", "_087141_", "_087143_",
+    "_087144_", "_087145_", "_087146_", "_087147_", "_087151_", "_087158_", "_087159_", "_087175_",
+    "_087176_", "_087177_", "_087226_", "_087227_", "_087242_", "_087375_", "_087376_", "_087377_",
+    "_105823_", "_105824_", "_105825_", "_105826_", "_111651_", "_111652_", "_111653_", "_111920_",
+    "_111921_", "hold18155"
+]
+reason = """The 19 new registers of READ_LIMIT (read_limit and outstanding_q) are new sinks of the clock
+tree, each on the leaf net of a neighbouring register, and no clock cell is added, moved or
+resized. The 122 named cells are the gates of release 1.0 that drove only changed registers'
+old fan-in and were swept as dead by the patch (flow/patch.py), one of them a hold buffer on such
+a fan-in."""
 
 # MACROS
 [[macro]]
