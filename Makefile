@@ -119,7 +119,7 @@ else \
 fi
 endef
 
-.PHONY: release_synth patch patch_route release_eco release
+.PHONY: release_synth patch patch_route release_eco release_vt release
 release_synth: eco_sources
 	$(call release_stage,none,$(RELEASE_YOSYS_INPUTS),yosys,$(ORFS_RELEASE) do-yosys-canonicalize do-yosys)
 
@@ -148,8 +148,15 @@ release_eco: patch_route
 			ECO_ROUTE_INPUT=$(CURDIR)/$(RELEASE_RESULTS)/5_2_repair.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(RELEASE_RESULTS)/5_2_route.odb && \
 		$(ORFS_RELEASE) do-5_3_fillcell do-5_route do-5_route.sdc)
 
-release: release_eco
-	$(call release_stage,eco,$(FINAL_INPUTS),final,$(ORFS_RELEASE) do-finish do-gds)
+# The routing rounds moved wires of the start's critical paths. Their last setup misses are mended
+# on the routed, filled database by swapping LVT cells to SLVT, which keeps every wire.
+release_vt: release_eco
+	$(call release_stage,eco,flow/config.mk flow/eco_vt.tcl,vt,\
+		$(ORFS_RELEASE) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_vt_extract ECO_PHASE=extract && \
+		$(ORFS_RELEASE) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_vt ECO_PHASE=swap)
+
+release: release_vt
+	$(call release_stage,vt,$(FINAL_INPUTS),final,$(ORFS_RELEASE) do-finish do-gds)
 
 # HAND-OFF VIEWS
 # Abstract, netlist, parasitics, constraints and GDS of the final layout, a timing model of each
