@@ -37,6 +37,27 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+# Hold at the fast corner reads about 11 ps better here than in sign-off, which extracts each
+# corner on its own, and a faster cell on or beside a hold path takes that margin away. Every cell
+# on the nets of hold paths within 20 ps is kept as it is.
+set hold_kept 0
+foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 20] {
+  foreach point [get_property $path points] {
+    set net [get_nets -quiet -of_objects [get_property $point pin]]
+    if {$net eq ""} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        incr hold_kept
+      }
+    }
+  }
+}
+puts "ECO Vt: $hold_kept cells kept on or beside hold paths within 20 ps"
+
 # The global router's database callbacks follow every master swap, and without its routes loaded
 # a swap crashes in them, so its incremental mode is opened first. Nothing is routed again.
 global_route -start_incremental
