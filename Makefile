@@ -151,9 +151,11 @@ release_eco: patch_route
 # The routing rounds moved wires of the start's critical paths. Their last setup misses are mended
 # on the routed, filled database by swapping LVT cells to SLVT, which keeps every wire.
 release_vt: release_eco
-	$(call release_stage,eco,flow/config.mk flow/eco_vt.tcl,vt,\
+	$(call release_stage,eco,flow/config.mk flow/eco_vt.tcl flow/eco_vt_apply.py,vt,\
 		$(ORFS_RELEASE) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_vt_extract ECO_PHASE=extract && \
-		$(ORFS_RELEASE) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_vt ECO_PHASE=swap)
+		$(ORFS_RELEASE) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_vt ECO_PHASE=swap && \
+		openroad -python -exit flow/eco_vt_apply.py $(RELEASE_RESULTS)/5_3_fillcell.odb $(RELEASE_RESULTS)/5_4_vt_swaps.txt \
+			$(RELEASE_RESULTS)/5_route.odb > $(RELEASE_LOGS)/5_4_vt_apply.log 2>&1 || { tail -n 5 $(RELEASE_LOGS)/5_4_vt_apply.log; exit 1; })
 
 release: release_vt
 	$(call release_stage,vt,$(FINAL_INPUTS),final,$(ORFS_RELEASE) do-finish do-gds)

@@ -64,14 +64,19 @@ global_route -start_incremental
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
   repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin 2 -verbose
 }
+# SWAPS
+# The global router's callbacks drop the routed wires of every net of a swapped cell, so this
+# session only records the swaps. A plain database session (flow/eco_vt_apply.py) applies them to
+# the routed database, where no callback is attached.
 set swapped 0
+set listing [open $::env(RESULTS_DIR)/5_4_vt_swaps.txt w]
 foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
   if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] ne [[$inst getMaster] getName]} {
-    puts "ECO Vt: [$inst getName] [dict get $before [$inst getName]] to [[$inst getMaster] getName]"
+    puts $listing "[$inst getName] [dict get $before [$inst getName]] [[$inst getMaster] getName]"
     incr swapped
   }
 }
+close $listing
 if {[llength [$block getInsts]] != [dict size $before]} {
   error "ECO Vt: the repair added or removed cells"
 }
@@ -81,4 +86,3 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 puts "ECO Vt end: $swapped cells swapped, setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
