@@ -283,6 +283,9 @@ Views delivered
 The Makefile builds every view from the routed block (``make views``). The abstract, the four
 timing models and the two clock reports are also committed in ``handoff/``, and the release run
 compares them with a new build. The GDS, netlist and SPEF are built only, because of their size.
+Release 1.1's views come from its ECO layout. Its abstract is that of release 1.0, byte for byte,
+since no pin or obstruction changed, while its models and clock reports are new. The port figures
+in this document are route-3's, and release 1.1's are in its record (``runs/release-1.1.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -494,8 +494,9 @@ cycles at a round trip of R.
 Software writes ``READ_LIMIT`` before it sets ``CTRL.enable``, since a core reset clears the
 limit and reads are uncapped until it is written again.
 
-The 19 new flops (9 of ``limit`` and 10 of ``outstanding``) are scan flops like the rest. Each joins the chain of the nearest flop on the
-same clock, right after it, so two chains grow by some flops and full scan holds.
+The 19 new flops (9 of ``limit`` and 10 of ``outstanding``) are scan flops like the rest. Each
+joins the chain of the nearest flop on the same clock, right after it, so chains 5 to 9 grow by
+1, 2, 7, 8 and 1 flops and full scan holds.
 
 The Murphi models are unchanged. The limit holds a request in the request path exactly as
 ``req_ready`` low does, which release 1.0 already allows, and it changes no entry, tag, waiter or
