@@ -172,12 +172,36 @@ an estimate.
      - n/a
      - :doc:`eco-2`
 
+   * - eco-3
+     - fda7def, copies of route-3's routed database
+     - ECO routing round with held wires on eco-2's five-net change
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 router violations, signoff routing passed
+     - n/a
+     - :doc:`eco-3`
+   * - release-1.1
+     - a52c955, route-3 changed by the READ_LIMIT ECO
+     - patch, two routing rounds, repair, Vt swap, finish, sign-off
+     - -16.8
+     - -330
+     - +1.0
+     - 0
+     - 0 router violations, DRC and LVS passed
+     - 9,888.7
+     - :doc:`release-1.1`
+
 Checks that are not flow runs are recorded in :doc:`checks-1`.
 
 RTL freeze
 ==========
 
-The RTL is frozen at b372000, the last commit that changed ``rtl/``. The runs of the first full
+The RTL of release 1.0 is frozen at b372000, the last commit that changed ``rtl/``, and stays so:
+``make`` rebuilds route-3 from it. Release 1.1's RTL is that RTL with ``eco/read_limit_rtl.patch``,
+frozen at fbbd5d3. The reason for the change is ``READ_LIMIT`` (plan, section Read limit),
+reviewed as rows Q1 to Q6 of the design review. The runs of the first full
 pass (synth-2, place-4, cts-2 and later) call for no RTL change: the rtl check's failures were
 fixed in synthesis (synth-2), and the clock skew, the test enable slew and the doubled names in
 the flow (cts-2). A later RTL change needs a reason from a report, a review or a failing test.

@@ -31,6 +31,6 @@ signoff: release views
 	cat build/views/layton_emb_clock_slow.txt build/views/layton_emb_clock_fast.txt; \
 	$(MAKE) --no-print-directory check_views VIEW_RESULTS=$(RELEASE_RESULTS) || status=1; \
 	scripts/utilization $(FINAL).odb || status=1; \
-	scripts/reset_x_check --files $(ECO_RTL) || status=1; \
+	scripts/reset_x_check --files $(ECO_VERILOG) || status=1; \
 	scripts/reset_x_check --netlist build/flow/results/asap7/layton_emb/$(RELEASE)/1_2_yosys.v || status=1; \
 	exit $$status

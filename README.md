@@ -6,10 +6,11 @@ arrive on a 64-bit stream from the west. Each index is hashed to a set of a two-
 joins the waiter list of a row read already in flight or issues a 48-bit read to the memory fabric
 in the east, and each returned row (64 BF16 elements in four 256-bit beats) is added by eight
 BF16-into-FP32 lanes into its bags' accumulators. Finished bags leave to the west as four BF16
-beats. An APB slave on its own clock holds the table bases and the counters. The block has about
-63,000 cells and 18 SRAM macros, placed flat, in a 202.5 x 135.0 um outline.
+beats. An APB slave on its own clock holds the table bases, a cap on the reads outstanding and the
+counters. The block has about 63,000 cells and 18 SRAM macros, placed flat, in a 202.5 x 135.0 um
+outline.
 
-![Final layout, route-3](runs/routed.png)
+![Final layout, release 1.1](runs/routed.png)
 
 The specification is `doc/plan.rst` with `doc/interface.rst`, the integration notes are
 `doc/integration.rst`, and the design review is `doc/design_review.rst`. Runs and their records
@@ -17,58 +18,61 @@ are in `runs/`.
 
 ## Targets
 
-Figures are from route-3 and its sign-off run signoff-3: one `make signoff` in a clean checkout,
-started at bea399d and restarted from the ECO stage at 7fc13ea (record `runs/route-3.rst`). The
-flow's inputs before the ECO are the same in both commits. The bench figures are from the same
-run. The record and release runs of release 1.0.1 (views at 8b2b1da, same build) gave the same
-figures and SIGNOFF PASS. The SRAM views are typical only, so timing that rests on them is an estimate. The RTL is
-frozen at b372000.
+Figures are from release 1.1: route-3's routed database changed by the READ_LIMIT ECO, built by
+`make` in a clean checkout at a52c955 with every stage up to date by content hash, and its
+sign-off run with `--record` (record `runs/release-1.1.rst`). The bench figures are from the same
+run. The SRAM views are typical only, so timing that rests on them is an estimate. The RTL of
+release 1.0 stays frozen at b372000, and release 1.1's RTL is that RTL with
+`eco/read_limit_rtl.patch`, frozen at fbbd5d3, for `READ_LIMIT` (`doc/plan.rst`, Read limit).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Pooled rows | at most 8 cycles a row | 8.00 | bench `+test=workload`, signoff-3 |
-| Lookups while duplicates merge | 1 a cycle | 1.000 | bench `+test=workload`, signoff-3 |
-| Lookup latency, uncontended | at most 6 cycles | 5 | bench `+test=workload`, signoff-3 |
-| Setup at SS, 888.9 ps, both modes | WNS >= 0 | +6.9 ps | signoff-3 |
-| Hold at FF, both modes | >= 0 | +1.4 ps | signoff-3 |
-| Outline | 3:2 at 52%, fixed at RTL freeze | 202.5 x 135.0 um = 27,337.5 um2, 51.7% at synthesis, 56.3% final | route-3 |
-| Cells | planned 48,000, ceiling 96,000 | 62,532 synthesized (58,009 without buffers and ties) | signoff-3 |
-| SLVT share | at most 35% of cells | 6.9% | route-3, clock report |
-| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 190.0 to 242.9 ps at SS, 127.6 to 167.5 ps at FF (extracted) | route-3, clock report |
-| Clock skew, same points | at most 80 ps | 52.9 ps at SS, 39.9 ps at FF | route-3, clock report |
-| Clock pin slew at TT | at most 60 ps | 34.5 ps | signoff-3 |
-| Signal slew | at most 320 ps | 259.4 ps at SS | signoff-3 |
-| Hold buffers | under 10% of cell area | 5.13% | route-3, clock report |
-| IR drop | at most 3% per rail | 1.19% VDD, 1.51% VSS at 164.8 mW | signoff-3 |
-| Signal layers | M1 to M7, power on M8 and M9 | M7 top, 0 router violations, DRC and LVS passed | signoff-3 |
-| Run time of `make signoff` | about 4.5 h | 4 h 16 min at 12 threads, without a stopped ECO round | route-3 |
+| Pooled rows | at most 8 cycles a row | 8.00 | bench `+test=workload`, release-1.1 |
+| Lookups while duplicates merge | 1 a cycle | 1.000 | bench `+test=workload`, release-1.1 |
+| Lookup latency, uncontended | at most 6 cycles | 5 | bench `+test=workload`, release-1.1 |
+| Reads under `READ_LIMIT` 8 | at most 8 a round trip of R + 4 cycles | 8.01 | bench `+test=read_limit`, release-1.1 |
+| Setup at SS, 888.9 ps, both modes | WNS >= 0 | **-16.8 ps** in `func` (46 endpoints, pending), shift met | release-1.1 |
+| Hold at FF, both modes | >= 0 | +1.0 ps | release-1.1 |
+| Outline | 3:2 at 52%, fixed at RTL freeze | 202.5 x 135.0 um, unchanged, 56.5% final | release-1.1 |
+| SLVT share | at most 35% of cells | 7.1% | release-1.1, clock report |
+| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 193.3 to 246.3 ps at SS, 129.9 to 168.3 ps at FF (extracted) | release-1.1, clock report |
+| Clock skew, same points | at most 80 ps | 53.0 ps at SS, 38.4 ps at FF | release-1.1, clock report |
+| Hold buffers | under 10% of cell area | 5.10% | release-1.1, clock report |
+| IR drop | at most 3% per rail | 1.51% worst rail at 164.9 mW | release-1.1 |
+| Signal layers | M1 to M7, power on M8 and M9 | M7 top, 0 router violations, DRC and LVS passed | release-1.1 |
+| ECO routing rounds | well under the main route's 2 h 8 min | 30 min 33 s (2,452 nets) and 32 min 19 s (7,395 nets), 0 violations each | release-1.1 |
 
 ## Closed and open
 
-signoff-3 gave SIGNOFF PASS in `func` and `shift` at SS, TT and FF, with `signoff/pending` empty,
-and the project's own checks passed in the same command: the scan shift simulation through all
-17 chains, the clock report at both corners, the view check, utilization and the four-state reset
-check. The design is signed off on route-3.
+Release 1.1 is not signed off. Its record run (`signoff run signoff/layton_emb_1_1.toml --record`)
+passed every check but `slack`, which misses setup at SS in the `func` mode by 16.8 ps on 46
+endpoints. That miss stands in `signoff/pending`. The release run with `--release` was not made,
+because the record run ended too late in the session for it. Release 1.0 (route-3) stays signed
+off with SIGNOFF PASS.
 
-Closed: the full RTL at `LANES = 8`, frozen at b372000; the bench, coverage and mutants; the Murphi
-models of the merge table (`make model`); gatesim, equiv, rtl, structure, crossings; setup and hold
-in both modes at every corner; slew and capacitance; the clock slew; placement, grid, routing, DRC,
-LVS and power; static IR drop; port buffers; the clock trunk on M6 and M7 (77% of its wire); the
-outline fixed in the flow; the hold buffer breakdown (`doc/plan.rst`, Vt and hold); timing models
-of both modes at SS and FF that read within 0.01 ps of the block at every port, checked port by
-port, and the view check's -2.0 ps `scan_in` hold of release 1.0, which came from the check reading
-its constraints before its parasitics (`runs/release-1.0.1.rst`).
+Closed: `READ_LIMIT` in the specification, reviewed (design review, Q1 to Q6), in the RTL as the
+patch in `eco/`, and tested from the specification by the bench with a new run, an assertion in
+every run and six planted faults, all caught; the release 1.0 bench figures unchanged; coverage and
+mutants; the functional patch with its proof (`flow/patch.py`), `equiv` against the resynthesized
+RTL and `rtl` against the new RTL; `frozen` against route-3 on ports, pins, pin order, outline,
+placement and the clock tree, with the new sinks and swept gates listed; the ECO routing rounds at
+0 violations, in about half an hour each; hold in both modes at every corner; LVS, gatesim, power,
+the clock report, the scan shift simulation through all 17 chains with the 19 new flops, the view
+check, utilization and the four-state reset check on the RTL and the netlist.
 
 Open:
 
-- The ECO's routing round on a real change is not yet shown to finish. On route-2's database it
-  splits one net behind four buffers, and the router then walks the whole die: 840 violations
-  after its first iteration, 804 after its second, and a stop on DRT-1231 at an untouched pin in
-  its third. The stage's retry for DRT-1231 reads the pin from the error message, which does not
-  hold it, so it never ran. A new session's checker also reads about 800 faults on the stored
-  wires of route-2 and route-3, whose main routes ended clean (`runs/eco-2.rst`). On route-3 the
-  ECO found nothing to repair and skips the round.
-- Detailed routing is still half of the run time (2 h 14 min).
+- Setup at SS in `func`: -16.8 ps on 46 endpoints of the lookup loop. The ECO's repair round freed
+  every held net over a cell of the nets it routed, which took in 7,042 nets of the start, and
+  their detours slowed the loop. The Vt stage swapped 111 cells to SLVT, but its session reads one
+  extraction for both corners and saw +2.2 ps where sign-off reads -16.8 ps. The next run sets the
+  stage's setup margin from that offset, or narrows the neighbour rule to new and resized cells.
+- The release run (`--release`) of release 1.1 was not made.
+- The ECO routing round frees far more neighbours than the router must move, and its first round
+  does not connect the new registers' pins on start nets that kept their wires; the repair round
+  does (`runs/release-1.1.rst`, `runs/eco-3.rst`). The router never raised DRT-1231 in these
+  rounds, so its retry ran only on a stand-in message.
+- Detailed routing of the main flow is still half of its run time.
 - The timing models have scalar input checks, which hold for the SDC's port driver only, no TT
   corner, and were not read into a chip-level timing run (`doc/integration.rst`, Timing models).
 
@@ -81,19 +85,44 @@ Python 3. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: `signoff run signoff/layton_emb.toml --only lock,design,bench,coverage,mutants` |
+| `make test` | the test command: `signoff run signoff/layton_emb_1_1.toml --only lock,design,bench,coverage,mutants`, then the bench of release 1.0 (`signoff/layton_emb.toml --only lock,design,bench`) |
+| `make eco_sources` | the release 1.1 sources: `rtl/`, `tb/` and `model/` with the patches in `eco/`, in `build/eco` |
 | `make place` | synthesis, floorplan, scan swap, power grid, placement and scan stitching in `build/flow/` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check_floorplan`, `make scan_shift` | the project's floorplan and scan checks |
 | `make ci` | what `.ci/run` runs: test, place, early and the floorplan check |
 | `make model` | the Murphi models (outside CI) |
-| `make final`, `make views` | the flow to GDS with the ECO stage, and the hand-off views in `build/views/` |
+| `make final` | release 1.0's flow to GDS (route-3), the start of the release 1.1 ECO |
+| `make release`, `make views` | the release 1.1 ECO on that database (patch, routing rounds, repair, Vt swap, finish), and the hand-off views in `build/views/` |
 | `make check_views` | the abstract, and every port of the four timing models under a wrapper with the port budgets, against the block's own timing |
-| `make routed_image` | the picture of the final layout |
-| `make signoff` | the whole flow to GDS, the views, the full sign-off run and the project's own checks (scan shift, clock report, view check, utilization, four-state reset); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
+| `make routed_image` | the pictures of the final layout and of the patch's cells |
+| `make signoff` | the whole flow to GDS with the release 1.1 ECO, the views, the full sign-off run of `signoff/layton_emb_1_1.toml` and the project's own checks (scan shift, clock report, view check, utilization, four-state reset); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 
 The flow runs at 12 threads and `signoff` at 8 jobs, both pinned. `build/` may be a link to a
 cache folder. A flow stage reruns when the content of its inputs changes, not their dates.
+
+## Release 1.1
+
+Release 1.1 adds `READ_LIMIT` at 0x008, a cap on the fabric reads outstanding, so that software
+can share the fabric between the 32 engines (`doc/interface.rst`, Fabric request and Registers;
+`doc/plan.rst`, Read limit). It is route-3's routed database changed by ECO alone, with no new
+floorplan, placement, clock tree or main route: no port, pin or timing budget changes. The change
+was reviewed before the RTL (design review, Q1 to Q6), and it lives in `eco/` as patches to the
+release 1.0 RTL and tests, which `make eco_sources` applies to a copy. Release 1.1 has its own
+sign-off configuration, `signoff/layton_emb_1_1.toml`, with the same limits and a `[frozen]` table
+against route-3. The record is `runs/release-1.1.rst`, and the ECO routing round's own record is
+`runs/eco-3.rst`.
+
+The patch was found by simulating the route-3 netlist and the resynthesized one from the same
+leaf values and proving the rest equal with ABC: 50 of 24,600 register inputs changed, and the
+patch added 324 cells, swept 122 and stitched the 19 new flops into chains 5 to 9. The ECO then
+routed it in a round that holds every other wire, repaired it on extracted wires (165 buffers
+that keep the patch's loads off the start's nets), routed the repair and swapped 111 cells to
+SLVT on the routed database. Each routing round ended at 0 violations in about half an hour, at
+12 threads, against 2 h 8 min for route-3's main route. The views were rebuilt and committed in
+`handoff/`. The abstract is that of release 1.0 byte for byte.
+
+![The patch's cells highlighted in the final layout](runs/patch.png)
 
 ## Release 1.0.1
 
