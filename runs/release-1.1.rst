@@ -212,7 +212,11 @@ What failed or went unchecked
 =============================
 
 - Setup at SS in ``func`` misses by 16.8 ps on 46 endpoints (above). The Vt stage's own session
-  read +2.2 ps on the same database, about 19 ps better than sign-off.
+  read +2.2 ps on the same database, about 19 ps better than sign-off. A trial with the stage's
+  margin at 25 ps swapped 618 cells and read +22.3 ps in its session, and ``signoff --only slack``
+  then read -10.8 ps on 26 endpoints, so Vt swaps alone do not close the loop that the repair
+  round's detours slowed. The trial is not part of the release. The next step is a neighbour rule
+  that takes only new and resized cells, so that the round leaves the loop's wires alone.
 - The release run was not made.
 
 - The neighbour rule of the routing round frees far more than the router must move: 2,128 nets

@@ -67,6 +67,8 @@ Open:
   their detours slowed the loop. The Vt stage swapped 111 cells to SLVT, but its session reads one
   extraction for both corners and saw +2.2 ps where sign-off reads -16.8 ps. The next run sets the
   stage's setup margin from that offset, or narrows the neighbour rule to new and resized cells.
+  A trial at a 25 ps margin (618 swaps) still read -10.8 ps in `signoff --only slack`, so the
+  neighbour rule is the fix to try next.
 - The release run (`--release`) of release 1.1 was not made.
 - The ECO routing round frees far more neighbours than the router must move, and its first round
   does not connect the new registers' pins on start nets that kept their wires; the repair round
