@@ -133,11 +133,12 @@ patch: release_synth eco
 		{ tail -n 20 $(RELEASE_LOGS)/5_2_patch.log; exit 1; })
 
 # The routing round holds every other wire and routes the patch's nets, with the held nets whose
-# lower-layer wires cross the patch's cells.
+# lower-layer wires cross the patch's cells or touch a pin that the patch moved.
 patch_route: patch
 	$(call release_stage,patch,$(PATCH_ROUTE_INPUTS),patch_route,\
 		$(ORFS_RELEASE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_patch_route \
-			ECO_ROUTE_INPUT=$(CURDIR)/$(RELEASE_RESULTS)/5_2_patch.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(RELEASE_RESULTS)/5_2_patch_route.odb)
+			ECO_ROUTE_INPUT=$(CURDIR)/$(RELEASE_RESULTS)/5_2_patch.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(RELEASE_RESULTS)/5_2_patch_route.odb \
+			ECO_ROUTE_CELLS=$(CURDIR)/$(RELEASE_RESULTS)/5_2_patch.cells.txt)
 
 # Repair on the routed patch's extracted wires, a routing round for what the repair changed, and fill.
 release_eco: patch_route
@@ -145,7 +146,8 @@ release_eco: patch_route
 		$(ORFS_RELEASE) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_repair_extract ECO_PHASE=extract && \
 		$(ORFS_RELEASE) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_repair ECO_PHASE=repair && \
 		$(ORFS_RELEASE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_repair_route \
-			ECO_ROUTE_INPUT=$(CURDIR)/$(RELEASE_RESULTS)/5_2_repair.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(RELEASE_RESULTS)/5_2_route.odb && \
+			ECO_ROUTE_INPUT=$(CURDIR)/$(RELEASE_RESULTS)/5_2_repair.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(RELEASE_RESULTS)/5_2_route.odb \
+			ECO_ROUTE_CELLS=$(CURDIR)/$(RELEASE_RESULTS)/5_2_repair.cells.txt && \
 		$(ORFS_RELEASE) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The routing rounds moved wires of the start's critical paths. Their last setup misses are mended

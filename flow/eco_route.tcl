@@ -220,24 +220,51 @@ set def $work/input.def
 write_def $def
 
 # NEIGHBOURS
-# A held wire on M1 to M3 across a cell of a net to route covers that cell's pins, and the router
-# cannot move it, so such nets are routed again from the first attempt. Cells are bucketed on a
-# 5 um grid so that each wire shape meets only the cells near it.
-set margin [expr {$micron * 3 / 10}]
+# The router cannot move a held wire, so a held wire that blocks a pin of a net to route is routed
+# again from the first attempt. Two kinds of pin are told apart:
+# - a pin of a cell that the change added or resized (ECO_ROUTE_CELLS) has never been reached, so
+#   every held wire on M1 to M3 over that cell, or within one M2 pitch of it, is freed;
+# - a pin of any other cell was reached by the wire that its net had before the change, and that
+#   wire has been taken off, so only a held wire that still touches the pin itself (a wire left on
+#   a pin that the change moved to another net) is freed.
+# Held wires that only pass near unchanged cells keep their place, so that the start's critical
+# nets are not routed again for a neighbour's sake. The attempts below free more where the router
+# still leaves a violation. Cells and pins are bucketed on a 5 um grid so that each wire shape meets
+# only the windows near it.
+if {![env_var_exists_and_non_empty ECO_ROUTE_CELLS]} {
+  error "ECO ROUTE: ECO_ROUTE_CELLS, the list of added and resized cells, is not set"
+}
+set changed [dict create]
+foreach name [split [string trim [read [set channel [open $::env(ECO_ROUTE_CELLS)]]]] "\n"] {
+  if {[$block findInst $name] eq "NULL"} {
+    error "ECO ROUTE: $name of $::env(ECO_ROUTE_CELLS) is not in the design"
+  }
+  dict set changed $name 1
+}
+close $channel
 set bucket [expr {5 * $micron}]
-set access_level [expr {[[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel] + 1}]
+set pin_level [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+set access_level [expr {$pin_level + 1}]
+set margin [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getPitch]
 set windows [dict create]
 set cells [dict create]
+set pins 0
 foreach name $targets {
   foreach iterm [[$block findNet $name] getITerms] {
     set inst [$iterm getInst]
-    if {[dict exists $cells [$inst getName]]} {
-      continue
+    if {[dict exists $changed [$inst getName]]} {
+      if {[dict exists $cells [$inst getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set window [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}] $access_level]
+      dict set cells [$inst getName] 1
+    } else {
+      set box [$iterm getBBox]
+      set window [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $pin_level]
+      incr pins
     }
-    set box [$inst getBBox]
-    set window [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    dict set cells [$inst getName] $window
     lassign $window x0 y0 x1 y1
     for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
       for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
@@ -246,6 +273,10 @@ foreach name $targets {
     }
   }
 }
+proc via_box {via x y} {
+  set box [$via getBBox]
+  list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+}
 set neighbours [dict create]
 foreach net [$block getNets] {
   if {![movable $net $targets]} {
@@ -253,7 +284,13 @@ foreach net [$block getNets] {
   }
   foreach shape [wire_shapes [$net getWire]] {
     lassign $shape kind first a b c d
-    if {$kind ne "rect" || [[$tech findLayer $first] getRoutingLevel] > $access_level} {
+    if {$kind eq "rect"} {
+      set level [[$tech findLayer $first] getRoutingLevel]
+    } else {
+      set level [[$first getBottomLayer] getRoutingLevel]
+      lassign [via_box $first $a $b] a b c d
+    }
+    if {$level > $access_level} {
       continue
     }
     set hit 0
@@ -263,8 +300,8 @@ foreach net [$block getNets] {
           continue
         }
         foreach window [dict get $windows "$bx $by"] {
-          lassign $window x0 y0 x1 y1
-          if {$a < $x1 && $c > $x0 && $b < $y1 && $d > $y0} {
+          lassign $window x0 y0 x1 y1 top
+          if {$level <= $top && $a < $x1 && $c > $x0 && $b < $y1 && $d > $y0} {
             set hit 1
             break
           }
@@ -277,7 +314,11 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "ECO ROUTE: [dict size $neighbours] held nets cross the [dict size $cells] cells of the nets to route: [dict keys $neighbours]"
+puts "ECO ROUTE: [dict size $neighbours] held nets cross the [dict size $cells] added or resized cells or touch\
+  the $pins other pins of the nets to route: [dict keys $neighbours]"
+if {[env_var_equals ECO_ROUTE_PHASE count]} {
+  exit
+}
 
 # ROUTING ATTEMPTS
 # A failed attempt frees more held nets for the next one, up to three attempts. DRT-1231 names its

@@ -7,9 +7,22 @@ db = odb.dbDatabase.create()
 odb.read_db(db, start)
 block = db.getChip().getBlock()
 
+
+def outline(master):
+    """Size, and each pin's shapes by layer, of a master."""
+    pins = {}
+    for mterm in master.getMTerms():
+        pins[mterm.getName()] = sorted(
+            (box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+            for mpin in mterm.getMPins() for box in mpin.getGeometry())
+    return master.getWidth(), master.getHeight(), pins
+
+
 # SWAPS
-# Each line names a cell, its master and its new master. LVT and SLVT masters share footprint and
-# pins, so every wire still reaches its pins.
+# Each line names a cell, its master and its new master. A swap is taken only where the new master
+# has the same size and the same pin shapes, as an LVT cell and its SLVT twin have, so that every
+# wire still reaches its pins. The timing repair's footprint match also offers larger drive
+# strengths of one footprint (BUFx6f for BUFx12f), and such a swap stops the stage.
 count = 0
 for line in open(swaps):
     name, old, new = line.split()
@@ -17,7 +30,11 @@ for line in open(swaps):
     if inst is None or inst.getMaster().getName() != old:
         sys.exit(f"eco_vt_apply: {name} is not a {old} in {start}")
     master = db.findMaster(new)
-    if master is None or not inst.swapMaster(master):
+    if master is None:
+        sys.exit(f"eco_vt_apply: {new} is not in the libraries")
+    if outline(master) != outline(inst.getMaster()):
+        sys.exit(f"eco_vt_apply: {name} would change from {old} to {new}, whose outline or pins differ")
+    if not inst.swapMaster(master):
         sys.exit(f"eco_vt_apply: {name} cannot take {new}")
     count += 1
 
