@@ -151,13 +151,16 @@ release_eco: patch_route
 		$(ORFS_RELEASE) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The routing rounds moved wires of the start's critical paths. Their last setup misses are mended
-# on the routed, filled database by swapping LVT cells to SLVT, which keeps every wire.
+# on the routed, filled database by swapping LVT cells to SLVT, which keeps every wire. A decap
+# that fill put over a routed M1 shape is then replaced by plain fillers.
 release_vt: release_eco
-	$(call release_stage,eco,flow/config.mk flow/eco_vt.tcl flow/eco_vt_apply.py,vt,\
+	$(call release_stage,eco,flow/config.mk flow/eco_vt.tcl flow/eco_vt_apply.py flow/eco_decap.py,vt,\
 		$(ORFS_RELEASE) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_vt_extract ECO_PHASE=extract && \
 		$(ORFS_RELEASE) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_vt ECO_PHASE=swap && \
 		openroad -python -exit flow/eco_vt_apply.py $(RELEASE_RESULTS)/5_3_fillcell.odb $(RELEASE_RESULTS)/5_4_vt_swaps.txt \
-			$(RELEASE_RESULTS)/5_route.odb > $(RELEASE_LOGS)/5_4_vt_apply.log 2>&1 || { tail -n 5 $(RELEASE_LOGS)/5_4_vt_apply.log; exit 1; })
+			$(RELEASE_RESULTS)/5_route.odb > $(RELEASE_LOGS)/5_4_vt_apply.log 2>&1 || { tail -n 5 $(RELEASE_LOGS)/5_4_vt_apply.log; exit 1; } && \
+		openroad -python -exit flow/eco_decap.py $(RELEASE_RESULTS)/5_route.odb $(RELEASE_RESULTS)/5_route.odb \
+			> $(RELEASE_LOGS)/5_4_decap.log 2>&1 || { tail -n 5 $(RELEASE_LOGS)/5_4_decap.log; exit 1; })
 
 release: release_vt
 	$(call release_stage,vt,$(FINAL_INPUTS),final,$(ORFS_RELEASE) do-finish do-gds)

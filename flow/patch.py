@@ -578,10 +578,25 @@ def main():
                 print(f"patch: removed {inst.getName()} ({master.getName()})")
                 odb.dbInst_destroy(inst)
                 queue.extend(inputs)
+                lost_pins.extend(inputs)
             if not net.getITerms() and not net.getBTerms():
                 odb.dbNet_destroy(net)
 
+    lost_pins = list(detached)
     sweep(detached)
+
+    # WIRES OF NETS THAT LOST PINS
+    # A net of the start that lost a load, to a reconnection or to a swept cell, keeps a wire
+    # branch to a pin that is no longer its own: a short where the pin went to another net, and a
+    # via on an empty site where the cell went, which fill later covers. Such a net loses its wire,
+    # and the routing round routes it again.
+    unwired = 0
+    for name in sorted(set(lost_pins)):
+        net = block.findNet(name)
+        if net is not None and net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+            unwired += 1
+            print(f"patch: {name} lost a pin, its wire is taken off")
 
     # CLOCK
     # A new register hangs off the leaf net of the nearest register with the same clock root, so
@@ -700,7 +715,7 @@ def main():
         x, y = inst.getLocation()
         print(f"patch: added {inst.getName()} ({inst.getMaster().getName()}) at {x / micron:.3f} {y / micron:.3f}")
     print(f"patch: {len(created)} cells added, {len(removed)} removed, {len(reused)} start nets reused, "
-          f"{len(changed)} endpoints reconnected, {time.time() - started:.0f} s")
+          f"{len(changed)} endpoints reconnected, {unwired} start nets unwired, {time.time() - started:.0f} s")
     Path(options.out).with_suffix(".cells.txt").write_text("".join(f"{inst.getName()}\n" for inst in created))
     odb.write_db(db, options.out)
 

@@ -35,8 +35,9 @@ rule is now:
 - for each cell listed in ``ECO_ROUTE_CELLS`` (the patch's cells in the patch round; the repair's
   added, resized or moved cells and the patch's cells in the repair round), every held wire on M1
   to M3 within one M2 pitch of the cell is freed;
-- for each other pin on a net to route, only a held wire or via on M1 or M2 that overlaps the pin
-  itself is freed: a wire left on a pin that the change moved to another net.
+- for each other pin on a net to route, only a held wire or via on M1 or M2 within the pin's
+  outline is freed: a wire left on a pin that the change moved to another net, or an M2 wire
+  right over the pin.
 
 The attempts and their marker and DRT-1231 retries are unchanged. A count-only phase
 (``ECO_ROUTE_PHASE=count``) prints the nets that the rule frees and stops. On the inputs of
@@ -116,6 +117,41 @@ now stops on any swap whose master differs in size or pin shapes. It stopped on 
 and applied this build's 11 swaps. A fresh session reading that trial selection's database with
 the stage's extraction read +28.5 ps; why sign-off read -10.8 ps on the trial's own database was
 not traced further, beyond the size changes.
+
+The first record run of the rebuild
+===================================
+
+The record run of that build (098a61f, clean checkout, every stage up to date) passed ``slack``
+and failed three checks, all on M1, at vias left on empty sites::
+
+   FAIL  routing      5 of 9 items passed
+           fail rules/Min_Area/M1: 10 ... _038472_ at 124.389 90.837 um, _040028_ at 134.595 83.349 um, ...
+           fail rules/Short/M1: 1 ... _040286_ and inst:FILLER_334_2300 at 125.037 90.909 um
+   FAIL  drc          3 of 4 items passed
+           fail rule/M1.A.1: 6 of 'Min. area of M1 : 504nm2' at (124.39, 90.84) ...
+   FAIL  lvs          6 of 7 items passed
+           fail shorts: 1 shorts: _040286_ to the inside of FILLER_334_2300
+
+Each spot is a VIA12 of a start net on an empty site, with a decap fill cell over it. The start
+nets there (``_038472_``, ``_040286_``, ``_053449_``, ``net9595``, ``_048835_``, ``net783``) kept
+route-3's wires through both rounds, and in route-3 each of those vias landed on a pin of a cell
+that the patch swept (``_087226_``, ``_105823_``, ``_105824_``, ``_111652_``, ``_111920_``,
+``hold18155``). A net that loses a load keeps the wire branch to that load's pin: with the cell
+gone, the branch ends in a via whose M1 is a 18 x 22 nm island (the minimum-area faults), and the
+flow's fill step, which does not look at wires, put decap cells over such islands, some with M1
+within spacing of them or on them (the spacing faults and the short). a52c955's build passed
+these checks; its repair round's wider rule freed the held nets over 1,573 cells, which we take to
+be why, without having checked it net by net.
+
+Two changes followed:
+
+- ``flow/patch.py`` now takes the wire off every start net that loses a pin, to a reconnection or
+  to a swept cell, so that the patch round routes it again: 138 nets on this patch.
+- ``flow/eco_decap.py``, after the Vt swaps, replaces any decap whose M1 comes within the M1
+  spacing of a signal wire's M1 or via by plain fillers of the same width, which carry only the
+  rails. On the failing database it replaced six decaps, at vias of ``_048835_``, ``net9595``,
+  ``net10171``, ``_040028_``, ``_040286_`` and ``_053449_``; on route-3's final database it found
+  none. It does not mend a minimum-area island; only the patch's rule above removes those.
 
 What is left
 ============
