@@ -153,6 +153,37 @@ Two changes followed:
   ``net10171``, ``_040028_``, ``_040286_`` and ``_053449_``; on route-3's final database it found
   none. It does not mend a minimum-area island; only the patch's rule above removes those.
 
+The release build
+=================
+
+96bdf6b rebuilt release 1.1 from the patch with both changes, at 12 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets without wires
+     - Held nets freed
+     - Time
+     - Result
+   * - Patch round
+     - 462 (324 new nets and 138 unwired start nets)
+     - 1,243 (324 cells, 1,098 other pins)
+     - 20 min 28 s (router 19 min 14 s), 14.6 GB
+     - 0 violations on attempt 1
+   * - Repair round
+     - 691
+     - 1,442 (498 cells, 1,290 other pins)
+     - 18 min 31 s (router 17 min 12 s), 16.9 GB
+     - 0 violations on attempt 1
+
+Of the seven lookup-loop nets above, only ``net11526`` (14.6 um) was freed, in the repair round;
+the other six kept route-3's wires. The repair stage's
+session read setup -152.4 ps before and +4.2 ps after; the Vt stage's read -30.3 ps before and
++2.1 ps after its 23 swaps, and ``signoff --only slack`` read +2.1 ps of setup and +1.4 ps of hold.
+The decap check found no decap over a routed M1 shape. The record and release runs are in
+release-1.1.
+
 What is left
 ============
 

@@ -7,7 +7,8 @@ sections Fabric request and Registers; plan, section Read limit). It is release 
 database (route-3) changed by ECO alone: no floorplan, placement, clock tree or main route ran
 again. The release 1.0 sources and flow stay as they are, so ``make`` still rebuilds route-3's
 database, and the change is the patches in ``eco/``, which ``make eco_sources`` applies to a copy
-of ``rtl/``, ``tb/`` and ``model/`` in ``build/eco``. Figures are from the build at a52c955 and its record run.
+of ``rtl/``, ``tb/`` and ``model/`` in ``build/eco``. Figures are from the build at 96bdf6b and its record
+and release runs.
 
 What changed from 1.0.1
 =======================
@@ -54,10 +55,12 @@ Chains 5 to 9 grew by 1, 2, 7, 8 and 1. New cells were legalized with every othe
 Repair and routing
 ==================
 
-The routing round (``flow/eco_route.tcl``, record eco-3) holds every other wire as a special wire
-in a scratch session and routes the nets without wires, with the main route's router settings.
-Held nets whose M1 to M3 wires cross a cell of the nets to route are routed again with them,
-since the router cannot move a held wire off a pin.
+The routing round (``flow/eco_route.tcl``, records eco-3 and eco-4) holds every other wire as a
+special wire in a scratch session and routes the nets without wires, with the main route's router
+settings. Before the first attempt it frees the held wires that a change needs moved: those on M1
+to M3 over an added or resized cell, and those on M1 or M2 within the outline of another pin of a
+net to route. The patch takes the wire off every start net that lost a pin (138), so the patch
+round routes those too. Figures of the build at 96bdf6b, at 12 threads:
 
 .. list-table::
    :header-rows: 1
@@ -66,63 +69,76 @@ since the router cannot move a held wire off a pin.
      - Nets routed
      - Time
      - Result
+   * - Patch (``flow/patch.py``)
+     - none
+     - 9 min 36 s
+     - 324 cells added, 122 swept, 138 start nets unwired
    * - Patch round
-     - 324 patch nets and 2,128 neighbours
-     - 30 min 33 s (pin access 7 min 33 s) at 12 threads, 17.7 GB
-     - 0 violations after 7 iterations
+     - 1,705: 462 without wires and 1,243 freed
+     - 20 min 28 s (router 19 min 14 s), 14.6 GB
+     - 0 violations on attempt 1
    * - Repair (``flow/eco_repair.tcl``)
      - none
-     - about 7 min with its extraction
-     - setup -137.4 to +3.5 ps, hold +2.2 ps (the stage's own session)
+     - about 4 min with its extraction
+     - 165 load buffers, 10 cells swapped to SLVT; the stage's own session read setup -152.4 ps
+       before and +4.2 ps after, hold +2.2 ps
    * - Repair round
-     - 353 nets and 7,042 neighbours
-     - 32 min 19 s (child run 30 min 39 s) at 12 threads, 24.4 GB
-     - 0 violations after 6 iterations
-   * - Vt swap (``flow/eco_vt.tcl``)
+     - 2,133: 691 without wires and 1,442 freed
+     - 18 min 31 s (router 17 min 12 s), 16.9 GB
+     - 0 violations on attempt 1
+   * - Vt swap (``flow/eco_vt.tcl``, ``flow/eco_vt_apply.py``)
      - none
-     - about 5 min with its extraction
-     - 111 cells from LVT to SLVT, no wire changed
+     - about 8 min with its extraction
+     - 23 cells from LVT to SLVT, no wire changed; the stage's session read setup -30.3 ps before
+       and +2.1 ps after
+   * - Decap check (``flow/eco_decap.py``)
+     - none
+     - 20 s
+     - no decap over a routed M1 shape
 
 The patch read 162 nets of the start, and its loads there, far from the start's own, broke the
-slew limit (788 ps against 320) and the setup: -137.4 ps. The repair moved those loads behind 165
-buffers placed at the nets' drivers, and ``repair_timing`` then resized 8 cells of the start in
-place. ``repair_design`` was left out, because it cannot see SPEF parasitics (EST-0027), judges
-the start's nets on wire load models and stops at their locked cells (RSZ-3006).
+slew limit and the setup. The repair moves those loads behind 165 buffers placed at the nets'
+drivers, and ``repair_timing`` then swaps cells in place. ``repair_design`` was left out, because
+it cannot see SPEF parasitics (EST-0027), judges the start's nets on wire load models and stops at
+their locked cells (RSZ-3006). The patch round leaves the start nets that the new registers joined
+(clock leaves, scan enables, chain links) with their old wires, so the repair stage takes those
+wires as well and the repair round connects them. The Vt stage's figure equals sign-off's on this
+build (+2.1 ps).
 
-The patch round left the start nets that the new registers joined (clock leaves, scan enables,
-chain links) with their old wires, so their new pins were not connected after it. The repair
-stage now takes those nets' wires as well and the repair round connects them. That round's
-neighbour rule freed every held net over a cell of its 353 nets, and those include the start
-cells on the 162 buffered nets, so it rerouted 7,042 nets of the start, among them wires of the
-lookup loop. Sign-off then read -27.8 ps of setup at SS::
+First build (a52c955)
+---------------------
 
-   fail setup/func/SS: -0.027806 ns (at least 0), u_merge_table.g_lookup[0].u_lookup.u_macro/rdata_out[26]
-        to u_merge_table.g_drain[0].u_drain.u_macro/wdata_in[11]; 262 of 23236 endpoints miss, by 1.983 ns in all
+The first build freed, before each round, every held net whose M1 to M3 wires came within 0.3 um
+of any cell on a net to route: 2,128 nets in the patch round (2,452 routed, 30 min 33 s, 17.7 GB)
+and 7,042 in the repair round (7,395 routed, 32 min 19 s, 24.4 GB), whose cells included every
+unchanged load of the 162 buffered start nets. Their detours lengthened the lookup loop's wires
+(``net8572`` from 103.4 to 108.9 um, eco-4), and sign-off read setup at SS of -27.8 ps before the
+Vt stage and -16.8 ps after it.
 
-The Vt stage swaps cells on the failing paths from LVT to SLVT on the routed, filled database,
-which keeps every footprint and wire. A first version swapped 67 cells and left hold at FF at
--9.9 ps on four inputs of the lookup macros, which the stage's own session, with one extraction
-for both corners, read as +1.2 ps. The stage now keeps every cell on the nets of hold paths within
-20 ps (5,430 cells), and swaps 111.
+Two faults of that build's stages were found on the way and fixed:
 
-A record run on that database then failed LVS (``opens``) and parasitics on 289 nets::
+- A first Vt stage swapped 67 cells and left hold at FF at -9.9 ps on four inputs of the lookup
+  macros, which its own session read as +1.2 ps. The stage now keeps every cell on the nets of
+  hold paths within 20 ps.
+- A record run then failed LVS (``opens``) on 289 nets: the global router's database callbacks,
+  opened so that a swap would not crash in them, dropped the routed wires of the swapped cells'
+  nets. The Vt session now only writes the list of swaps, and ``flow/eco_vt_apply.py`` applies
+  it in a plain database session, and fails if any signal net loses its wire or if a swap would
+  change a cell's outline or pins.
 
-   fail opens: 289 of 73027 nets open: _035047_ (_081633_/A1 on M1 at 98.371 90.918 um does not reach _081401_/A), ...
+098a61f, with the narrower rule, read +5.9 ps of setup, but its record run failed routing, DRC
+and LVS on M1 at vias that start nets kept on the sites of swept cells (eco-4). 96bdf6b takes
+those nets' wires off in the patch.
 
-They were the nets of the swapped cells. The global router's database callbacks, opened so that a
-swap would not crash in them, dropped those nets' routed wires when the masters changed. The Vt
-session now only writes the list of swaps, and ``flow/eco_vt_apply.py`` applies it to the routed
-database in a plain database session, where no callback is attached, and fails if any signal net
-loses its wire.
 
 Frozen figures
 ==============
 
 ``[frozen]`` in ``signoff/layton_emb_1_1.toml`` keeps ports, pins, pin order, outline, placement
 and the clock tree against route-3's routed database (``base/5_2_route.odb``), with the 19 new
-sinks and the 122 swept gates under ``except``, and passed in the record run::
+sinks and the 122 swept gates under ``except``, and passed in the record run of 96bdf6b::
 
-   PASS  frozen       7 of 7 items passed, 476 s
+   PASS  frozen       7 of 7 items passed, 313 s
            note: placement: frozen.except allows 122 changes
            note: clock_tree: frozen.except allows 19 changes
 
@@ -130,16 +146,23 @@ sinks and the 122 swept gates under ``except``, and passed in the record run::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - 96bdf6b
+     - a52c955 (first build)
    * - cells_added
      - 489 (324 of the patch, 165 load buffers; fill is counted apart)
+     - 489
    * - cells_removed
      - 122
+     - 122
    * - cells_resized
-     - 118 (8 by the repair, 111 by the Vt stage, counted once each)
+     - 31 start cells (9 by the repair and 22 by the Vt stage; one more swap of each stage was on a
+       cell that the patch added)
+     - 118
    * - cells_moved
      - 0
+     - 0
    * - nets_rerouted
+     - 2,401
      - 5,421
 
 Timing before and after
@@ -156,23 +179,29 @@ Timing before and after
      - +6.9 ps
      - +1.4 ps
      - signoff-3
-   * - after the repair round, before the Vt stage
+   * - a52c955, after the repair round, before the Vt stage
      - -27.8 ps, 262 endpoints, -1.983 ns
      - +1.0 ps
      - ``signoff --only slack``
-   * - first Vt swap (67 cells)
-     - +7.9 ps
-     - -9.9 ps, 4 endpoints
-     - ``signoff --only slack``
-   * - release 1.1
+   * - a52c955, release candidate
      - -16.8 ps, 46 endpoints, -0.330 ns (``func``); ``shift`` met
      - +1.0 ps
+     - its record run
+   * - 96bdf6b, after the repair round, before the Vt stage
+     - -30.3 ps
+     - +2.2 ps
+     - the Vt stage's own session
+   * - 96bdf6b, release 1.1
+     - +2.1 ps (``func``), +3,636.9 ps (``shift``)
+     - +1.4 ps in both modes
      - the record run
 
-The insertion at every flop and SRAM clock pin is 193.3 to 246.3 ps at SS with 53.0 ps of skew,
-and 129.9 to 168.3 ps at FF with 38.4 ps (clock report, 10,577 sinks, 19 more than route-3, which
-had 190.0 to 242.9 ps and 127.6 to 167.5 ps). Hold buffers are 5.10% of the cell area and SLVT
-cells 7.1% of the cells (route-3: 5.13% and 6.9%).
+The worst setup path at SS now runs inside ``rsp_ingress`` (``main_q[2]`` to
+``slot_free_index_q[1]``, ``excerpts/release11_func_setup_SS.txt``); the lookup loop of the first
+build's miss no longer leads. The insertion at every flop and SRAM clock pin is 190.6 to 243.5 ps
+at SS with 52.9 ps of skew, and 128.0 to 167.6 ps at FF with 39.6 ps (clock report, 10,577 sinks,
+19 more than route-3, which had 190.0 to 242.9 ps and 127.6 to 167.5 ps). Hold buffers are 5.10%
+of the cell area and SLVT cells 7.0% of the cells (route-3: 5.13% and 6.9%).
 
 Bench
 =====
@@ -211,25 +240,25 @@ netlist. The release run (``--release``) was not made: signoff refuses ``--recor
 What failed or went unchecked
 =============================
 
-- Setup at SS in ``func`` misses by 16.8 ps on 46 endpoints (above). The Vt stage's own session
-  read +2.2 ps on the same database, about 19 ps better than sign-off. A trial with the stage's
-  margin at 25 ps swapped 618 cells and read +22.3 ps in its session, and ``signoff --only slack``
-  then read -10.8 ps on 26 endpoints, so Vt swaps alone do not close the loop that the repair
-  round's detours slowed. The trial is not part of the release. The next step is a neighbour rule
-  that takes only new and resized cells, so that the round leaves the loop's wires alone.
-- The release run was not made.
-
-- The neighbour rule of the routing round frees far more than the router must move: 2,128 nets
-  in the patch round and 7,042 in the repair round, whose detours cost 27.8 ps of setup that the
-  Vt stage then recovered. A rule that takes only the new and resized cells, not every cell on a
-  net to route, was not tried for lack of time. ``nets_rerouted`` is therefore large.
+- The first build (a52c955) missed setup at SS in ``func`` by 16.8 ps on 46 endpoints, and a trial
+  with the Vt stage's margin at 25 ps (618 swaps, not committed) read +22.3 ps in its session and
+  -10.8 ps in ``signoff --only slack``. That trial's database held swaps to larger drive strengths
+  of the same footprint class (eco-4), which the apply script now refuses; why sign-off read
+  -10.8 ps there was not traced further.
+- The second build (098a61f) failed routing, DRC and LVS on M1 at vias left on swept cells' sites
+  (eco-4); its record is not kept in ``signoff.csv``.
 - The patch round alone does not connect the new registers' pins on start nets that kept their
-  wires (clock leaves, scan enables, chain links); only the repair round does. ``flow/patch.py``
-  should take those wires itself.
+  wires (clock leaves, scan enables, chain links); only the repair round does.
 - The router never raised DRT-1231 in these rounds, so the retry that reads its pin from the log
   ran only on a stand-in message (eco-3).
+- The neighbour rule's window (one M2 pitch around a changed cell, the pin's outline on M1 and M2
+  elsewhere) was chosen by reasoning about pin access, not by trials; a blocked pin would cost a
+  full attempt before the marker retry. ``flow/eco_route.tcl``'s comment calls the second kind a
+  wire that "touches the pin itself"; it also takes an M2 wire right over the pin.
+- Setup (+2.1 ps) and hold (+1.4 ps) have little margin left.
 - The repair and Vt sessions read one extraction for both corners, which read hold at FF about
-  11 ps better than sign-off. The Vt stage keeps 20 ps around hold paths for that reason.
+  11 ps better than sign-off in the first build. The Vt stage keeps 20 ps around hold paths for
+  that reason.
 - ``repair_design`` was not run on the patch (EST-0027, RSZ-3006). Slew and capacitance are judged
   by sign-off's electrical check.
 - Held nets are routed around as special wires without their NDR spacing, and sign-off's routing

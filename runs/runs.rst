@@ -182,7 +182,7 @@ an estimate.
      - 0 router violations, signoff routing passed
      - n/a
      - :doc:`eco-3`
-   * - release-1.1
+   * - release-1.1 (a52c955)
      - a52c955, route-3 changed by the READ_LIMIT ECO
      - patch, two routing rounds, repair, Vt swap, finish, sign-off
      - -16.8
@@ -190,6 +190,27 @@ an estimate.
      - +1.0
      - 0
      - 0 router violations, DRC and LVS passed
+     - 9,888.7
+     - :doc:`release-1.1`
+   * - eco-4
+     - 098a61f, route-3 changed by the READ_LIMIT ECO
+     - neighbour rule limited to changed cells and moved pins; rounds, repair, Vt swap, finish
+     - +5.9
+     - 0
+     - +1.4
+     - 0
+     - 0 router violations; its record run failed routing, DRC and LVS on six M1 vias
+     - n/a
+     - :doc:`eco-4`
+   * - release-1.1 (96bdf6b)
+     - 96bdf6b, route-3 changed by the READ_LIMIT ECO
+     - patch with the wires of 138 start nets taken off, two routing rounds, repair, Vt swap,
+       decap check, finish, record and release runs
+     - +2.1
+     - 0
+     - +1.4
+     - 0
+     - 0 router violations, DRC and LVS passed, SIGNOFF PASS
      - 9,888.7
      - :doc:`release-1.1`
 

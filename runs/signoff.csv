@@ -19,16 +19,16 @@ layton_emb_1_1,bench_cycles_per_lookup,1
 layton_emb_1_1,bench_cycles_per_row,8
 layton_emb_1_1,bench_lookup_latency,5
 layton_emb_1_1,bench_read_limit_rate,8.01
-layton_emb_1_1,cell_area_um2,9888.68
+layton_emb_1_1,cell_area_um2,9888.67
 layton_emb_1_1,core_area_um2,26974.2
 layton_emb_1_1,die_area_um2,27337.5
 layton_emb_1_1,excepted_endpoints,2940
 layton_emb_1_1,exceptions,24
-layton_emb_1_1,hold_slack_ns,0.001029
+layton_emb_1_1,hold_slack_ns,0.001437
 layton_emb_1_1,max_delays_ns,10.8889
 layton_emb_1_1,period_ns,0.8889
-layton_emb_1_1,power_mw,164.851
-layton_emb_1_1,setup_slack_ns,-0.01676
+layton_emb_1_1,power_mw,164.861
+layton_emb_1_1,setup_slack_ns,0.002092
 layton_emb_1_1,synth_cells,62344
 layton_emb_1_1,timed_endpoints,47226
-layton_emb_1_1,wire_length_um,406586
+layton_emb_1_1,wire_length_um,406967

@@ -19,11 +19,12 @@ are in `runs/`.
 ## Targets
 
 Figures are from release 1.1: route-3's routed database changed by the READ_LIMIT ECO, built by
-`make` in a clean checkout at a52c955 with every stage up to date by content hash, and its
-sign-off run with `--record` (record `runs/release-1.1.rst`). The bench figures are from the same
-run. The SRAM views are typical only, so timing that rests on them is an estimate. The RTL of
-release 1.0 stays frozen at b372000, and release 1.1's RTL is that RTL with
-`eco/read_limit_rtl.patch`, frozen at fbbd5d3, for `READ_LIMIT` (`doc/plan.rst`, Read limit).
+`make` in a clean checkout at 96bdf6b with every stage up to date by content hash, and its
+sign-off runs with `--record` and then `--release` (record `runs/release-1.1.rst`). The bench
+figures are from the same record run. The SRAM views are typical only, so timing that rests on
+them is an estimate. The RTL of release 1.0 stays frozen at b372000, and release 1.1's RTL is that
+RTL with `eco/read_limit_rtl.patch`, frozen at fbbd5d3, for `READ_LIMIT` (`doc/plan.rst`, Read
+limit).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,24 +32,24 @@ release 1.0 stays frozen at b372000, and release 1.1's RTL is that RTL with
 | Lookups while duplicates merge | 1 a cycle | 1.000 | bench `+test=workload`, release-1.1 |
 | Lookup latency, uncontended | at most 6 cycles | 5 | bench `+test=workload`, release-1.1 |
 | Reads under `READ_LIMIT` 8 | at most 8 a round trip of R + 4 cycles | 8.01 | bench `+test=read_limit`, release-1.1 |
-| Setup at SS, 888.9 ps, both modes | WNS >= 0 | **-16.8 ps** in `func` (46 endpoints, pending), shift met | release-1.1 |
-| Hold at FF, both modes | >= 0 | +1.0 ps | release-1.1 |
+| Setup at SS, 888.9 ps, both modes | WNS >= 0 | +2.1 ps | release-1.1 |
+| Hold at FF, both modes | >= 0 | +1.4 ps | release-1.1 |
 | Outline | 3:2 at 52%, fixed at RTL freeze | 202.5 x 135.0 um, unchanged, 56.5% final | release-1.1 |
-| SLVT share | at most 35% of cells | 7.1% | release-1.1, clock report |
-| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 193.3 to 246.3 ps at SS, 129.9 to 168.3 ps at FF (extracted) | release-1.1, clock report |
-| Clock skew, same points | at most 80 ps | 53.0 ps at SS, 38.4 ps at FF | release-1.1, clock report |
+| SLVT share | at most 35% of cells | 7.0% | release-1.1, clock report |
+| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 190.6 to 243.5 ps at SS, 128.0 to 167.6 ps at FF (extracted) | release-1.1, clock report |
+| Clock skew, same points | at most 80 ps | 52.9 ps at SS, 39.6 ps at FF | release-1.1, clock report |
 | Hold buffers | under 10% of cell area | 5.10% | release-1.1, clock report |
 | IR drop | at most 3% per rail | 1.51% worst rail at 164.9 mW | release-1.1 |
 | Signal layers | M1 to M7, power on M8 and M9 | M7 top, 0 router violations, DRC and LVS passed | release-1.1 |
-| ECO routing rounds | well under the main route's 2 h 8 min | 30 min 33 s (2,452 nets) and 32 min 19 s (7,395 nets), 0 violations each | release-1.1 |
+| ECO routing rounds | well under the main route's 2 h 8 min | 20 min 28 s (1,705 nets) and 18 min 31 s (2,133 nets), 0 violations each | release-1.1, eco-4 |
 
 ## Closed and open
 
-Release 1.1 is not signed off. Its record run (`signoff run signoff/layton_emb_1_1.toml --record`)
-passed every check but `slack`, which misses setup at SS in the `func` mode by 16.8 ps on 46
-endpoints. That miss stands in `signoff/pending`. The release run with `--release` was not made,
-because the record run ended too late in the session for it. Release 1.0 (route-3) stays signed
-off with SIGNOFF PASS.
+Release 1.1's record run (`make signoff SIGNOFF_FLAGS=--record` in a clean checkout at 96bdf6b)
+gave `SIGNOFF PASS layton_emb_1_1: 31 passed; not applicable: antenna, levels, record`, and the
+project's own checks passed on the same build. The release run (`signoff run
+signoff/layton_emb_1_1.toml --release`) follows on the same build. Release 1.0 (route-3) stays
+signed off with SIGNOFF PASS.
 
 Closed: `READ_LIMIT` in the specification, reviewed (design review, Q1 to Q6), in the RTL as the
 patch in `eco/`, and tested from the specification by the bench with a new run, an assertion in
@@ -56,27 +57,23 @@ every run and six planted faults, all caught; the release 1.0 bench figures unch
 mutants; the functional patch with its proof (`flow/patch.py`), `equiv` against the resynthesized
 RTL and `rtl` against the new RTL; `frozen` against route-3 on ports, pins, pin order, outline,
 placement and the clock tree, with the new sinks and swept gates listed; the ECO routing rounds at
-0 violations, in about half an hour each; hold in both modes at every corner; LVS, gatesim, power,
-the clock report, the scan shift simulation through all 17 chains with the 19 new flops, the view
-check, utilization and the four-state reset check on the RTL and the netlist.
+0 violations in about 20 minutes each, freeing only the held wires at changed cells and pins
+(`runs/eco-4.rst`); setup and hold in both modes at every corner; routing, DRC, LVS, gatesim,
+power, IR, the clock report, the views rebuilt and compared, the scan shift simulation through all
+17 chains with the 19 new flops, the view check, utilization and the four-state reset check on
+the RTL and the netlist.
 
 Open:
 
-- Setup at SS in `func`: -16.8 ps on 46 endpoints of the lookup loop. The ECO's repair round freed
-  every held net over a cell of the nets it routed, which took in 7,042 nets of the start, and
-  their detours slowed the loop. The Vt stage swapped 111 cells to SLVT, but its session reads one
-  extraction for both corners and saw +2.2 ps where sign-off reads -16.8 ps. The next run sets the
-  stage's setup margin from that offset, or narrows the neighbour rule to new and resized cells.
-  A trial at a 25 ps margin (618 swaps) still read -10.8 ps in `signoff --only slack`, so the
-  neighbour rule is the fix to try next.
-- The release run (`--release`) of release 1.1 was not made.
-- The ECO routing round frees far more neighbours than the router must move, and its first round
-  does not connect the new registers' pins on start nets that kept their wires; the repair round
-  does (`runs/release-1.1.rst`, `runs/eco-3.rst`). The router never raised DRT-1231 in these
-  rounds, so its retry ran only on a stand-in message.
+- The patch round does not connect the new registers' pins on start nets that kept their wires
+  (clock leaves, scan enables, chain links); the repair round does (`runs/release-1.1.rst`).
+- The router never raised DRT-1231 in these rounds, so its retry ran only on a stand-in message
+  (`runs/eco-3.rst`). Neither round of the release needed a retry.
+- Setup and hold margins of release 1.1 are small (+2.1 and +1.4 ps at sign-off).
 - Detailed routing of the main flow is still half of its run time.
 - The timing models have scalar input checks, which hold for the SDC's port driver only, no TT
   corner, and were not read into a chip-level timing run (`doc/integration.rst`, Timing models).
+- Bench gaps and surviving mutants of release 1.1 are listed in `runs/release-1.1.rst`.
 
 ## Tools and commands
 
@@ -112,17 +109,18 @@ floorplan, placement, clock tree or main route: no port, pin or timing budget ch
 was reviewed before the RTL (design review, Q1 to Q6), and it lives in `eco/` as patches to the
 release 1.0 RTL and tests, which `make eco_sources` applies to a copy. Release 1.1 has its own
 sign-off configuration, `signoff/layton_emb_1_1.toml`, with the same limits and a `[frozen]` table
-against route-3. The record is `runs/release-1.1.rst`, and the ECO routing round's own record is
-`runs/eco-3.rst`.
+against route-3. The record is `runs/release-1.1.rst`, and the ECO routing round's own records are
+`runs/eco-3.rst` and `runs/eco-4.rst`.
 
 The patch was found by simulating the route-3 netlist and the resynthesized one from the same
 leaf values and proving the rest equal with ABC: 50 of 24,600 register inputs changed, and the
-patch added 324 cells, swept 122 and stitched the 19 new flops into chains 5 to 9. The ECO then
-routed it in a round that holds every other wire, repaired it on extracted wires (165 buffers
-that keep the patch's loads off the start's nets), routed the repair and swapped 111 cells to
-SLVT on the routed database. Each routing round ended at 0 violations in about half an hour, at
-12 threads, against 2 h 8 min for route-3's main route. The views were rebuilt and committed in
-`handoff/`. The abstract is that of release 1.0 byte for byte.
+patch added 324 cells, swept 122, took the wires off the 138 start nets that lost a pin and
+stitched the 19 new flops into chains 5 to 9. The ECO then routed it in a round that holds every
+other wire, repaired it on extracted wires (165 buffers that keep the patch's loads off the
+start's nets), routed the repair and swapped 23 cells to SLVT on the routed database. Each routing
+round ended at 0 violations in about 20 minutes, at 12 threads, against 2 h 8 min for route-3's
+main route. The views were rebuilt and committed in `handoff/`. The abstract is that of release
+1.0 byte for byte.
 
 ![The patch's cells highlighted in the final layout](runs/patch.png)
 
