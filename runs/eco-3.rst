@@ -218,4 +218,5 @@ What failed or was left unchecked
   shows the round without it.
 - The release 1.0 ECO stage (``flow/eco.tcl``) is unchanged and does not call the script; the
   release 1.1 stages do. Antenna checking was left out: ASAP7 has no antenna rules.
-- The up-front neighbour rule frees more nets than the router must move (see above).
+- The up-front neighbour rule frees more nets than the router must move (see above). eco-4 narrows
+  it to changed cells and moved pins.

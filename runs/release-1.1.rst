@@ -215,27 +215,36 @@ The six planted faults in the new logic are each caught by the bench.
 Sign-off
 ========
 
-The record run (``signoff run signoff/layton_emb_1_1.toml --record -j 14``, 17 min 30 s) in a
-clean checkout of a52c955, whose ``make`` found every stage up to date by content hash::
+The record run (``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14``) in a clean checkout of
+96bdf6b, whose ``make`` found every stage up to date by content hash, ran sign-off
+and then the project's own checks::
 
-   FAIL  slack        35 of 36 items passed, 312 s
-           fail setup/func/SS: -0.01676 ns (at least 0), u_merge_table.g_lookup[0].u_lookup.u_macro/rdata_out[33]
-                to u_merge_table.g_retry[5].u_list_gate.u_icg/ENA; 46 of 23236 endpoints miss, by 0.3295 ns in all
-   PASS  equiv        6 of 6 items passed, 324 s
-   PASS  rtl          6 of 6 items passed, 932 s
-   PASS  frozen       7 of 7 items passed, 476 s
-   PASS  rebuilt      7 of 7 items passed, 4 s
-   PASS  faults       6 of 6 items passed, 157 s
-   SIGNOFF FAIL layton_emb_1_1 (not signed off): 30 passed; failed: slack; not applicable: antenna, levels, record
+   PASS  slack        36 of 36 items passed, 220 s
+   PASS  equiv        6 of 6 items passed, 233 s
+   PASS  frozen       7 of 7 items passed, 313 s
+   PASS  lvs          7 of 7 items passed, 451 s
+   PASS  rtl          6 of 6 items passed, 742 s
+   PASS  drc          3 of 3 items passed, 748 s
+   PASS  routing      6 of 6 items passed, 875 s
+   PASS  rebuilt      7 of 7 items passed, 3 s
+   PASS  faults       6 of 6 items passed, 143 s
+   SIGNOFF PASS layton_emb_1_1: 31 passed; not applicable: antenna, levels, record
+
+@RELEASE@
 
 The summary and the worst setup and hold paths are in ``excerpts/release11_summary.txt``,
-``excerpts/release11_func_setup_SS.txt`` and ``excerpts/release11_func_hold_FF.txt``. The patch's
-cells are highlighted in ``patch.png``. The setup miss stands in ``signoff/pending``. The other figures: hold +1.0 ps at FF in both modes,
-IR drop 1.51% at 164.9 mW, 406,586 um of signal wire, 0 router violations, DRC and LVS passed.
-The project's own checks passed on the same build: the scan shift simulation through all 17
-chains, the view check, utilization (56.5%), and the four-state reset check on the RTL and on the
-netlist. The release run (``--release``) was not made: signoff refuses ``--record`` and
-``--release`` in one run, and the record run ended too late in the session for a second one.
+``excerpts/release11_func_setup_SS.txt`` and ``excerpts/release11_func_hold_FF.txt``, and the
+release run's summary in ``excerpts/release11_release_summary.txt``. The patch's cells are
+highlighted in ``patch.png``. The other figures of the record run: hold +1.4 ps at FF in both
+modes, setup +3,636.9 ps in ``shift``, IR drop 1.51% at 164.9 mW, 406,967 um of signal wire,
+0 router violations, DRC and LVS passed, utilization 56.5%. The project's own checks passed on the
+same build: the scan shift simulation through all 17 chains (10,625 scan flops), the clock report
+of both corners, the view check, utilization, and the four-state reset check on the RTL and on the
+netlist. ``signoff/pending`` is empty.
+
+The first build's record run (a52c955) failed ``slack`` only, by 16.8 ps (above); the second
+build's (098a61f) failed ``routing``, ``drc`` and ``lvs`` (eco-4). ``runs/signoff.csv`` holds the
+record of 96bdf6b.
 
 What failed or went unchecked
 =============================

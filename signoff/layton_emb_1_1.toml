@@ -119,7 +119,7 @@ built = "build/views/layton_emb_clock_*.txt"
 [[fault]]
 name = "model_without_margins"
 build = "cp build/views/raw/layton_emb_func_slow.lib build/views/layton_emb_func_slow.lib"
-command = "scripts/check_views --model func_slow --work build/check_views_fault"
+command = "scripts/check_views --model func_slow --work build/check_views_fault --odb build/flow/results/asap7/layton_emb/v1_1/6_final.odb --spef build/flow/results/asap7/layton_emb/v1_1/6_final.spef"
 says = "more optimistic than the block"
 release = true
 needs = ["build/flow/results/asap7/layton_emb/v1_1/6_final.odb", "build/flow/results/asap7/layton_emb/v1_1/6_final.spef",

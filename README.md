@@ -92,7 +92,7 @@ Python 3. `make model` also needs Debian's `rumur`.
 | `make ci` | what `.ci/run` runs: test, place, early and the floorplan check |
 | `make model` | the Murphi models (outside CI) |
 | `make final` | release 1.0's flow to GDS (route-3), the start of the release 1.1 ECO |
-| `make release`, `make views` | the release 1.1 ECO on that database (patch, routing rounds, repair, Vt swap, finish), and the hand-off views in `build/views/` |
+| `make release`, `make views` | the release 1.1 ECO on that database (patch, routing rounds, repair, Vt swap, decap check, finish), and the hand-off views in `build/views/` |
 | `make check_views` | the abstract, and every port of the four timing models under a wrapper with the port budgets, against the block's own timing |
 | `make routed_image` | the pictures of the final layout and of the patch's cells |
 | `make signoff` | the whole flow to GDS with the release 1.1 ECO, the views, the full sign-off run of `signoff/layton_emb_1_1.toml` and the project's own checks (scan shift, clock report, view check, utilization, four-state reset); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
