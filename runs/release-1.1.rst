@@ -230,7 +230,24 @@ and then the project's own checks::
    PASS  faults       6 of 6 items passed, 143 s
    SIGNOFF PASS layton_emb_1_1: 31 passed; not applicable: antenna, levels, record
 
-@RELEASE@
+The release run (``signoff run signoff/layton_emb_1_1.toml --release -j 14``) in a clean checkout
+of bd6788f, on the same build (every flow stage up to date by content hash)::
+
+   PASS  rebuilt      7 of 7 items passed, 3 s
+   PASS  frozen       7 of 7 items passed, 352 s
+   PASS  faults       7 of 7 items passed, 148 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS layton_emb_1_1: 32 passed; not applicable: antenna, levels
+
+A first release run at 1a553a7 failed ``faults`` on the clean run of the view check fault::
+
+   ERROR faults       6 of 7 items passed, 158 s
+           error model_without_margins: the command fails without the fault: CHECK VIEWS FAIL
+
+The fault's command left ``scripts/check_views`` at its default database, release 1.0's, which a
+fault's copy of the project does not hold (the copy lacks built files over 1 MB but those named
+under ``needs``). bd6788f passes the release database's ``--odb`` and ``--spef``, the same as
+``make signoff`` does; no check or limit changed.
 
 The summary and the worst setup and hold paths are in ``excerpts/release11_summary.txt``,
 ``excerpts/release11_func_setup_SS.txt`` and ``excerpts/release11_func_hold_FF.txt``, and the

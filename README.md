@@ -19,8 +19,9 @@ are in `runs/`.
 ## Targets
 
 Figures are from release 1.1: route-3's routed database changed by the READ_LIMIT ECO, built by
-`make` in a clean checkout at 96bdf6b with every stage up to date by content hash, and its
-sign-off runs with `--record` and then `--release` (record `runs/release-1.1.rst`). The bench
+`make` in a clean checkout at 96bdf6b with every stage up to date by content hash, its sign-off
+run with `--record` there and its `--release` run at bd6788f on the same build (record
+`runs/release-1.1.rst`). The bench
 figures are from the same record run. The SRAM views are typical only, so timing that rests on
 them is an estimate. The RTL of release 1.0 stays frozen at b372000, and release 1.1's RTL is that
 RTL with `eco/read_limit_rtl.patch`, frozen at fbbd5d3, for `READ_LIMIT` (`doc/plan.rst`, Read
@@ -45,11 +46,14 @@ limit).
 
 ## Closed and open
 
-Release 1.1's record run (`make signoff SIGNOFF_FLAGS=--record` in a clean checkout at 96bdf6b)
-gave `SIGNOFF PASS layton_emb_1_1: 31 passed; not applicable: antenna, levels, record`, and the
-project's own checks passed on the same build. The release run (`signoff run
-signoff/layton_emb_1_1.toml --release`) follows on the same build. Release 1.0 (route-3) stays
-signed off with SIGNOFF PASS.
+Release 1.1 is signed off. Its record run (`make signoff SIGNOFF_FLAGS=--record` in a clean
+checkout at 96bdf6b) gave `SIGNOFF PASS layton_emb_1_1: 31 passed; not applicable: antenna,
+levels, record`, and the project's own checks passed on the same build. The release run
+(`signoff run signoff/layton_emb_1_1.toml --release`, clean checkout at bd6788f, on the same build)
+gave `SIGNOFF PASS layton_emb_1_1: 32 passed; not applicable: antenna, levels`, with `frozen`,
+`equiv`, `rtl`, `rebuilt` and `faults` passed and `signoff/pending` empty. bd6788f changes only the
+view check fault's command, which named release 1.0's database (`runs/release-1.1.rst`,
+Sign-off). Release 1.0 (route-3) stays signed off with SIGNOFF PASS.
 
 Closed: `READ_LIMIT` in the specification, reviewed (design review, Q1 to Q6), in the RTL as the
 patch in `eco/`, and tested from the specification by the bench with a new run, an assertion in
@@ -120,7 +124,8 @@ other wire, repaired it on extracted wires (165 buffers that keep the patch's lo
 start's nets), routed the repair and swapped 23 cells to SLVT on the routed database. Each routing
 round ended at 0 violations in about 20 minutes, at 12 threads, against 2 h 8 min for route-3's
 main route. The views were rebuilt and committed in `handoff/`. The abstract is that of release
-1.0 byte for byte.
+1.0 byte for byte. On that build the release run gave `SIGNOFF PASS layton_emb_1_1: 32 passed`
+(`runs/excerpts/release11_release_summary.txt`).
 
 ![The patch's cells highlighted in the final layout](runs/patch.png)
 
