@@ -165,6 +165,69 @@ release_vt: release_eco
 release: release_vt
 	$(call release_stage,vt,$(FINAL_INPUTS),final,$(ORFS_RELEASE) do-finish do-gds)
 
+# RELEASE 1.2
+# Release 1.1's design laid out again from synthesis, with spare cells in its base layers. Its
+# synthesis is release 1.1's (the same RTL from build/eco with the same settings), copied from the
+# v1_1 variant, and every later stage runs the main flow's own scripts in a variant of its own, so
+# that no stage of release 1.0 or 1.1 changes its inputs. The spare stage comes between global and
+# detailed placement, and its database is saved.
+R12 = v1_2
+R12_RESULTS = $(BUILD)/results/asap7/layton_emb/$(R12)
+R12_LOGS = $(BUILD)/logs/asap7/layton_emb/$(R12)
+R12_STAMPS = $(BUILD)/stamps/$(R12)
+ORFS_R12 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	FLOW_VARIANT=$(R12) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(ECO_VERILOG)"
+SPARE_INPUTS = flow/spares.py
+
+define r12_stage
+@mkdir -p $(R12_STAMPS)
+@hash=$$( ( cat $(R12_STAMPS)/$(1) 2>/dev/null; echo '$(DONT_USE) $(R12)'; cat $(2) | sha256sum ) | sha256sum | cut -d' ' -f1 ); \
+if [ "$$hash" = "$$(cat $(R12_STAMPS)/$(3) 2>/dev/null)" ]; then \
+	echo "$(R12) $(3): up to date"; \
+else \
+	rm -f $(R12_STAMPS)/$(3) && $(4) && echo $$hash > $(R12_STAMPS)/$(3); \
+fi
+endef
+
+.PHONY: r12_synth r12_floorplan r12_global_place spares r12_place r12_cts r12_grt r12_route
+r12_synth: release_synth
+	$(call r12_stage,none,$(RELEASE_STAMPS)/yosys $(SDC),synth,\
+		mkdir -p $(R12_RESULTS) $(R12_LOGS) && \
+		cp $(RELEASE_RESULTS)/1_2_yosys.v $(RELEASE_RESULTS)/mem.json $(R12_RESULTS)/ && \
+		cp constraints/func.sdc $(R12_RESULTS)/1_2_yosys.sdc && $(ORFS_R12) do-1_synth)
+
+r12_floorplan: r12_synth
+	$(call r12_stage,synth,$(FLOORPLAN_INPUTS),floorplan,\
+		$(ORFS_R12) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=2_0_outline && $(ORFS_R12) do-floorplan)
+
+# Global placement with scan stitching; the spare stage reads the copy that it keeps.
+r12_global_place: r12_floorplan
+	$(call r12_stage,floorplan,$(PLACE_INPUTS),global_place,\
+		$(ORFS_R12) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+		cp $(R12_RESULTS)/3_3_place_gp.odb $(R12_RESULTS)/3_3_place_gp_nospares.odb)
+
+# Spare clusters at places found by query on the global placement, tied and marked dont_touch
+# (flops stay free for the tree builder). The placement's repair and legalization follow.
+spares: r12_global_place
+	$(call r12_stage,global_place,$(SPARE_INPUTS),spares,\
+		openroad -python -exit -no_init flow/spares.py --input $(R12_RESULTS)/3_3_place_gp_nospares.odb \
+			--output $(R12_RESULTS)/3_3_spares.odb > $(R12_LOGS)/3_3_spares.log 2>&1 || \
+		{ tail -n 20 $(R12_LOGS)/3_3_spares.log; exit 1; } && \
+		cp $(R12_RESULTS)/3_3_spares.odb $(R12_RESULTS)/3_3_place_gp.odb)
+
+r12_place: spares
+	$(call r12_stage,spares,flow/config.mk,place,\
+		$(ORFS_R12) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+r12_cts: r12_place
+	$(call r12_stage,place,$(CTS_INPUTS),cts,$(ORFS_R12) do-cts)
+
+r12_grt: r12_cts
+	$(call r12_stage,cts,$(GRT_INPUTS),grt,$(ORFS_R12) do-grt)
+
+r12_route: r12_grt
+	$(call r12_stage,grt,$(ROUTE_INPUTS),route,$(ORFS_R12) do-5_2_route && cp $(R12_RESULTS)/5_2_route.odb $(R12_RESULTS)/5_2_route_pre_eco.odb)
+
 # HAND-OFF VIEWS
 # Abstract, netlist, parasitics, constraints and GDS of the final layout, a timing model of each
 # mode at each corner, and the clock report of each corner. Each model is written in a session of
