@@ -228,21 +228,42 @@ r12_grt: r12_cts
 r12_route: r12_grt
 	$(call r12_stage,grt,$(ROUTE_INPUTS),route,$(ORFS_R12) do-5_2_route && cp $(R12_RESULTS)/5_2_route.odb $(R12_RESULTS)/5_2_route_pre_eco.odb)
 
+# The routed database's repair and fill, then the Vt swap for the last setup misses and the decap
+# check, as in release 1.1, and the finish.
+r12_eco: r12_route
+	$(call r12_stage,route,$(ECO_INPUTS),eco,\
+		$(ORFS_R12) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_extract ECO_PHASE=extract && \
+		$(ORFS_R12) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_PHASE=repair && \
+		$(ORFS_R12) do-5_3_fillcell do-5_route do-5_route.sdc)
+
+r12_vt: r12_eco
+	$(call r12_stage,eco,flow/config.mk flow/eco_vt.tcl flow/eco_vt_apply.py flow/eco_decap.py,vt,\
+		$(ORFS_R12) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_vt_extract ECO_PHASE=extract && \
+		$(ORFS_R12) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_vt ECO_PHASE=swap && \
+		openroad -python -exit flow/eco_vt_apply.py $(R12_RESULTS)/5_3_fillcell.odb $(R12_RESULTS)/5_4_vt_swaps.txt \
+			$(R12_RESULTS)/5_route.odb > $(R12_LOGS)/5_4_vt_apply.log 2>&1 || { tail -n 5 $(R12_LOGS)/5_4_vt_apply.log; exit 1; } && \
+		openroad -python -exit flow/eco_decap.py $(R12_RESULTS)/5_route.odb $(R12_RESULTS)/5_route.odb \
+			> $(R12_LOGS)/5_4_decap.log 2>&1 || { tail -n 5 $(R12_LOGS)/5_4_decap.log; exit 1; })
+
+.PHONY: r12_eco r12_vt release12
+release12: r12_vt
+	$(call r12_stage,vt,$(FINAL_INPUTS),final,$(ORFS_R12) do-finish do-gds)
+
 # HAND-OFF VIEWS
-# Abstract, netlist, parasitics, constraints and GDS of the final layout, a timing model of each
-# mode at each corner, and the clock report of each corner. Each model is written in a session of
-# its own, all four side by side, and then gets the block's derated timing at its ports from
-# scripts/model_margins.
+# Abstract, netlist, parasitics, constraints and GDS of release 1.2's final layout, a timing model
+# of each mode at each corner, the clock report of each corner and the spare map. Each model is
+# written in a session of its own, all four side by side, and then gets the block's derated timing
+# at its ports from scripts/model_margins.
 VIEWS = build/views
 VIEW_MODELS = func_slow func_fast shift_slow shift_fast
 VIEW_CORES ?= 3
 VIEW_FILES = layton_emb.lef layton_emb.v layton_emb.spef $(foreach model,$(VIEW_MODELS),layton_emb_$(model).lib) \
-	layton_emb_clock_slow.txt layton_emb_clock_fast.txt
-views: release
+	layton_emb_clock_slow.txt layton_emb_clock_fast.txt layton_emb_spares.txt
+views: release12
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)/raw
 	@status=0; jobs=""; \
 	for model in $(VIEW_MODELS); do \
-		$(ORFS_RELEASE) NUM_CORES=$(VIEW_CORES) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$model \
+		$(ORFS_R12) NUM_CORES=$(VIEW_CORES) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$model \
 			CORNERS=$${model#*_} VIEW_MODE=$${model%_*} VIEWS_DIR=$(CURDIR)/$(VIEWS) \
 			PROJECT_SDC=$(CURDIR)/constraints/$${model%_*}.sdc > $(VIEWS)/raw/$$model.log 2>&1 & \
 		jobs="$$jobs $$!"; \
@@ -252,15 +273,17 @@ views: release
 	scripts/model_margins $(foreach model,$(VIEW_MODELS),--model $(model)) --views $(VIEWS)
 	@status=0; jobs=""; \
 	for corner in slow fast; do \
-		scripts/clock_report $(RELEASE_RESULTS)/6_final.odb --corner $$corner --spef $(RELEASE_RESULTS)/6_final.spef \
+		scripts/clock_report $(R12_RESULTS)/6_final.odb --corner $$corner --spef $(R12_RESULTS)/6_final.spef \
 			> $(VIEWS)/layton_emb_clock_$$corner.txt & \
 		jobs="$$jobs $$!"; \
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
 	[ $$status = 0 ] || { cat $(VIEWS)/layton_emb_clock_*.txt; echo "views: the clock report failed"; exit 1; }
-	cp $(RELEASE_RESULTS)/6_final.gds $(VIEWS)/layton_emb.gds
-	cp $(RELEASE_RESULTS)/6_final.spef $(VIEWS)/layton_emb.spef
+	cp $(R12_RESULTS)/6_final.gds $(VIEWS)/layton_emb.gds
+	cp $(R12_RESULTS)/6_final.spef $(VIEWS)/layton_emb.spef
 	cp $(SDC) $(VIEWS)/
+	@scripts/spare_map $(R12_RESULTS)/6_final.odb --map $(VIEWS)/layton_emb_spares.txt > $(VIEWS)/raw/spare_map.log 2>&1; \
+		test -s $(VIEWS)/layton_emb_spares.txt || { tail -n 5 $(VIEWS)/raw/spare_map.log; echo "views: the spare map failed"; exit 1; }
 	@for file in $(VIEW_FILES); do test -s $(VIEWS)/$$file || { echo "views: $$file was not written"; exit 1; }; done
 
 clean_flow:
@@ -280,10 +303,13 @@ images: place
 	IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/placement.png QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_init flow/images.tcl
 
-routed_image: release
-	IMAGE_ODB=$(RELEASE_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/routed.png IMAGE_ROUTING=1 IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+routed_image: release12
+	IMAGE_ODB=$(R12_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/routed.png IMAGE_ROUTING=1 IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_init flow/images.tcl
-	IMAGE_ODB=$(RELEASE_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/patch.png IMAGE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
-		IMAGE_HIGHLIGHT="$(RELEASE_RESULTS)/5_2_patch.cells.txt $(RELEASE_RESULTS)/5_2_repair.cells.txt" \
-		openroad -gui -no_init flow/images.tcl
+	scripts/spare_map $(R12_RESULTS)/6_final.odb --map $(BUILD)/spares.txt > /dev/null; test -s $(BUILD)/spares.txt
+	awk '/^spare_/ { print $$1; split($$1, part, "_"); tie["spare_" part[2] "_tie_logic"]; tie["spare_" part[2] "_tie_flop"] } \
+		END { for (name in tie) print name }' $(BUILD)/spares.txt > $(BUILD)/spares.cells.txt
+	IMAGE_ODB=$(R12_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/spares.png IMAGE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
+		IMAGE_HIGHLIGHT="$(CURDIR)/$(BUILD)/spares.cells.txt" openroad -gui -no_init flow/images.tcl
+
 -include signoff/signoff.mk

@@ -1014,6 +1014,121 @@ and ``scan_out`` is tied to 0 in the RTL until then. The four ``reset_sync`` flo
 unscanned flops. ASAP7 scan flops have QN only, so the chains invert. A chain load takes about
 5.3 us at 100 MHz.
 
+Spare cells
+===========
+
+From release 1.2 the base layers hold spare clusters, so that a logic fix after the base layers
+are made can be done in metal alone. The cells were chosen for the fixes this design is likely to
+need: a changed compare or count in a control unit, one more term in a select, an extra state
+bit, or a slow net buffered again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Area (um2)
+     - Use
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - 0.087 each
+     - any small function, gating a valid or an enable
+   * - ``inv``
+     - ``INVx2``
+     - 2
+     - 0.058 each
+     - polarity, and with a NAND or NOR any two-input function; two in series add delay on a hold path
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 0.146 each
+     - a term added to a decode or a next-state equation in one stage
+   * - ``xnor2``
+     - ``XNOR2x2``
+     - 1
+     - 0.160
+     - an equality bit of a compare, such as a tag or a count against a limit
+   * - ``ao22``
+     - ``AO22x1``
+     - 1
+     - 0.131
+     - a two-input select with one inverter on the select, since the library has no two-input mux
+   * - ``buf``
+     - ``BUFx8``
+     - 1
+     - 0.175
+     - a long or heavily loaded net
+   * - ``flop``
+     - ``SDFHx1``
+     - 1
+     - 0.365
+     - a new state bit, of the design's own scan flop
+   * - tie
+     - ``TIELOx1``
+     - 2
+     - 0.044 each
+     - one for the gates' inputs, one for the flop's pins
+
+A cluster is 12 cells and 1.50 um2. Its cells use the LVT flavour of the rest of the logic.
+
+Ties
+----
+
+Every spare input is on one of its cluster's two ``TIELOx1`` cells, never on a rail, and every
+spare output is left open. The flop's ``D``, ``SI``, ``SE`` and ``CLK`` are on the second tie, so
+a spare flop has no clock and is not a sink of the tree. The clock report lists spare flops
+apart and counts a spare flop as a sink once its ``CLK`` is on a clock net.
+
+A fix that uses a spare flop takes its ``CLK`` off the tie and onto the nearest leaf net of the
+``clk`` tree (a ``clknet_*`` net driven by a ``clkbuf_leaf_*`` buffer). The leaf then drives one
+more pin, a few ps of wire later than its other sinks, and the flop is counted under the
+insertion and skew limits. For full scan, ``SE`` goes to the nearest ``scan_en`` net and the flop
+is put in a chain between two neighbouring chain flops: the first one's ``QN`` drives the spare's
+``SI`` and the spare's ``QN`` drives the second one's ``SI``. The chain then inverts once more, and
+the chain list is updated with it. A shift link needs hold margin at FF, so the two inverters of
+the cluster may be put in series on it.
+
+Keeping the spares
+------------------
+
+The gates, the ties and the tie nets are marked ``dont_touch``, so repair, the tree's repair,
+hold repair and the routed database's repair leave them alone. The flops are left free, because
+the tree builder stops on a ``dont_touch`` flop (ODB-0370). A spare flop is on no timing path,
+since its inputs are constant and its output is open, so no repair has a reason to change it.
+Fill and decap cells go only into the gaps that placement leaves. ``scripts/spare_map`` checks
+the final database.
+
+Amount and spread
+-----------------
+
+The spares take between 1% and 2% of the standard cell area (9,889 um2 in release 1.1, fill and
+decap excluded), and every standard cell has a whole cluster within 20 um. A cluster is whole
+when it holds a free spare of every kind, and the distance is measured along the axes
+(Manhattan) from the cell's centre to the centre of the cluster's farthest cell.
+
+The spare stage runs after global placement and before the placement's repair and legalization.
+It divides the core into 1 um squares and marks every square on a row with room for a cluster,
+so that cells that the tree and the repairs add later are reached too. The clusters are placed
+so that every such square is within 15 um of a cluster's centre. That leaves 5 um for the
+cluster's own spread (three rows of 2.4 um), the 1 um squares and the legalizer's moves. Lattice
+points 15 um apart along the axes seed a greedy cover, which adds clusters where the most
+squares are still unreached (mostly in the channels between the macros), and clusters that
+others make redundant are dropped. On release 1.0's global placement this gave 77 clusters.
+
+Four more clusters go to the centre of the cells of the lookup loop (``merge_table``),
+``rsp_ingress``, ``req_issue`` and ``cfg_regs``. These units hold the dense control logic that
+the likeliest fixes touch, as the ``READ_LIMIT`` change did, and a second cluster lets such a fix
+take twice the gates without long wires. With 81 clusters the spares are about 122 um2, near
+1.2% of the cell area.
+
+``scripts/spare_map`` lists every spare with its kind, place, state and tie, and gives the count
+and area of each kind, the share of the cell area and the largest distance to a whole cluster.
+It fails when the share leaves 1% to 2%, when the distance exceeds 20 um, or when a spare input
+is open or on a rail. Given a point (``--near X Y``) or a net (``--net NAME``), it lists the
+nearest free spares of each kind for a fix.
+
 Verification
 ============
 

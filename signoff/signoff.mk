@@ -1,6 +1,6 @@
 # SIGN-OFF
 # signoff is the installed sign-off command. Each run gets its own folder, since a run empties it.
-SIGNOFF_CONFIG = signoff/layton_emb_1_1.toml
+SIGNOFF_CONFIG = signoff/layton_emb_1_2.toml
 BASE_CONFIG = signoff/layton_emb.toml
 SIGNOFF_CORES ?= 8
 # --record for a run whose figures go into runs/signoff.csv
@@ -9,8 +9,8 @@ PLACED_ODB = build/flow/results/asap7/layton_emb/base/3_place.odb
 
 .PHONY: test early ci signoff
 
-# The README's test command: lock, design, bench, coverage and mutants of release 1.1, and the bench
-# of release 1.0.
+# The README's test command: lock, design, bench, coverage and mutants of release 1.2 (release 1.1's
+# RTL and bench), and the bench of release 1.0.
 test: eco_sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/test
 	signoff run $(BASE_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/test_base
@@ -21,16 +21,17 @@ early: place
 ci: test early check_floorplan
 	@echo "CI PASS"
 
-# The whole sign-off on the final layout, then the project's own checks. Every step runs, and the
-# target fails at the end if any of them failed.
-FINAL = build/flow/results/asap7/layton_emb/$(RELEASE)/6_final
-signoff: release views
+# The whole sign-off on release 1.2's final layout, then the project's own checks. Every step runs,
+# and the target fails at the end if any of them failed.
+FINAL = build/flow/results/asap7/layton_emb/$(R12)/6_final
+signoff: release12 views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/layton_emb_1_1 || status=1; \
-	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(FINAL).odb SCAN_CHAINS=$(RELEASE_RESULTS)/scan_chains.txt || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/layton_emb_1_2 || status=1; \
+	scripts/scan_shift_sim $(FINAL).odb $(R12_RESULTS)/scan_chains.txt || status=1; \
 	cat build/views/layton_emb_clock_slow.txt build/views/layton_emb_clock_fast.txt; \
-	$(MAKE) --no-print-directory check_views VIEW_RESULTS=$(RELEASE_RESULTS) || status=1; \
+	$(MAKE) --no-print-directory check_views VIEW_RESULTS=$(R12_RESULTS) || status=1; \
 	scripts/utilization $(FINAL).odb || status=1; \
+	scripts/spare_map $(FINAL).odb || status=1; \
 	scripts/reset_x_check --files $(ECO_VERILOG) || status=1; \
-	scripts/reset_x_check --netlist build/flow/results/asap7/layton_emb/$(RELEASE)/1_2_yosys.v || status=1; \
+	scripts/reset_x_check --netlist $(R12_RESULTS)/1_2_yosys.v || status=1; \
 	exit $$status
