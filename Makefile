@@ -22,7 +22,7 @@ ECO_INPUTS = flow/config.mk flow/eco.tcl
 FINAL_INPUTS = flow/config.mk flow/final.tcl
 
 .PHONY: all synth floorplan place cts grt route eco final views units images routed_image clean_flow
-all: release
+all: release12
 
 -include model/model.mk
 -include scripts/checks.mk

@@ -210,6 +210,34 @@ The chip times shift through the ``shift`` model (see Timing models below), or w
 on every port. Chain 16 shifts on ``pclk``, and its ``scan_in[16]`` and ``scan_out[16]`` are timed
 against ``pclk``. In function, ``scan_en`` and ``test_mode`` are held at 0.
 
+Spare cells
+===========
+
+From release 1.2 the base layers hold spare clusters for fixes made in metal alone. Each cluster
+has a NAND2, a NOR2, two inverters, an AOI22, an OAI22, an XNOR2, an AO22, a BUFx8 and one scan
+flop (``SDFHx1``), with every input on one of the cluster's two ``TIELOx1`` cells and every
+output open. The clusters are spread so that every standard cell has a whole cluster within
+20 um along the axes. The cell list, the reasons and the amount are in *Layton-EMB plan*, section
+Spare cells.
+
+The spare map, ``handoff/layton_emb_spares.txt``, lists every spare with its kind, master, centre,
+orientation, state (free or used) and tie cell, then the count and area of each kind and the
+figures. ``scripts/spare_map`` writes it from a database and finds the spares for a fix::
+
+   scripts/spare_map build/flow/results/asap7/layton_emb/v1_2/6_final.odb --near 120.5 64.0
+   scripts/spare_map build/flow/results/asap7/layton_emb/v1_2/6_final.odb --net u_req_issue.grant
+
+Both list the nearest free spares of each kind, by distance along the axes from the point or from
+the centre of the net's pins.
+
+A metal-only fix changes the signal wiring on M1 to M7 and the vias V1 to V6, and nothing else:
+no cell, no cell-internal shape, no via V0 and no power rail or strap. It takes each chosen spare
+input off its tie net, connects it and the spare's output to the logic, and routes those nets
+again while every other wire is held. A spare flop also goes onto the nearest ``clk`` leaf net
+(its ``CLK`` then counts in the clock report) and, for full scan, onto the nearest ``scan_en``
+net and into a chain between two neighbours, as the plan describes. The fix is then signed off
+like any release: timing at both corners on the new extraction, DRC, LVS and the spare map.
+
 Port timing
 ===========
 
@@ -318,6 +346,9 @@ in this document are route-3's, and release 1.1's are in its record (``runs/rele
      - ``layton_emb_clock_slow.txt``, ``layton_emb_clock_fast.txt``
      - insertion at every flop and SRAM clock pin at SS and at FF, skew, and hold buffer area
        against cell area
+   * - Spare map
+     - ``layton_emb_spares.txt``
+     - every spare cell with its place, state and tie, and the spare figures
 
 Timing models
 =============

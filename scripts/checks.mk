@@ -7,10 +7,13 @@ CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 CLOCK_SPEF_SLOW ?=
 CLOCK_SPEF_FAST ?=
 
-.PHONY: check_floorplan scan_shift clock_report
+.PHONY: check_floorplan check_floorplan_1_2 scan_shift clock_report
 
 check_floorplan: place
 	scripts/check_floorplan $(RESULTS)/3_place.odb --config flow/config.mk
+
+check_floorplan_1_2: r12_place
+	scripts/check_floorplan $(R12_RESULTS)/3_place.odb --config flow/config.mk
 
 scan_shift: place
 	scripts/scan_shift_sim $(SCAN_NETLIST) $(SCAN_CHAINS)

@@ -5,7 +5,7 @@ BASE_CONFIG = signoff/layton_emb.toml
 SIGNOFF_CORES ?= 8
 # --record for a run whose figures go into runs/signoff.csv
 SIGNOFF_FLAGS ?=
-PLACED_ODB = build/flow/results/asap7/layton_emb/base/3_place.odb
+PLACED_ODB = build/flow/results/asap7/layton_emb/v1_2/3_place.odb
 
 .PHONY: test early ci signoff
 
@@ -15,10 +15,10 @@ test: eco_sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/test
 	signoff run $(BASE_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/test_base
 
-early: place
+early: r12_place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(SIGNOFF_CORES) --out build/signoff/early
 
-ci: test early check_floorplan
+ci: test early check_floorplan_1_2
 	@echo "CI PASS"
 
 # The whole sign-off on release 1.2's final layout, then the project's own checks. Every step runs,
