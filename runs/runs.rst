@@ -214,7 +214,8 @@ an estimate.
      - 9,888.7
      - :doc:`release-1.1`
 
-Checks that are not flow runs are recorded in :doc:`checks-1`.
+Checks that are not flow runs are recorded in :doc:`checks-1`, and the release 1.1 bench gaps and
+surviving mutants in :doc:`bench-1`.
 
 RTL freeze
 ==========
