@@ -228,12 +228,18 @@ r12_grt: r12_cts
 r12_route: r12_grt
 	$(call r12_stage,grt,$(ROUTE_INPUTS),route,$(ORFS_R12) do-5_2_route && cp $(R12_RESULTS)/5_2_route.odb $(R12_RESULTS)/5_2_route_pre_eco.odb)
 
-# The routed database's repair and fill, then the Vt swap for the last setup misses and the decap
-# check, as in release 1.1, and the finish.
+# The routed database's repair on extracted wires, a routing round for what it changed that holds
+# every other wire (the main flow's own round walks every region of the die again, see route-3),
+# and fill. Then the Vt swap for the last setup misses and the decap check, as in release 1.1, and
+# the finish.
+R12_ECO_INPUTS = flow/config.mk flow/route_repair.tcl flow/eco_route.tcl
 r12_eco: r12_route
-	$(call r12_stage,route,$(ECO_INPUTS),eco,\
-		$(ORFS_R12) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_extract ECO_PHASE=extract && \
-		$(ORFS_R12) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_PHASE=repair && \
+	$(call r12_stage,route,$(R12_ECO_INPUTS),eco,\
+		$(ORFS_R12) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_extract ECO_PHASE=extract && \
+		$(ORFS_R12) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_PHASE=repair && \
+		$(ORFS_R12) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_repair_route \
+			ECO_ROUTE_INPUT=$(CURDIR)/$(R12_RESULTS)/5_2_repair.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(R12_RESULTS)/5_2_route.odb \
+			ECO_ROUTE_CELLS=$(CURDIR)/$(R12_RESULTS)/5_2_repair.cells.txt && \
 		$(ORFS_R12) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 r12_vt: r12_eco
