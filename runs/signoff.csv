@@ -32,3 +32,20 @@ layton_emb_1_1,setup_slack_ns,0.002092
 layton_emb_1_1,synth_cells,62344
 layton_emb_1_1,timed_endpoints,47226
 layton_emb_1_1,wire_length_um,406967
+layton_emb_1_2,bench_cycles_per_lookup,1
+layton_emb_1_2,bench_cycles_per_row,8
+layton_emb_1_2,bench_lookup_latency,5
+layton_emb_1_2,bench_read_limit_rate,8.01
+layton_emb_1_2,cell_area_um2,9943.39
+layton_emb_1_2,core_area_um2,26974.2
+layton_emb_1_2,die_area_um2,27337.5
+layton_emb_1_2,excepted_endpoints,2940
+layton_emb_1_2,exceptions,24
+layton_emb_1_2,hold_slack_ns,0.003234
+layton_emb_1_2,max_delays_ns,10.8889
+layton_emb_1_2,period_ns,0.8889
+layton_emb_1_2,power_mw,162.385
+layton_emb_1_2,setup_slack_ns,0.018688
+layton_emb_1_2,synth_cells,62344
+layton_emb_1_2,timed_endpoints,47218
+layton_emb_1_2,wire_length_um,393127
