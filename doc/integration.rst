@@ -225,10 +225,12 @@ orientation, state (free or used) and tie cell, then the count and area of each 
 figures. ``scripts/spare_map`` writes it from a database and finds the spares for a fix::
 
    scripts/spare_map build/flow/results/asap7/layton_emb/v1_2/6_final.odb --near 120.5 64.0
-   scripts/spare_map build/flow/results/asap7/layton_emb/v1_2/6_final.odb --net u_req_issue.grant
+   scripts/spare_map build/flow/results/asap7/layton_emb/v1_2/6_final.odb --net req_valid
 
 Both list the nearest free spares of each kind, by distance along the axes from the point or from
-the centre of the net's pins.
+the centre of the net's pins (for ``req_valid`` on release 1.2, cluster ``spare_042`` at 11.6 to
+13.4 um). The map of release 1.2 holds 81 clusters of 12 cells, 121.6 um2 in all (1.21% of the
+standard cell area), and the largest distance from a standard cell to a whole cluster is 18.09 um.
 
 A metal-only fix changes the signal wiring on M1 to M7 and the vias V1 to V6, and nothing else:
 no cell, no cell-internal shape, no via V0 and no power rail or strap. It takes each chosen spare
@@ -311,8 +313,9 @@ Views delivered
 The Makefile builds every view from the routed block (``make views``). The abstract, the four
 timing models and the two clock reports are also committed in ``handoff/``, and the release run
 compares them with a new build. The GDS, netlist and SPEF are built only, because of their size.
-Release 1.1's views come from its ECO layout. Its abstract is that of release 1.0, byte for byte,
-since no pin or obstruction changed, while its models and clock reports are new. The port figures
+Release 1.1's views came from its ECO layout, and release 1.2's, now in ``handoff/``, from its new
+layout. Both abstracts are that of release 1.0, byte for byte, since no pin or obstruction
+changed, while the models and clock reports are new. The port figures
 in this document are route-3's, and release 1.1's are in its record (``runs/release-1.1.rst``).
 
 .. list-table::

@@ -1115,7 +1115,8 @@ so that every such square is within 15 um of a cluster's centre. That leaves 5 u
 cluster's own spread (three rows of 2.4 um), the 1 um squares and the legalizer's moves. Lattice
 points 15 um apart along the axes seed a greedy cover, which adds clusters where the most
 squares are still unreached (mostly in the channels between the macros), and clusters that
-others make redundant are dropped. On release 1.0's global placement this gave 77 clusters.
+others make redundant are dropped. On the global placements of release 1.0 and of release 1.2
+this gave 77 clusters.
 
 Four more clusters go to the centre of the cells of the lookup loop (``merge_table``),
 ``rsp_ingress``, ``req_issue`` and ``cfg_regs``. These units hold the dense control logic that

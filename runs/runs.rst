@@ -213,6 +213,37 @@ an estimate.
      - 0 router violations, DRC and LVS passed, SIGNOFF PASS
      - 9,888.7
      - :doc:`release-1.1`
+   * - release-1.2 (placement)
+     - 5e06651 (flow), release 1.1's RTL
+     - global placement, 81 spare clusters, repair and legalization, tree with its repair
+     - +5.3
+     - 0
+     - +8.0
+     - n/a
+     - n/a
+     - 10,057.6 (1.21% spares)
+     - :doc:`release-1.2`
+   * - release-1.2 (global route)
+     - 5e06651 (flow), release 1.1's RTL
+     - global route with repair
+     - +3.9
+     - 0
+     - +10.0
+     - 0
+     - n/a
+     - not read
+     - :doc:`release-1.2`
+   * - release-1.2
+     - baa07b5 (flow), release 1.1's RTL
+     - detailed route, repair on extracted wires, held-wire routing round, fill, finish; record
+       run at bd72226
+     - +18.7
+     - 0
+     - +3.2
+     - 0
+     - 0 router violations, DRC and LVS passed, SIGNOFF PASS (record run)
+     - 9,943.4
+     - :doc:`release-1.2`
 
 Checks that are not flow runs are recorded in :doc:`checks-1`, and the release 1.1 bench gaps and
 surviving mutants in :doc:`bench-1`.

@@ -10,105 +10,136 @@ beats. An APB slave on its own clock holds the table bases, a cap on the reads o
 counters. The block has about 63,000 cells and 18 SRAM macros, placed flat, in a 202.5 x 135.0 um
 outline.
 
-![Final layout, release 1.1](runs/routed.png)
+![Final layout, release 1.2](runs/routed.png)
 
-The specification is `doc/plan.rst` with `doc/interface.rst`, the integration notes are
-`doc/integration.rst`, and the design review is `doc/design_review.rst`. Runs and their records
-are in `runs/`.
+The specification is *Layton-EMB plan* (`doc/plan.rst`) with *Layton-EMB interface*
+(`doc/interface.rst`), the integration notes are `doc/integration.rst`, and the design review is
+`doc/design_review.rst`. Runs and their records are in `runs/`.
 
 ## Targets
 
-Figures are from release 1.1: route-3's routed database changed by the READ_LIMIT ECO, built by
-`make` in a clean checkout at 96bdf6b with every stage up to date by content hash, its sign-off
-run with `--record` there and its `--release` run at bd6788f on the same build (record
-`runs/release-1.1.rst`). The bench
-figures are from the same record run. The SRAM views are typical only, so timing that rests on
-them is an estimate. The RTL of release 1.0 stays frozen at b372000, and release 1.1's RTL is that
-RTL with `eco/read_limit_rtl.patch`, frozen at fbbd5d3, for `READ_LIMIT` (`doc/plan.rst`, Read
-limit).
+Figures are from release 1.2: release 1.1's RTL laid out again from synthesis with spare cells,
+built by `make` with the flow inputs of baa07b5, and its sign-off run with `--record` in a clean
+checkout at bd72226 with every stage up to date by content hash (record `runs/release-1.2.rst`). The bench figures are from the same
+record run. The SRAM views are typical only, so timing that rests on them is an estimate. The RTL
+of release 1.0 stays frozen at b372000, and release 1.1's RTL, which release 1.2 uses unchanged,
+is that RTL with `eco/read_limit_rtl.patch`, frozen at fbbd5d3.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Pooled rows | at most 8 cycles a row | 8.00 | bench `+test=workload`, release-1.1 |
-| Lookups while duplicates merge | 1 a cycle | 1.000 | bench `+test=workload`, release-1.1 |
-| Lookup latency, uncontended | at most 6 cycles | 5 | bench `+test=workload`, release-1.1 |
-| Reads under `READ_LIMIT` 8 | at most 8 a round trip of R + 4 cycles | 8.01 | bench `+test=read_limit`, release-1.1 |
-| Setup at SS, 888.9 ps, both modes | WNS >= 0 | +2.1 ps | release-1.1 |
-| Hold at FF, both modes | >= 0 | +1.4 ps | release-1.1 |
-| Outline | 3:2 at 52%, fixed at RTL freeze | 202.5 x 135.0 um, unchanged, 56.5% final | release-1.1 |
-| SLVT share | at most 35% of cells | 7.0% | release-1.1, clock report |
-| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 190.6 to 243.5 ps at SS, 128.0 to 167.6 ps at FF (extracted) | release-1.1, clock report |
-| Clock skew, same points | at most 80 ps | 52.9 ps at SS, 39.6 ps at FF | release-1.1, clock report |
-| Hold buffers | under 10% of cell area | 5.10% | release-1.1, clock report |
-| IR drop | at most 3% per rail | 1.51% worst rail at 164.9 mW | release-1.1 |
-| Signal layers | M1 to M7, power on M8 and M9 | M7 top, 0 router violations, DRC and LVS passed | release-1.1 |
-| ECO routing rounds | well under the main route's 2 h 8 min | 20 min 28 s (1,705 nets) and 18 min 31 s (2,133 nets), 0 violations each | release-1.1, eco-4 |
+| Pooled rows | at most 8 cycles a row | 8.00 | bench `+test=workload`, release-1.2 |
+| Lookups while duplicates merge | 1 a cycle | 1.000 | bench `+test=workload`, release-1.2 |
+| Lookup latency, uncontended | at most 6 cycles | 5 | bench `+test=workload`, release-1.2 |
+| Reads under `READ_LIMIT` 8 | at most 8 a round trip of R + 4 cycles | 8.01 | bench `+test=read_limit`, release-1.2 |
+| Setup at SS, 888.9 ps, both modes | WNS >= 0 | +18.7 ps | release-1.2 |
+| Hold at FF, both modes | >= 0 | +3.2 ps | release-1.2 |
+| Outline | 3:2 at 52%, fixed at RTL freeze | 202.5 x 135.0 um, unchanged, 56.7% final | release-1.2 |
+| SLVT share | at most 35% of cells | 7.0% | release-1.2, clock report |
+| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 182.9 to 247.2 ps at SS, 123.2 to 164.4 ps at FF (extracted) | release-1.2, clock report |
+| Clock skew, same points | at most 80 ps | 64.2 ps at SS, 41.1 ps at FF | release-1.2, clock report |
+| Hold buffers | under 10% of cell area | 5.06% | release-1.2, clock report |
+| IR drop | at most 3% per rail | 1.35% worst rail at 162.4 mW | release-1.2 |
+| Signal layers | M1 to M7, power on M8 and M9 | M7 top, 0 router violations, DRC and LVS passed | release-1.2 |
+| Spare cells | 1 to 2% of cell area, a whole cluster within 20 um of every cell | 81 clusters, 121.6 um2 (1.21%), 18.09 um at most | release-1.2, spare map |
+
+The 81 spare flops are not clock sinks while they are spare (their clock pins are on tie cells),
+so the clock figures count the 10,577 `clk` and 86 `pclk` sinks of the design.
 
 ## Closed and open
 
-Release 1.1 is signed off. Its record run (`make signoff SIGNOFF_FLAGS=--record` in a clean
-checkout at 96bdf6b) gave `SIGNOFF PASS layton_emb_1_1: 31 passed; not applicable: antenna,
-levels, record`, and the project's own checks passed on the same build. The release run
-(`signoff run signoff/layton_emb_1_1.toml --release`, clean checkout at bd6788f, on the same build)
-gave `SIGNOFF PASS layton_emb_1_1: 32 passed; not applicable: antenna, levels`, with `frozen`,
-`equiv`, `rtl`, `rebuilt` and `faults` passed and `signoff/pending` empty. bd6788f changes only the
-view check fault's command, which named release 1.0's database (`runs/release-1.1.rst`,
-Sign-off). Release 1.0 (route-3) stays signed off with SIGNOFF PASS.
+Release 1.2 passed its record run. The record run (`make signoff SIGNOFF_FLAGS=--record` in a clean
+checkout at bd72226) gave `SIGNOFF PASS layton_emb_1_2: 31 passed; not applicable: antenna,
+levels, record`, and the project's own checks passed on the same build, with `frozen`, `equiv`,
+`rtl` and `rebuilt` passed and `signoff/pending` empty. Releases 1.0 (route-3) and 1.1 stay
+signed off with SIGNOFF PASS. At bd72226 `make final` and `make release` found every stage of
+both up to date by content hash, so building release 1.2 changed none of their inputs.
 
-Closed: `READ_LIMIT` in the specification, reviewed (design review, Q1 to Q6), in the RTL as the
-patch in `eco/`, and tested from the specification by the bench with a new run, an assertion in
-every run and six planted faults, all caught; the release 1.0 bench figures unchanged; coverage and
-mutants; the functional patch with its proof (`flow/patch.py`), `equiv` against the resynthesized
-RTL and `rtl` against the new RTL; `frozen` against route-3 on ports, pins, pin order, outline,
-placement and the clock tree, with the new sinks and swept gates listed; the ECO routing rounds at
-0 violations in about 20 minutes each, freeing only the held wires at changed cells and pins
-(`runs/eco-4.rst`); setup and hold in both modes at every corner; routing, DRC, LVS, gatesim,
-power, IR, the clock report, the views rebuilt and compared, the scan shift simulation through all
-17 chains with the 19 new flops, the view check, utilization and the four-state reset check on
-the RTL and the netlist.
+Closed: release 1.1's RTL laid out again from synthesis with 81 spare clusters, placed after
+global placement by `flow/spares.py` and kept through repair, the tree, hold repair, routing and
+fill; the spare map in `handoff/` with its check and its planted fault (clusters removed), caught;
+`frozen` against route-3 on ports, pins, pin order and outline, and the abstract unchanged byte for
+byte; `equiv` and `rtl` against release 1.1's RTL; setup and hold in both modes at every corner;
+routing, DRC, LVS, gatesim, power, IR, the clock report with the spare flops listed apart, the
+views rebuilt and compared, the scan shift simulation through all 17 chains, the view check,
+utilization and the four-state reset check on the RTL and the netlist; the four `READ_LIMIT` bench
+gaps of release 1.1, each tested and each test seen to fail on a planted fault; and mutants 24, 99
+and 103 shown by formal checks to change no output (`runs/bench-1.rst`).
 
 Open:
 
-- The patch round does not connect the new registers' pins on start nets that kept their wires
-  (clock leaves, scan enables, chain links); the repair round does (`runs/release-1.1.rst`).
-- The router never raised DRT-1231 in these rounds, so its retry ran only on a stand-in message
-  (`runs/eco-3.rst`). Neither round of the release needed a retry.
-- Setup and hold margins of release 1.1 are small (+2.1 and +1.4 ps at sign-off).
-- Detailed routing of the main flow is still half of its run time.
+- Mutants 24, 99 and 103 still survive the sign-off draw, since no output can tell them apart. The
+  formal checks that show this (`tests/formal/run`) are not part of `make test`, and that the
+  pooling control never reads a free row slot (mutant 99) is argued from the RTL, not proved.
+- The bench has no run of its own for the new `READ_LIMIT` tests, since the design check allows 12
+  runs, and a tag reused while its closed request still waits is not tested (`runs/bench-1.rst`).
+- The main flow's own routing round after the routed database's repair (`flow/eco.tcl`) walks the
+  whole die again and did not converge on route-3's trial or on release 1.2, where it was
+  stopped. Release 1.2 routes its repair in the held-wire round instead (`runs/release-1.2.rst`).
+- Clock skew at SS is 64.2 ps, against 52.9 ps on route-3's tree, within the 80 ps limit.
+- The router never raised DRT-1231 in the held-wire rounds, so its retry ran only on a stand-in
+  message (`runs/eco-3.rst`).
 - The timing models have scalar input checks, which hold for the SDC's port driver only, no TT
-  corner, and were not read into a chip-level timing run (`doc/integration.rst`, Timing models).
-- Bench gaps and surviving mutants of release 1.1 are listed in `runs/release-1.1.rst`.
+  corner, and were not read into a chip-level timing run (*Layton-EMB integration notes*, section
+  Timing models).
+- No metal-only fix has yet been made with the spares. The steps are in the integration notes.
+- CI takes about 27 minutes (clean clone of baa07b5 with an empty HOME), over the 20 minutes aimed
+  for.
 
 ## Tools and commands
 
 The project needs the installed `signoff` command, which is the project's sign-off: only its
 SIGNOFF PASS counts as signed off. It also needs OpenROAD-flow-scripts in `$FLOW_HOME` with the
 ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and
-Python 3. `make model` also needs Debian's `rumur`.
+Python 3 with numpy in OpenROAD's Python (Debian's `python3-numpy`). `make model` also needs
+Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: `signoff run signoff/layton_emb_1_1.toml --only lock,design,bench,coverage,mutants`, then the bench of release 1.0 (`signoff/layton_emb.toml --only lock,design,bench`) |
+| `make test` | the test command: `signoff run signoff/layton_emb_1_2.toml --only lock,design,bench,coverage,mutants` (release 1.1's RTL and bench), then the bench of release 1.0 (`signoff/layton_emb.toml --only lock,design,bench`) |
 | `make eco_sources` | the release 1.1 sources: `rtl/`, `tb/` and `model/` with the patches in `eco/`, in `build/eco` |
-| `make place` | synthesis, floorplan, scan swap, power grid, placement and scan stitching in `build/flow/` |
-| `make early` | `signoff run --early` on the placed database |
-| `make check_floorplan`, `make scan_shift` | the project's floorplan and scan checks |
-| `make ci` | what `.ci/run` runs: test, place, early and the floorplan check |
+| `make release_synth` | release 1.1's RTL from `build/eco` synthesized with the flow's settings (variant `v1_1`) |
+| `make r12_place` | release 1.2 to placement (variant `v1_2`): that synthesis, floorplan, scan swap, grid, global placement with scan stitching, the spare stage, repair and legalization |
+| `make early` | `signoff run --early` on release 1.2's placed database |
+| `make check_floorplan_1_2`, `make scan_shift` | the project's floorplan check on release 1.2's placement, and the scan shift check |
+| `make ci` | what `.ci/run` runs: test, release 1.2 to placement, early and the floorplan check |
 | `make model` | the Murphi models (outside CI) |
-| `make final` | release 1.0's flow to GDS (route-3), the start of the release 1.1 ECO |
-| `make release`, `make views` | the release 1.1 ECO on that database (patch, routing rounds, repair, Vt swap, decap check, finish), and the hand-off views in `build/views/` |
+| `make release12`, `make views` | release 1.2 to GDS (tree, global and detailed route, the routed database's repair and fill, Vt swap, decap check, finish), and its hand-off views and spare map in `build/views/` |
 | `make check_views` | the abstract, and every port of the four timing models under a wrapper with the port budgets, against the block's own timing |
-| `make routed_image` | the pictures of the final layout and of the patch's cells |
-| `make signoff` | the whole flow to GDS with the release 1.1 ECO, the views, the full sign-off run of `signoff/layton_emb_1_1.toml` and the project's own checks (scan shift, clock report, view check, utilization, four-state reset); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
+| `scripts/spare_map` | the spare list and figures of a database, its checks, and with `--near X Y` or `--net NAME` the nearest free spares of each kind |
+| `make routed_image` | the pictures of release 1.2's final layout and of its spares |
+| `make signoff` | release 1.2 to GDS, the views, the full sign-off run of `signoff/layton_emb_1_2.toml` and the project's own checks (scan shift, clock report, view check, utilization, spare map, four-state reset); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
+| `make final` | release 1.0's flow to GDS (route-3) |
+| `make release` | the release 1.1 ECO on route-3's database (patch, routing rounds, repair, Vt swap, decap check, finish) |
 
 The flow runs at 12 threads and `signoff` at 8 jobs, both pinned. `build/` may be a link to a
 cache folder. A flow stage reruns when the content of its inputs changes, not their dates.
 
+## Release 1.2
+
+Release 1.2 is release 1.1's design laid out again from synthesis with spare cells in its base
+layers, so that a later logic fix can be made in metal alone. The RTL is release 1.1's, unchanged:
+`make eco_sources` applies the patches in `eco/` to a copy in `build/eco`, `make release_synth`
+synthesizes it with the flow's settings in the variant `v1_1`, and the first stage of the
+variant `v1_2` copies that netlist. Every later stage runs the main flow's own floorplan, grid,
+placement, clock tree, repair and routing scripts in `v1_2`, so no stage of release 1.0 or 1.1
+changes its inputs, and `make final` and `make release` still build them.
+
+A stage after global placement (`flow/spares.py`) places 81 spare clusters, each a NAND2, a
+NOR2, two inverters, an AOI22, an OAI22, an XNOR2, an AO22, a BUFx8 and a scan flop, with every
+input on one of two tie cells and every output open (*Layton-EMB plan*, section Spare cells). Ports, pins,
+pin order and outline are release 1.0's, and the abstract is release 1.0's byte for byte. The
+spare map `handoff/layton_emb_spares.txt` lists every spare, and `scripts/spare_map --near X Y`
+or `--net NAME` gives the nearest free spares for a fix (*Layton-EMB integration notes*, section
+Spare cells). The
+record is `runs/release-1.2.rst`.
+
+![Release 1.2 with its spare cells highlighted](runs/spares.png)
+
 ## Release 1.1
 
 Release 1.1 adds `READ_LIMIT` at 0x008, a cap on the fabric reads outstanding, so that software
-can share the fabric between the 32 engines (`doc/interface.rst`, Fabric request and Registers;
-`doc/plan.rst`, Read limit). It is route-3's routed database changed by ECO alone, with no new
+can share the fabric between the 32 engines (*Layton-EMB interface*, sections Fabric request and
+Registers; *Layton-EMB plan*, section Read limit). It is route-3's routed database changed by ECO alone, with no new
 floorplan, placement, clock tree or main route: no port, pin or timing budget changes. The change
 was reviewed before the RTL (design review, Q1 to Q6), and it lives in `eco/` as patches to the
 release 1.0 RTL and tests, which `make eco_sources` applies to a copy. Release 1.1 has its own
@@ -123,9 +154,10 @@ stitched the 19 new flops into chains 5 to 9. The ECO then routed it in a round 
 other wire, repaired it on extracted wires (165 buffers that keep the patch's loads off the
 start's nets), routed the repair and swapped 23 cells to SLVT on the routed database. Each routing
 round ended at 0 violations in about 20 minutes, at 12 threads, against 2 h 8 min for route-3's
-main route. The views were rebuilt and committed in `handoff/`. The abstract is that of release
-1.0 byte for byte. On that build the release run gave `SIGNOFF PASS layton_emb_1_1: 32 passed`
-(`runs/excerpts/release11_release_summary.txt`).
+main route. Its views were committed in `handoff/` at 664a708, which now holds release 1.2's. The
+abstract is that of release 1.0 byte for byte. On that build the release run gave `SIGNOFF PASS
+layton_emb_1_1: 32 passed` (`runs/excerpts/release11_release_summary.txt`). Its configuration
+compares the views in `handoff/`, so a release run of 1.1 now needs that commit's views.
 
 ![The patch's cells highlighted in the final layout](runs/patch.png)
 
@@ -140,9 +172,9 @@ signoff/layton_emb.toml --release` gave `SIGNOFF PASS layton_emb: 31 passed; not
 
 The delivery is what `make views` writes into `build/views/`: the GDS, the abstract LEF, Liberty
 models of the `func` and `shift` modes at SS and FF, the final netlist with scan chains, SPEF, the
-SDC of each mode and the clock report of each corner, with the integration notes in
-`doc/integration.rst`. The abstract, the four models and the two clock reports are also committed
-in `handoff/`, and every release run compares them with a new build. The GDS, netlist and SPEF
+SDC of each mode, the clock report of each corner and, from release 1.2, the spare map, with the
+integration notes in `doc/integration.rst`. The abstract, the four models, the two clock reports
+and the spare map are also committed in `handoff/`, and every release run compares them with a new build. The GDS, netlist and SPEF
 are built only, because of their size.
 
 Release 1.0 (`runs/release-1.0.rst`) had the same layout with a `func` model only, whose input
