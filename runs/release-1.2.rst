@@ -6,8 +6,8 @@ Release 1.2 is release 1.1's RTL (``rtl/`` with ``eco/read_limit_rtl.patch``, un
 out again from synthesis with spare clusters in its base layers, so that a later fix can be made
 in metal alone. Ports, pins, pin order and outline are those of release 1.0, and the floorplan,
 macro placement, power grid, clock tree settings, repair and routing scripts are the main flow's.
-Figures are from the build with the flow inputs of baa07b5 and its record run in a clean checkout
-at bd72226. The release run is under Sign-off.
+Figures are from the build with the flow inputs of baa07b5, its record run in a clean checkout at
+bd72226 and its release run at bc923e8 on the same build.
 
 What changed from 1.1
 =====================
@@ -117,9 +117,10 @@ gives:
   outside the chains``). Signoff's ``structure``, ``constrained`` and ``equiv`` passed with no entry
   for them.
 - The planted fault ``spare_clusters_removed`` (``tests/faults/drop_spare_clusters.py``) removes
-  the 9 clusters within 40 um of the die's centre. On the legalized trial database of route-3's
-  placement the check then read ``FAIL reach: the cell at 101.06 61.16 um is 52.68 um from a whole
-  cluster, more than 20 um``, and the release run's ``faults`` check runs it on this build.
+  the clusters within 40 um of the die's centre. On a legalized trial database of route-3's
+  placement it removed 9 and the check then read ``FAIL reach: the cell at 101.06 61.16 um is
+  52.68 um from a whole cluster, more than 20 um``. The release run's ``faults`` check ran it on
+  this build, where the check failed with the same message.
 
 Placement and global route
 ==========================
@@ -267,6 +268,15 @@ figures of that run, and the second run above read the same figures.
 The skew at SS grew from 52.9 to 64.2 ps with the new tree, and stays within the 80 ps limit. The
 abstract LEF is release 1.0's byte for byte, and the models and clock reports in ``handoff/``
 are this build's.
+
+The release run, ``signoff run signoff/layton_emb_1_2.toml --release -j 14`` in a clean checkout
+at bc923e8 on the same build, gave::
+
+   SIGNOFF PASS layton_emb_1_2: 32 passed; not applicable: antenna, levels
+
+with ``rebuilt`` (8 of 8), ``record`` (19 of 19) and ``faults`` (8 of 8) passed and
+``signoff/pending`` empty. The spare fault was caught: ``the command exited with 1 and printed
+'from a whole cluster, more than 20 um'`` (``runs/excerpts/release12_release_summary.txt``).
 
 Stage times
 ===========

@@ -236,12 +236,12 @@ an estimate.
    * - release-1.2
      - baa07b5 (flow), release 1.1's RTL
      - detailed route, repair on extracted wires, held-wire routing round, fill, finish; record
-       run at bd72226
+       run at bd72226, release run at bc923e8
      - +18.7
      - 0
      - +3.2
      - 0
-     - 0 router violations, DRC and LVS passed, SIGNOFF PASS (record run)
+     - 0 router violations, DRC and LVS passed, SIGNOFF PASS (record and release runs)
      - 9,943.4
      - :doc:`release-1.2`
 

@@ -19,8 +19,9 @@ The specification is *Layton-EMB plan* (`doc/plan.rst`) with *Layton-EMB interfa
 ## Targets
 
 Figures are from release 1.2: release 1.1's RTL laid out again from synthesis with spare cells,
-built by `make` with the flow inputs of baa07b5, and its sign-off run with `--record` in a clean
-checkout at bd72226 with every stage up to date by content hash (record `runs/release-1.2.rst`). The bench figures are from the same
+built by `make` with the flow inputs of baa07b5, its sign-off run with `--record` in a clean
+checkout at bd72226 with every stage up to date by content hash, and its `--release` run at
+bc923e8 on the same build (record `runs/release-1.2.rst`). The bench figures are from the same
 record run. The SRAM views are typical only, so timing that rests on them is an estimate. The RTL
 of release 1.0 stays frozen at b372000, and release 1.1's RTL, which release 1.2 uses unchanged,
 is that RTL with `eco/read_limit_rtl.patch`, frozen at fbbd5d3.
@@ -47,10 +48,13 @@ so the clock figures count the 10,577 `clk` and 86 `pclk` sinks of the design.
 
 ## Closed and open
 
-Release 1.2 passed its record run. The record run (`make signoff SIGNOFF_FLAGS=--record` in a clean
+Release 1.2 is signed off. Its record run (`make signoff SIGNOFF_FLAGS=--record` in a clean
 checkout at bd72226) gave `SIGNOFF PASS layton_emb_1_2: 31 passed; not applicable: antenna,
-levels, record`, and the project's own checks passed on the same build, with `frozen`, `equiv`,
-`rtl` and `rebuilt` passed and `signoff/pending` empty. Releases 1.0 (route-3) and 1.1 stay
+levels, record`, and the project's own checks passed on the same build. The release run
+(`signoff run signoff/layton_emb_1_2.toml --release`, clean checkout at bc923e8, on the same
+build) gave `SIGNOFF PASS layton_emb_1_2: 32 passed; not applicable: antenna, levels`, with
+`frozen`, `equiv`, `rtl`, `rebuilt` and `faults` (8 of 8, the spare fault among them) passed and
+`signoff/pending` empty. Releases 1.0 (route-3) and 1.1 stay
 signed off with SIGNOFF PASS. At bd72226 `make final` and `make release` found every stage of
 both up to date by content hash, so building release 1.2 changed none of their inputs.
 
@@ -82,8 +86,8 @@ Open:
   corner, and were not read into a chip-level timing run (*Layton-EMB integration notes*, section
   Timing models).
 - No metal-only fix has yet been made with the spares. The steps are in the integration notes.
-- CI takes about 27 minutes (clean clone of baa07b5 with an empty HOME), over the 20 minutes aimed
-  for.
+- CI took about 27 minutes (`.ci/run` on a clean clone of baa07b5 with an empty HOME, CI PASS),
+  over the 20 minutes aimed for. Later commits change views, records and documents only.
 
 ## Tools and commands
 
@@ -131,7 +135,8 @@ pin order and outline are release 1.0's, and the abstract is release 1.0's byte 
 spare map `handoff/layton_emb_spares.txt` lists every spare, and `scripts/spare_map --near X Y`
 or `--net NAME` gives the nearest free spares for a fix (*Layton-EMB integration notes*, section
 Spare cells). The
-record is `runs/release-1.2.rst`.
+record is `runs/release-1.2.rst`. On that build the release run gave `SIGNOFF PASS layton_emb_1_2:
+32 passed` (`runs/excerpts/release12_release_summary.txt`).
 
 ![Release 1.2 with its spare cells highlighted](runs/spares.png)
 
