@@ -86,8 +86,8 @@ Open:
   corner, and were not read into a chip-level timing run (*Layton-EMB integration notes*, section
   Timing models).
 - No metal-only fix has yet been made with the spares. The steps are in the integration notes.
-- CI took about 27 minutes (`.ci/run` on a clean clone of baa07b5 with an empty HOME, CI PASS),
-  over the 20 minutes aimed for. Later commits change views, records and documents only.
+- CI took about 28 minutes (`.ci/run` on a clean clone of 7efe8f9 with an empty HOME, CI PASS),
+  over the 20 minutes aimed for.
 
 ## Tools and commands
 
