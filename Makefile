@@ -255,6 +255,44 @@ r12_vt: r12_eco
 release12: r12_vt
 	$(call r12_stage,vt,$(FINAL_INPUTS),final,$(ORFS_R12) do-finish do-gds)
 
+# RELEASE 1.2.1
+# STATUS.response_error, fixed in metal alone on release 1.2's spare cells. Its RTL and tests are the
+# patches in eco/response_error/, applied to a copy of release 1.1's sources, so that the sources of
+# releases 1.0, 1.1 and 1.2 stay as they are. Its synthesis (files.synth of its sign-off) runs with
+# the flow's settings in a variant of its own.
+R121 = v1_2_1
+R121_SOURCES = build/eco121
+R121_RTL = $(addprefix $(R121_SOURCES)/,$(RTL))
+R121_VERILOG = $(addprefix $(CURDIR)/,$(filter %_pkg.sv,$(R121_RTL)) $(filter-out %_pkg.sv,$(R121_RTL)))
+R121_RESULTS = $(BUILD)/results/asap7/layton_emb/$(R121)
+R121_LOGS = $(BUILD)/logs/asap7/layton_emb/$(R121)
+R121_STAMPS = $(BUILD)/stamps/$(R121)
+ORFS_R121 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	FLOW_VARIANT=$(R121) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(R121_VERILOG)"
+
+define r121_stage
+@mkdir -p $(R121_STAMPS)
+@hash=$$( ( cat $(R121_STAMPS)/$(1) 2>/dev/null; echo '$(DONT_USE) $(R121)'; cat $(2) | sha256sum ) | sha256sum | cut -d' ' -f1 ); \
+if [ "$$hash" = "$$(cat $(R121_STAMPS)/$(3) 2>/dev/null)" ]; then \
+	echo "$(R121) $(3): up to date"; \
+else \
+	rm -f $(R121_STAMPS)/$(3) && $(4) && echo $$hash > $(R121_STAMPS)/$(3); \
+fi
+endef
+
+.PHONY: r121_sources r121_synth
+r121_sources: eco_sources
+	@rm -rf $(R121_SOURCES).new && mkdir -p $(R121_SOURCES).new $(R121_SOURCES)
+	@cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(ECO_SOURCES)/model $(R121_SOURCES).new/
+	@for patch in $(sort $(wildcard eco/response_error/*.patch)); do \
+		echo "patch $$patch"; patch -d $(R121_SOURCES).new -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@rsync -rc --delete $(R121_SOURCES).new/ $(R121_SOURCES)/ && rm -rf $(R121_SOURCES).new
+
+r121_synth: r121_sources
+	$(call r121_stage,none,$(R121_RTL) flow/config.mk flow/canonicalize.tcl flow/synth.tcl,yosys,\
+		$(ORFS_R121) do-yosys-canonicalize do-yosys)
+
 # HAND-OFF VIEWS
 # Abstract, netlist, parasitics, constraints and GDS of release 1.2's final layout, a timing model
 # of each mode at each corner, the clock report of each corner and the spare map. Each model is

@@ -418,8 +418,9 @@ registers and counters are cleared by the core reset, and the APB reset changes 
    * - 0x004
      - ``STATUS``
      - RO
-     -
-     - bit 0 ``idle``, bit 1 ``enable``
+     - bit 2 is 0
+     - bit 0 ``idle``, bit 1 ``enable``, bit 2 ``response_error`` (release 1.2.1 and later, read
+       as 0 before)
    * - 0x008
      - ``READ_LIMIT``
      - RW
@@ -484,6 +485,13 @@ next bag boundary (plan, section Enable).
 ``READ_LIMIT`` may be written at any time, in or out of idle, and a read returns the value
 written. Its effect on requests is given in section Fabric request.
 
+``STATUS.response_error`` tells software that the fabric has returned a row that the design could
+not use. It is set from the cycle after the first response row counted in ``DROPPED`` or
+``PROTOCOL_ERRORS`` since the core reset, and only the core reset clears it. Neither the APB reset
+nor a read changes it, and a write to ``STATUS`` ends with ``apb_pslverr`` as before. A read taken
+in the cycle in which such a row is counted returns the bit as it was before that row, as it
+returns the counters.
+
 Counters
 --------
 
@@ -518,3 +526,8 @@ When ``STATUS.idle`` is 1 and no counter has wrapped since the core reset:
 - ``ROWS_POOLED`` = ``INDICES``,
 - ``RETRIES`` <= ``READS``,
 - ``BAGS_OUT`` is the number of bags taken, each ended by ``last``.
+
+At any time, while neither ``DROPPED`` nor ``PROTOCOL_ERRORS`` has wrapped since the core reset,
+``STATUS.response_error`` is 1 exactly when ``DROPPED`` + ``PROTOCOL_ERRORS`` is above 0. The two
+counters and the bit are read as of the same cycle only by separate accesses, so software compares
+them only while no response arrives.
