@@ -293,8 +293,43 @@ r121_synth: r121_sources
 	$(call r121_stage,none,$(R121_RTL) flow/config.mk flow/canonicalize.tcl flow/synth.tcl,yosys,\
 		$(ORFS_R121) do-yosys-canonicalize do-yosys)
 
+# The fix on release 1.2's final database: flow/spare_fix.py connects the spares that the mapping
+# file names and takes the wires off every net whose pins change, and release 1.1's held-wire round
+# routes those nets alone on M2 to M4 with every other wire held (ECO_ROUTE_HOLD). The final report
+# and the GDS follow.
+R121_FIX_FORM = flow/response_error_fix.toml
+R121_FIX_INPUTS = flow/spare_fix.py $(R121_FIX_FORM) flow/eco_route.tcl flow/config.mk $(R12_STAMPS)/final
+.PHONY: r121_fix release121 r121_fix_timing
+r121_fix: r121_synth release12
+	$(call r121_stage,yosys,$(R121_FIX_INPUTS),fix,\
+		mkdir -p $(R121_LOGS) && \
+		openroad -python -exit -no_init flow/spare_fix.py --input $(R12_RESULTS)/6_final.odb --form $(R121_FIX_FORM) \
+			--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --chains $(R12_RESULTS)/scan_chains.txt \
+			--output $(R121_RESULTS)/6_0_fix.odb --chains-out $(R121_RESULTS)/scan_chains.txt \
+			--nets-out $(R121_RESULTS)/6_0_fix.nets.txt > $(R121_LOGS)/6_0_fix.log 2>&1 || \
+		{ tail -n 20 $(R121_LOGS)/6_0_fix.log; exit 1; } && \
+		: > $(R121_RESULTS)/6_0_fix.cells.txt && \
+		$(ORFS_R121) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_fix_route ECO_ROUTE_HOLD=1 \
+			MAX_ROUTING_LAYER=M4 MIN_CLK_ROUTING_LAYER=M2 ECO_ROUTE_INPUT=$(CURDIR)/$(R121_RESULTS)/6_0_fix.odb \
+			ECO_ROUTE_OUTPUT=$(CURDIR)/$(R121_RESULTS)/6_1_fill.odb ECO_ROUTE_CELLS=$(CURDIR)/$(R121_RESULTS)/6_0_fix.cells.txt && \
+		cp $(R12_RESULTS)/6_final.sdc $(R121_RESULTS)/6_1_fill.sdc && \
+		cp $(R12_RESULTS)/6_final.sdc $(R121_RESULTS)/6_final.sdc && \
+		$(ORFS_R121) do-6_report do-gds)
+
+release121: r121_fix
+
+# Setup and hold through the fix's cells, in each mode at each corner, one session each
+r121_fix_timing: release121
+	@mkdir -p $(R121_LOGS)
+	@for mode in func shift; do for corner in slow fast; do \
+		$(ORFS_R121) run RUN_SCRIPT=$(CURDIR)/flow/fix_timing.tcl RUN_LOG_NAME_STEM=fix_timing_$${mode}_$$corner \
+			CORNERS=$$corner FIX_MODE=$$mode PROJECT_SDC=$(CURDIR)/constraints/$$mode.sdc FIX_FORM=$(CURDIR)/$(R121_FIX_FORM) \
+			FIX_REPORT=$(CURDIR)/$(R121_RESULTS)/fix_timing_$${mode}_$$corner.txt > /dev/null || exit 1; \
+	done; done
+	@grep -h "^fix timing\|^worst slack" $(R121_RESULTS)/fix_timing_*.txt
+
 # HAND-OFF VIEWS
-# Abstract, netlist, parasitics, constraints and GDS of release 1.2's final layout, a timing model
+# Abstract, netlist, parasitics, constraints and GDS of release 1.2.1's final layout, a timing model
 # of each mode at each corner, the clock report of each corner and the spare map. Each model is
 # written in a session of its own, all four side by side, and then gets the block's derated timing
 # at its ports from scripts/model_margins.
@@ -303,11 +338,11 @@ VIEW_MODELS = func_slow func_fast shift_slow shift_fast
 VIEW_CORES ?= 3
 VIEW_FILES = layton_emb.lef layton_emb.v layton_emb.spef $(foreach model,$(VIEW_MODELS),layton_emb_$(model).lib) \
 	layton_emb_clock_slow.txt layton_emb_clock_fast.txt layton_emb_spares.txt
-views: release12
+views: release121
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)/raw
 	@status=0; jobs=""; \
 	for model in $(VIEW_MODELS); do \
-		$(ORFS_R12) NUM_CORES=$(VIEW_CORES) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$model \
+		$(ORFS_R121) NUM_CORES=$(VIEW_CORES) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$model \
 			CORNERS=$${model#*_} VIEW_MODE=$${model%_*} VIEWS_DIR=$(CURDIR)/$(VIEWS) \
 			PROJECT_SDC=$(CURDIR)/constraints/$${model%_*}.sdc > $(VIEWS)/raw/$$model.log 2>&1 & \
 		jobs="$$jobs $$!"; \
@@ -317,16 +352,16 @@ views: release12
 	scripts/model_margins $(foreach model,$(VIEW_MODELS),--model $(model)) --views $(VIEWS)
 	@status=0; jobs=""; \
 	for corner in slow fast; do \
-		scripts/clock_report $(R12_RESULTS)/6_final.odb --corner $$corner --spef $(R12_RESULTS)/6_final.spef \
+		scripts/clock_report $(R121_RESULTS)/6_final.odb --corner $$corner --spef $(R121_RESULTS)/6_final.spef \
 			> $(VIEWS)/layton_emb_clock_$$corner.txt & \
 		jobs="$$jobs $$!"; \
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
 	[ $$status = 0 ] || { cat $(VIEWS)/layton_emb_clock_*.txt; echo "views: the clock report failed"; exit 1; }
-	cp $(R12_RESULTS)/6_final.gds $(VIEWS)/layton_emb.gds
-	cp $(R12_RESULTS)/6_final.spef $(VIEWS)/layton_emb.spef
+	cp $(R121_RESULTS)/6_final.gds $(VIEWS)/layton_emb.gds
+	cp $(R121_RESULTS)/6_final.spef $(VIEWS)/layton_emb.spef
 	cp $(SDC) $(VIEWS)/
-	@scripts/spare_map $(R12_RESULTS)/6_final.odb --map $(VIEWS)/layton_emb_spares.txt > $(VIEWS)/raw/spare_map.log 2>&1; \
+	@scripts/spare_map $(R121_RESULTS)/6_final.odb --map $(VIEWS)/layton_emb_spares.txt > $(VIEWS)/raw/spare_map.log 2>&1; \
 		test -s $(VIEWS)/layton_emb_spares.txt || { tail -n 5 $(VIEWS)/raw/spare_map.log; echo "views: the spare map failed"; exit 1; }
 	@for file in $(VIEW_FILES); do test -s $(VIEWS)/$$file || { echo "views: $$file was not written"; exit 1; }; done
 
