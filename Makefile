@@ -293,25 +293,40 @@ r121_synth: r121_sources
 	$(call r121_stage,none,$(R121_RTL) flow/config.mk flow/canonicalize.tcl flow/synth.tcl,yosys,\
 		$(ORFS_R121) do-yosys-canonicalize do-yosys)
 
-# The fix on release 1.2's final database: flow/spare_fix.py connects the spares that the mapping
-# file names and takes the wires off every net whose pins change, and release 1.1's held-wire round
-# routes those nets alone on M2 to M4 with every other wire held (ECO_ROUTE_HOLD). The final report
-# and the GDS follow.
+# The fix on release 1.2's final database. flow/spare_fix.py connects the spares that the mapping
+# file names. A net routed again whole loses its wire, and a net that only gained loads keeps it.
+# flow/fix_route.py writes the scratch design, in which each such net's new pins form a branch net
+# anchored on a stretch of its old wire, release 1.1's held-wire round (flow/eco_route.tcl, phase
+# scratch) routes every net without a wire on M2 to M4 with every other wire held, and the routed
+# wires are spliced into the fix's database. The final report and the GDS follow.
 R121_FIX_FORM = flow/response_error_fix.toml
-R121_FIX_INPUTS = flow/spare_fix.py $(R121_FIX_FORM) flow/eco_route.tcl flow/config.mk $(R12_STAMPS)/final
+R121_FIX_INPUTS = flow/spare_fix.py flow/fix_route.py $(R121_FIX_FORM) flow/eco_route.tcl flow/config.mk $(R12_STAMPS)/final
+R121_SCRATCH = $(BUILD)/objects/asap7/layton_emb/$(R121)/fix_route
 .PHONY: r121_fix release121 r121_fix_timing
 r121_fix: r121_synth release12
 	$(call r121_stage,yosys,$(R121_FIX_INPUTS),fix,\
-		mkdir -p $(R121_LOGS) && \
+		mkdir -p $(R121_LOGS) $(R121_SCRATCH) && \
 		openroad -python -exit -no_init flow/spare_fix.py --input $(R12_RESULTS)/6_final.odb --form $(R121_FIX_FORM) \
 			--liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM --chains $(R12_RESULTS)/scan_chains.txt \
 			--output $(R121_RESULTS)/6_0_fix.odb --chains-out $(R121_RESULTS)/scan_chains.txt \
 			--nets-out $(R121_RESULTS)/6_0_fix.nets.txt > $(R121_LOGS)/6_0_fix.log 2>&1 || \
 		{ tail -n 20 $(R121_LOGS)/6_0_fix.log; exit 1; } && \
-		: > $(R121_RESULTS)/6_0_fix.cells.txt && \
-		$(ORFS_R121) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_fix_route ECO_ROUTE_HOLD=1 \
-			MAX_ROUTING_LAYER=M4 MIN_CLK_ROUTING_LAYER=M2 ECO_ROUTE_INPUT=$(CURDIR)/$(R121_RESULTS)/6_0_fix.odb \
-			ECO_ROUTE_OUTPUT=$(CURDIR)/$(R121_RESULTS)/6_1_fill.odb ECO_ROUTE_CELLS=$(CURDIR)/$(R121_RESULTS)/6_0_fix.cells.txt && \
+		openroad -python -exit -no_init flow/fix_route.py prepare --input $(R121_RESULTS)/6_0_fix.odb \
+			--nets $(R121_RESULTS)/6_0_fix.nets.txt --scratch-def $(R121_SCRATCH)/scratch.def \
+			--map $(R121_SCRATCH)/scratch.map > $(R121_LOGS)/6_0_fix_prepare.log 2>&1 || \
+		{ tail -n 20 $(R121_LOGS)/6_0_fix_prepare.log; exit 1; } && \
+		: > $(R121_SCRATCH)/release.txt && \
+		$(ORFS_R121) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_fix_route ECO_ROUTE_PHASE=scratch \
+			MAX_ROUTING_LAYER=M4 MIN_CLK_ROUTING_LAYER=M2 ECO_ROUTE_DEF=$(CURDIR)/$(R121_SCRATCH)/scratch.def \
+			ECO_ROUTE_RELEASE=$(CURDIR)/$(R121_SCRATCH)/release.txt ECO_ROUTE_RESULT=$(CURDIR)/$(R121_SCRATCH)/routed.odb \
+			> /dev/null && \
+		grep -q "^ECO ROUTE: 0 violations" $(R121_LOGS)/6_0_fix_route.log && \
+		grep -q "^ECO ROUTE: 0 nets left without wires" $(R121_LOGS)/6_0_fix_route.log || \
+		{ grep "^ECO ROUTE\|ERROR" $(R121_LOGS)/6_0_fix_route.log; echo "fix route: violations or open nets"; exit 1; } && \
+		openroad -python -exit -no_init flow/fix_route.py splice --input $(R121_RESULTS)/6_0_fix.odb \
+			--map $(R121_SCRATCH)/scratch.map --routed $(R121_SCRATCH)/routed.odb \
+			--output $(R121_RESULTS)/6_1_fill.odb > $(R121_LOGS)/6_0_fix_splice.log 2>&1 || \
+		{ tail -n 20 $(R121_LOGS)/6_0_fix_splice.log; exit 1; } && \
 		cp $(R12_RESULTS)/6_final.sdc $(R121_RESULTS)/6_1_fill.sdc && \
 		cp $(R12_RESULTS)/6_final.sdc $(R121_RESULTS)/6_final.sdc && \
 		$(ORFS_R121) do-6_report do-gds)

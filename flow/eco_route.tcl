@@ -128,7 +128,6 @@ if {[env_var_equals ECO_ROUTE_PHASE scratch]} {
   close $channel
   set held 0
   set boxes 0
-  set keepouts 0
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {[$net isSpecial] || $wire eq "NULL"} {
@@ -138,35 +137,9 @@ if {[env_var_equals ECO_ROUTE_PHASE scratch]} {
       odb::dbWire_destroy $wire
       continue
     }
-    set rule [$net getNonDefaultRule]
     set special [odb::dbSWire_create $net ROUTED]
     foreach shape [wire_shapes $wire] {
       lassign $shape kind first x1 y1 x2 y2
-      # A special wire loses its net's rule, so a fix (ECO_ROUTE_HOLD) puts an obstruction around
-      # each metal shape of a net with a rule, as wide as the rule's spacing exceeds the layer's.
-      if {[env_var_equals ECO_ROUTE_HOLD 1] && $rule ne "NULL"} {
-        if {$kind eq "via"} {
-          set metals [lmap box [$first getBoxes] {
-            list [[$box getTechLayer] getName] [expr {$x1 + [$box xMin]}] [expr {$y1 + [$box yMin]}] \
-              [expr {$x1 + [$box xMax]}] [expr {$y1 + [$box yMax]}]
-          }]
-        } else {
-          set metals [list [list $first $x1 $y1 $x2 $y2]]
-        }
-        foreach metal $metals {
-          lassign $metal layer_name a b c d
-          set layer [$tech findLayer $layer_name]
-          if {[$layer getType] ne "ROUTING" || [set layer_rule [$rule getLayerRule $layer]] eq "NULL"} {
-            continue
-          }
-          set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
-          if {$extra > 0} {
-            odb::dbObstruction_create $block $layer [expr {$a - $extra}] [expr {$b - $extra}] \
-              [expr {$c + $extra}] [expr {$d + $extra}]
-            incr keepouts
-          }
-        }
-      }
       if {$kind eq "via"} {
         odb::dbSBox_create $special $first $x1 $y1 COREWIRE
       } elseif {($x2 - $x1) % 2 && ($y2 - $y1) % 2} {
@@ -190,8 +163,7 @@ if {[env_var_equals ECO_ROUTE_PHASE scratch]} {
     if {![routable $net]} continue
     set net
   }]
-  puts "ECO ROUTE: $held nets held as $boxes special boxes, $keepouts obstructions for rule spacing,\
-    [llength $nets] nets to route"
+  puts "ECO ROUTE: $held nets held as $boxes special boxes, [llength $nets] nets to route"
 
   # GLOBAL ROUTE
   source $::env(FASTROUTE_TCL)
@@ -259,9 +231,6 @@ write_def $def
 # nets are not routed again for a neighbour's sake. The attempts below free more where the router
 # still leaves a violation. Cells and pins are bucketed on a 5 um grid so that each wire shape meets
 # only the windows near it.
-# A metal-only fix (ECO_ROUTE_HOLD = 1) holds every wire that it does not change, so no neighbour
-# is freed and a violation ends the round.
-set hold_all [env_var_equals ECO_ROUTE_HOLD 1]
 if {![env_var_exists_and_non_empty ECO_ROUTE_CELLS]} {
   error "ECO ROUTE: ECO_ROUTE_CELLS, the list of added and resized cells, is not set"
 }
@@ -310,7 +279,7 @@ proc via_box {via x y} {
 }
 set neighbours [dict create]
 foreach net [$block getNets] {
-  if {$hold_all || ![movable $net $targets]} {
+  if {![movable $net $targets]} {
     continue
   }
   foreach shape [wire_shapes [$net getWire]] {
@@ -440,7 +409,7 @@ for {set attempt 1} {1} {incr attempt} {
     }
     set cause "left $violations violations"
   }
-  if {$hold_all || [dict size $freed] == 0 || $attempt == 3} {
+  if {[dict size $freed] == 0 || $attempt == 3} {
     error "ECO ROUTE: attempt $attempt $cause, [dict size $freed] more nets to free, see $log"
   }
   set released [lsort -unique [concat $released [dict keys $freed]]]

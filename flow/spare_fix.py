@@ -112,6 +112,20 @@ class Netlist:
             self.compiled[master] = {pin: compile_function(text) for pin, text in pins.items()}
         return self.compiled[master]
 
+    def forces_high(self, master, pin):
+        functions = self.cell_function(master)
+        outputs = list(functions.values())
+        if len(outputs) != 1:
+            return False
+        names, code = outputs[0]
+        others = [name for name in names if name != pin]
+        for pattern in range(1 << len(others)):
+            scope = {name: pattern >> index & 1 for index, name in enumerate(others)}
+            scope[pin] = 1
+            if eval(code, {}, scope) & 1 != 1:
+                return False
+        return pin in names
+
     # Values of every net whose logic depends only on the sources, for all source patterns at once
     # (bit p of a net's value is its level under pattern p).
     def evaluate(self, sources):
@@ -273,6 +287,27 @@ def resolve_taps(netlist, form, spares, chains):
             taps[name] = own[0].getNet()
             moves[name] = own[0]
             how = f"private input {own[0].getMTerm().getName()} of {source.getInst().getName()}, driver of its D pin"
+        elif "or_input" in entry:
+            # Below the register's private data input, the input of its driver that alone forces the
+            # output high and that no other cell reads: a term that a new OR term can join
+            inst = netlist.register(entry["or_input"])
+            source = driver_of(inst.findITerm("D").getNet())
+            data = [iterm for iterm in source.getInst().getITerms()
+                    if iterm.isInputSignal() and iterm.getNet() is not None
+                    and sum(1 for other in iterm.getNet().getITerms() if other.isInputSignal()) == 1]
+            if len(data) != 1:
+                raise FixError(f"tap {name}: the D driver of {entry['or_input']} has {len(data)} private inputs")
+            gate = driver_of(data[0].getNet()).getInst()
+            terms = [iterm for iterm in gate.getITerms()
+                     if iterm.isInputSignal() and iterm.getNet() is not None
+                     and sum(1 for other in iterm.getNet().getITerms() if other.isInputSignal()) == 1
+                     and netlist.forces_high(gate.getMaster().getName(), iterm.getMTerm().getName())]
+            if len(terms) != 1:
+                raise FixError(f"tap {name}: {gate.getName()} has {len(terms)} private inputs that force its output high")
+            taps[name] = terms[0].getNet()
+            moves[name] = terms[0]
+            how = (f"input {terms[0].getMTerm().getName()} of {gate.getName()} ({gate.getMaster().getName()}), an OR "
+                   f"term of the private data input of {entry['or_input']}")
         elif "clock_leaf" in entry:
             # The ungated leaf that clocks most of the unit's flops nearest the spare
             flops = []
@@ -365,6 +400,8 @@ def main():
     chains, ends = read_chains(arguments.chains)
     start_cells = {inst.getName(): (inst.getMaster().getName(), inst.getLocation(), inst.getOrient())
                    for inst in block.getInsts()}
+    start_pins = {net.getName(): {(iterm.getInst().getName(), iterm.getMTerm().getName()) for iterm in net.getITerms()}
+                  for net in block.getNets()}
 
     # SPARES
     spares = {}
@@ -461,18 +498,33 @@ def main():
         raise FixError(f"{len(start_cells)} cells were removed")
 
     # WIRES
+    # A net that only gained loads keeps its wire, and the routing round adds a branch to the new
+    # pins. A net that lost a pin, and every new net, is routed again whole.
+    lines = []
     for name in sorted(changed):
         net = block.findNet(name)
+        pins = {(iterm.getInst().getName(), iterm.getMTerm().getName()) for iterm in net.getITerms()}
+        before = start_pins.get(name)
+        added = sorted(pins - before) if before is not None else None
+        if before is not None and before <= pins and net.getWire() is not None and \
+                all(not block.findInst(inst).findITerm(pin).isOutputSignal() for inst, pin in added):
+            lines.append(f"branch {name} " + " ".join(f"{inst}/{pin}" for inst, pin in added))
+            print(f"net {name}: {len(pins)} pins, wire kept, branch to {len(added)} new pins")
+            continue
         if net.getWire() is not None:
             odb.dbWire.destroy(net.getWire())
         for guide in list(net.getGuides()):
             odb.dbGuide.destroy(guide)
-        print(f"net {name}: {len(net.getITerms())} pins, wire removed")
-    routed = sorted(name for name in changed
-                    if len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) >= 2)
-    Path(arguments.nets_out).write_text("\n".join(routed) + "\n")
+        if len(pins) + len(net.getBTerms()) >= 2:
+            lines.append(f"route {name}")
+            print(f"net {name}: {len(pins)} pins, wire removed, routed again")
+        else:
+            print(f"net {name}: {len(pins)} pin, wire removed")
+    Path(arguments.nets_out).write_text("\n".join(lines) + "\n")
     odb.write_db(db, arguments.output)
-    print(f"SPARE FIX: {len(spares)} spares connected, {len(routed)} nets to route, chain {chain} now "
+    branches = sum(line.startswith("branch") for line in lines)
+    print(f"SPARE FIX: {len(spares)} spares connected, {len(lines) - branches} nets to route whole and "
+          f"{branches} to branch, chain {chain} now "
           f"{ends[chain][0]} flops")
 
 
