@@ -150,3 +150,26 @@ fails = "bench"
 patch = "tests/faults/read_limit_reset.patch"         # the core reset sets the limit to 511
 build = "make r121_sources"
 fails = "bench"
+
+# RESPONSE ERROR FAULTS
+# Each plants one change in the STATUS.response_error patch under eco/response_error/, and make
+# r121_sources applies it with release 1.2.1's other patches.
+[[fault]]
+patch = "tests/faults/response_error_not_sticky.patch" # the bit follows the count pulses, 1 only in the cycle after a row is counted
+build = "make r121_sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/response_error_one_event.patch"  # only a dropped row sets the bit, a framing error alone does not
+build = "make r121_sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/response_error_apb_reset.patch"  # the synchronized APB reset, wired into cfg_regs, clears the bit
+build = "make r121_sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/response_error_wrong_bit.patch"  # STATUS reads the bit at bit 3 and 0 at bit 2
+build = "make r121_sources"
+fails = "bench"
