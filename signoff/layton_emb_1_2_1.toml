@@ -13,12 +13,13 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/$final.odb"
 gds = "$results/6_final.gds"
 
-# The fix starts from release 1.2's final database and changes signal wiring and vias only. The new
-# nets are routed on M2 to M4, so M5 to M7 and V4 to V6 are held as well.
+# The fix starts from release 1.2's final database and changes signal wiring and vias only. Its
+# nets are routed on M2 to M4 and the wires above stay as they were, so every layer from V4 up is
+# held as well: M5 to M7 and V4 to V6 of the signal wiring, and the grid's M8, M9, V7 and V8.
 [frozen]
 start = "build/flow/results/asap7/layton_emb/v1_2/6_final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M5", "M6", "M7", "V4", "V5", "V6"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 # MACROS
 [[macro]]
