@@ -10,10 +10,12 @@ PLACED_ODB = build/flow/results/asap7/layton_emb/v1_2/3_place.odb
 .PHONY: test early ci signoff
 
 # The README's test command: lock, design, bench, coverage and mutants of release 1.2 (release 1.1's
-# RTL and bench), and the bench of release 1.0.
+# RTL and bench), the bench of release 1.0, and the SBY checks of tests/formal on release 1.1's RTL.
+# Each line stops the target when it fails.
 test: eco_sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/test
 	signoff run $(BASE_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/test_base
+	tests/formal/run
 
 early: r12_place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(SIGNOFF_CORES) --out build/signoff/early
