@@ -245,8 +245,9 @@ an estimate.
      - 9,943.4
      - :doc:`release-1.2`
 
-Checks that are not flow runs are recorded in :doc:`checks-1`, and the release 1.1 bench gaps and
-surviving mutants in :doc:`bench-1`.
+Checks that are not flow runs are recorded in :doc:`checks-1`, the release 1.1 bench gaps and
+surviving mutants in :doc:`bench-1`, and the formal checks in ``make test``, the row slot claim of
+mutant 99 and the release 1.2.1 tag reuse test in :doc:`bench-3`.
 
 RTL freeze
 ==========

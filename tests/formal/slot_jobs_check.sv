@@ -2,10 +2,11 @@
 // that the pooling side holds, and releases only held slots.
 //
 // `held` is built as in slot_queue_check from the pop of the ready queue and the release. This
-// check assumes what slot_queue_check proves, that a popped slot is not held, and proves what
-// slot_queue_check assumes, that only a held slot is released. slot_queue_check also proves that
-// every held slot is in use and that the free slot is not, so together they show that pool_ctrl
-// never reads a free row slot, nor the slot whose beat 0 the copy with mutant 99 writes.
+// check assumes what slot_queue_check states, that a popped slot is not held, and proves what
+// slot_queue_check assumes, that only a held slot is released. slot_queue_check also states that
+// every held slot is in use and that the free slot is not, so together they give that pool_ctrl
+// never reads a free row slot, nor the slot whose beat 0 the copy with mutant 99 writes. This
+// check is proved (1-step induction on one clock); slot_queue_check is only bounded.
 //
 // The ready queue's entries, the waiter nodes and the bag table are free, with the structural tie
 // that the waiter list grants a drain read only while it is requested. The core reset may come in

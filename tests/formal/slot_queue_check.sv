@@ -4,10 +4,14 @@
 // `held` is the set of slots that the pooling side (drain_ctrl and pool_ctrl) holds: a slot joins
 // it when the ready queue is popped and leaves it when the slot is released. Both checks build it
 // the same way from the same four signals. This one assumes what slot_jobs_check proves, that only
-// a held slot is released, and proves what slot_jobs_check assumes, that a popped slot is not held.
-// Each assumption constrains only the inputs of its own cycle, and every state has inputs that meet
-// it (no release, no pop), so neither check can use it to rule out a state, and the two together
-// hold in the block.
+// a held slot is released, and checks what slot_jobs_check assumes, that a popped slot is in use and
+// not held. Each assumption constrains only the inputs of its own cycle, and every state has inputs
+// that meet it (no release, no pop), so neither check can use it to rule out a state.
+//
+// slot_queue_bounded.sby runs this check on every trace of 16 cycles from the core reset only. The
+// invariants below are meant to be inductive (each queued slot has one entry, at `position`, and
+// the queue is full only when it names all 32 slots), but 1-step induction with them was still
+// undecided after 400 s (yices), so this side is checked, not proved.
 //
 // The response port and the merge table's answers are free, the core reset may come in any cycle,
 // and test_mode is low (functional mode).

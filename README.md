@@ -67,15 +67,21 @@ routing, DRC, LVS, gatesim, power, IR, the clock report with the spare flops lis
 views rebuilt and compared, the scan shift simulation through all 17 chains, the view check,
 utilization and the four-state reset check on the RTL and the netlist; the four `READ_LIMIT` bench
 gaps of release 1.1, each tested and each test seen to fail on a planted fault; and mutants 24, 99
-and 103 shown by formal checks to change no output (`runs/bench-1.rst`).
+and 103 shown by formal checks to change no output (`runs/bench-1.rst`), which `make test` now
+runs (`runs/bench-3.rst`).
 
 Open:
 
 - Mutants 24, 99 and 103 still survive the sign-off draw, since no output can tell them apart. The
-  formal checks that show this (`tests/formal/run`) are not part of `make test`, and that the
-  pooling control never reads a free row slot (mutant 99) is argued from the RTL, not proved.
+  formal checks that show this run in `make test` (`tests/formal/run`, six SBY checks, about 80 s).
+  That the pooling control never reads a free row slot (mutant 99) is proved for `drain_ctrl` and
+  `pool_ctrl` given that `rsp_ingress` never hands out a slot that they hold (`slot_jobs`), but
+  that side is only checked on traces of 16 cycles from reset (`slot_queue_bounded`), so the claim
+  as a whole is not proved (`runs/bench-3.rst`).
 - The bench has no run of its own for the new `READ_LIMIT` tests, since the design check allows 12
-  runs, and a tag reused while its closed request still waits is not tested (`runs/bench-1.rst`).
+  runs (`runs/bench-1.rst`). A tag reused while its closed request still waits is tested in
+  release 1.2.1's bench (`limit_tag_reuse` in `+test=read_limit`), which `make test` does not run
+  (`runs/bench-3.rst`).
 - The main flow's own routing round after the routed database's repair (`flow/eco.tcl`) walks the
   whole die again and did not converge on route-3's trial or on release 1.2, where it was
   stopped. Release 1.2 routes its repair in the held-wire round instead (`runs/release-1.2.rst`).
@@ -94,12 +100,13 @@ Open:
 The project needs the installed `signoff` command, which is the project's sign-off: only its
 SIGNOFF PASS counts as signed off. It also needs OpenROAD-flow-scripts in `$FLOW_HOME` with the
 ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and
-Python 3 with numpy in OpenROAD's Python (Debian's `python3-numpy`). `make model` also needs
-Debian's `rumur`.
+Python 3 with numpy in OpenROAD's Python (Debian's `python3-numpy`), and for `make test` SBY,
+`yosys-abc`, `yosys-smtbmc` and Yices (`yices-smt2`), which Debian does not package, so `.ci/run`
+stops with `CI FAIL` when one is missing. `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: `signoff run signoff/layton_emb_1_2.toml --only lock,design,bench,coverage,mutants` (release 1.1's RTL and bench), then the bench of release 1.0 (`signoff/layton_emb.toml --only lock,design,bench`) |
+| `make test` | the test command: `signoff run signoff/layton_emb_1_2.toml --only lock,design,bench,coverage,mutants` (release 1.1's RTL and bench), then the bench of release 1.0 (`signoff/layton_emb.toml --only lock,design,bench`), then the SBY checks `tests/formal/run` on release 1.1's RTL (mutants 24, 99 and 103 and the row slot claim); any failed, undecided or missing check fails it |
 | `make eco_sources` | the release 1.1 sources: `rtl/`, `tb/` and `model/` with the patches in `eco/`, in `build/eco` |
 | `make release_synth` | release 1.1's RTL from `build/eco` synthesized with the flow's settings (variant `v1_1`) |
 | `make r12_place` | release 1.2 to placement (variant `v1_2`): that synthesis, floorplan, scan swap, grid, global placement with scan stitching, the spare stage, repair and legalization |
