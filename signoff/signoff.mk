@@ -10,11 +10,13 @@ PLACED_ODB = build/flow/results/asap7/layton_emb/v1_2/3_place.odb
 
 .PHONY: test early ci signoff
 
-# The README's test command: lock, design, bench, coverage and mutants of release 1.2.1, and the
-# bench of release 1.0.
+# The README's test command: lock, design, bench, coverage and mutants of release 1.2.1, the bench
+# of release 1.0, and the SBY checks of tests/formal on release 1.2.1's RTL. Each line stops the
+# target when it fails.
 test: r121_sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/test
 	signoff run $(BASE_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/test_base
+	tests/formal/run
 
 # Release 1.2.1 changes metal alone, so its placement is release 1.2's.
 early: r12_place
