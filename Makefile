@@ -397,13 +397,13 @@ images: place
 	IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/placement.png QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_init flow/images.tcl
 
-routed_image: release12
-	IMAGE_ODB=$(R12_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/routed.png IMAGE_ROUTING=1 IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+routed_image: release121
+	IMAGE_ODB=$(R121_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/routed.png IMAGE_ROUTING=1 IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_init flow/images.tcl
-	scripts/spare_map $(R12_RESULTS)/6_final.odb --map $(BUILD)/spares.txt > /dev/null; test -s $(BUILD)/spares.txt
+	scripts/spare_map $(R121_RESULTS)/6_final.odb --map $(BUILD)/spares.txt > /dev/null; test -s $(BUILD)/spares.txt
 	awk '/^spare_/ { print $$1; split($$1, part, "_"); tie["spare_" part[2] "_tie_logic"]; tie["spare_" part[2] "_tie_flop"] } \
 		END { for (name in tie) print name }' $(BUILD)/spares.txt > $(BUILD)/spares.cells.txt
-	IMAGE_ODB=$(R12_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/spares.png IMAGE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
+	IMAGE_ODB=$(R121_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/spares.png IMAGE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
 		IMAGE_HIGHLIGHT="$(CURDIR)/$(BUILD)/spares.cells.txt" openroad -gui -no_init flow/images.tcl
 
 -include signoff/signoff.mk

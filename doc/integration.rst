@@ -232,6 +232,12 @@ the centre of the net's pins (for ``req_valid`` on release 1.2, cluster ``spare_
 13.4 um). The map of release 1.2 holds 81 clusters of 12 cells, 121.6 um2 in all (1.21% of the
 standard cell area), and the largest distance from a standard cell to a whole cluster is 18.09 um.
 
+Release 1.2.1 took six spares of cluster ``spare_062`` (124.5, 103.3 um) for
+``STATUS.response_error``: the NAND2, both inverters, the AOI22, the AO22 and the scan flop. The
+map marks them used, and the cluster is no longer whole. The largest distance from a standard cell
+to a whole cluster stays 18.09 um, and the use raised it by at most 9.99 um, at 122.04, 104.36 um
+(to 15.34 um).
+
 A metal-only fix changes the signal wiring on M1 to M7 and the vias V1 to V6, and nothing else:
 no cell, no cell-internal shape, no via V0 and no power rail or strap. It takes each chosen spare
 input off its tie net, connects it and the spare's output to the logic, and routes those nets
@@ -239,6 +245,39 @@ again while every other wire is held. A spare flop also goes onto the nearest ``
 (its ``CLK`` then counts in the clock report) and, for full scan, onto the nearest ``scan_en``
 net and into a chain between two neighbours, as the plan describes. The fix is then signed off
 like any release: timing at both corners on the new extraction, DRC, LVS and the spare map.
+
+Masks of release 1.2.1
+----------------------
+
+Release 1.2.1 is release 1.2 with new M1, V1, M2, V2, M3, V3 and M4 masks, seven in all. Every
+mask below M1 (the base layers) and every mask from V4 up (V4 to V8, M5 to M9) is release 1.2's,
+as ``scripts/mask_diff`` shows against release 1.2's final database. M1 and V1 change only where
+a via lands on a spare's pin. A chip that already holds release 1.2's base layers takes release
+1.2.1 with those seven masks.
+
+The next fix
+------------
+
+The next fix starts from release 1.2.1's final database in a flow variant of its own, in the same
+way:
+
+- Write a mapping file like ``flow/response_error_fix.toml``: each tap as a query (a register's
+  pin, a function of ports and registers, an OR input of a register's data path, a clock leaf or a
+  chain hop), and for each spare its cluster, its function and the net on each pin. Find the spares
+  with ``scripts/spare_map --near`` and ``--net``, and take free ones from a cluster near the
+  logic.
+- ``flow/spare_fix.py`` checks each spare free, makes the connections and checks that no cell moved.
+  A net that only gains loads keeps its wire, and every other changed net loses it.
+- ``flow/fix_route.py`` and release 1.1's held-wire round route the changed nets on M2 to M4, with
+  every other wire held. A net that kept its wire gets a branch from a free stretch of it to its
+  new pins, so the wires above M4 and every other net's wires stay as they were.
+- ``scripts/clock_spacing`` must read 0 new shapes closer to a clock net than its rule's spacing,
+  and ``scripts/mask_diff`` lists the masks that changed.
+- Sign off with a configuration of its own, whose ``[frozen]`` table starts from the previous
+  release's final database and holds ``base_layers`` and the layers above the change.
+
+A fix that needs a layer above M4, for a long net or a crowded area, changes more masks. The
+record of the fix names them.
 
 Port timing
 ===========

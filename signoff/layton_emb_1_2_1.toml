@@ -174,3 +174,15 @@ fails = "bench"
 patch = "tests/faults/response_error_wrong_bit.patch"  # STATUS reads the bit at bit 3 and 0 at bit 2
 build = "make r121_sources"
 fails = "bench"
+
+# CLOCK-NET SPACING
+# The fix's routing round holds clock wires as special wires at the technology LEF's spacing, and
+# the routing check does not apply the tree's non-default rule. A database with a new wire planted
+# beside a clock wire at the layer's spacing must fail the project's own count of such shapes.
+[[fault]]
+name = "clock_neighbour_planted"
+build = "openroad -python -exit -no_init tests/faults/plant_clock_neighbour.py build/flow/results/asap7/layton_emb/v1_2_1/6_final.odb"
+command = "scripts/clock_spacing build/flow/results/asap7/layton_emb/v1_2_1/6_final.odb --start build/flow/results/asap7/layton_emb/v1_2/6_final.odb"
+says = "closer than a non-default spacing"
+release = true
+needs = ["build/flow/results/asap7/layton_emb/v1_2_1/6_final.odb", "build/flow/results/asap7/layton_emb/v1_2/6_final.odb"]
