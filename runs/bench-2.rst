@@ -257,7 +257,8 @@ What failed or went unchecked
   bench fails with ``the pclk phase of the first trial did not come again``.
 - No new test has a seed of its own, because the bench is at 12 runs.
 - ``model/test_model.py`` is not run by sign-off or ``make``. It passed when run by hand.
-- The ``faults`` check of sign-off was not run (it is not in ``--only``). The four new plants and
-  the six READ_LIMIT plants were run by hand as described above.
+- The ``faults`` check of sign-off was not run with this change alone (it is not in ``--only``).
+  The four new plants and the six READ_LIMIT plants were run by hand as described above. The
+  first full run of release 1.2.1's configuration then passed ``faults`` with 10 of 10.
 - One STATUS check in ``limit_registers`` (``read_limit`` run) changed, as noted under Bench and
-  model. It is one line outside the tasks held by the other engineer.
+  model. It is one line outside the read-limit tasks themselves.

@@ -129,9 +129,9 @@ The whole ``read_limit`` run with the fault fails earlier, in the tasks before
 Figures
 =======
 
-The release 1.2.1 bench fails every run today on ``STATUS`` bit 2 (``STATUS reads 7, expected 3``),
-which ``response_error_tests.patch`` of the other engineer is to fix. The figures of release 1.2.1
-were therefore taken in scratch copies with a stand-in for that fix (``check_counters`` and
+When this test was written, the release 1.2.1 bench did not yet expect ``STATUS`` bit 2 and failed
+every run on it (``STATUS reads 7, expected 3``). The figures below were therefore first taken in
+scratch copies with a stand-in for ``response_error_tests.patch`` (``check_counters`` and
 ``limit_registers`` expect bit 2 when a row was dropped or had a protocol error), without and with
 this run's patch, same RTL:
 
@@ -155,11 +155,12 @@ this run's patch, same RTL:
      - 11.4 s (limit 40 s)
 
 ``core_reset`` failed in both on ``STATUS`` bit 2 in a check that the stand-in does not cover;
-the other 11 runs passed in both.
+the other 11 runs passed in both. With both patches applied in order (``make r121_sources``),
+all 12 runs pass: see the release 1.2.1 record run below.
 
-``make test SIGNOFF_CORES=4`` (release 1.2's configuration on release 1.1's RTL and bench, then
-release 1.0's bench, then ``tests/formal/run``) passed in 403 s, with other bench runs on the
-machine for part of it. Its last lines::
+``make test SIGNOFF_CORES=4`` (then still release 1.2's configuration on release 1.1's RTL and
+bench, then release 1.0's bench, then ``tests/formal/run``) passed in 403 s, with other bench runs
+on the machine for part of it. Its last lines::
 
    PASS  mutants      2 of 2 items passed, 286 s
    figures: bench_lookup_latency=5 bench_cycles_per_lookup=1 bench_cycles_per_row=8 bench_read_limit_rate=8.01
@@ -171,6 +172,10 @@ machine for part of it. Its last lines::
    formal slot_queue_bounded: SBY  2:31:33 [slot_queue_bounded] DONE (PASS, rc=0)
    formal: 6 passed, 0 failed
 
+``make test`` now runs release 1.2.1's configuration, whose bench holds this test, and
+``tests/formal/run`` reads release 1.2.1's sources (``build/eco121``). The formal checks passed
+there too (``formal: 6 passed, 0 failed``, 78 s).
+
 The mutant check lists the same three survivors (24, 99, 103).
 
 What failed or went unchecked
@@ -178,13 +183,7 @@ What failed or went unchecked
 
 - The ``rsp_ingress`` side of the row slot claim is bounded to 16 cycles, not proved (see above),
   so the claim as a whole is not proved.
-- ``make test`` runs release 1.2's configuration, not release 1.2.1's, so the tag reuse test does
-  not run in it. It runs in ``signoff run signoff/layton_emb_1_2_1.toml --only bench``, which fails
-  today on ``STATUS`` bit 2 until ``response_error_tests.patch`` lands; the test was seen to pass
-  only in a scratch copy with a stand-in for that patch, and was not run after it.
 - The planted faults failed only the lone task or a bounded run; the bench fault is caught earlier
   by other tasks of ``read_limit``, and the drain fault by the bench was not tried.
-- ``tests/formal/run`` reads ``build/eco``. The files it reads are the same in ``build/eco121``
-  (release 1.2.1 changes ``cfg_regs.sv`` only), but nothing checks that they stay so.
 - The order in which B's row follows A's is the fabric model's. A fabric that returned B's row
   first would put B's own row in B's bag and drop A's; the test does not run that order.

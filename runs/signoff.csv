@@ -49,3 +49,20 @@ layton_emb_1_2,setup_slack_ns,0.018688
 layton_emb_1_2,synth_cells,62344
 layton_emb_1_2,timed_endpoints,47218
 layton_emb_1_2,wire_length_um,393127
+layton_emb_1_2_1,bench_cycles_per_lookup,1
+layton_emb_1_2_1,bench_cycles_per_row,8
+layton_emb_1_2_1,bench_lookup_latency,5
+layton_emb_1_2_1,bench_read_limit_rate,8.01
+layton_emb_1_2_1,cell_area_um2,9943.39
+layton_emb_1_2_1,core_area_um2,26974.2
+layton_emb_1_2_1,die_area_um2,27337.5
+layton_emb_1_2_1,excepted_endpoints,2940
+layton_emb_1_2_1,exceptions,24
+layton_emb_1_2_1,hold_slack_ns,0.003234
+layton_emb_1_2_1,max_delays_ns,10.8889
+layton_emb_1_2_1,period_ns,0.8889
+layton_emb_1_2_1,power_mw,162.351
+layton_emb_1_2_1,setup_slack_ns,0.018688
+layton_emb_1_2_1,synth_cells,62446
+layton_emb_1_2_1,timed_endpoints,47222
+layton_emb_1_2_1,wire_length_um,393277
