@@ -183,6 +183,6 @@ fails = "bench"
 name = "clock_neighbour_planted"
 build = "openroad -python -exit -no_init tests/faults/plant_clock_neighbour.py build/flow/results/asap7/layton_emb/v1_2_1/6_final.odb"
 command = "scripts/clock_spacing build/flow/results/asap7/layton_emb/v1_2_1/6_final.odb --start build/flow/results/asap7/layton_emb/v1_2/6_final.odb"
-says = "closer than a non-default spacing"
+says = "CLOCK SPACING FAIL"
 release = true
 needs = ["build/flow/results/asap7/layton_emb/v1_2_1/6_final.odb", "build/flow/results/asap7/layton_emb/v1_2/6_final.odb"]
