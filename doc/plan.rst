@@ -1088,7 +1088,8 @@ insertion and skew limits. For full scan, ``SE`` goes to the nearest ``scan_en``
 is put in a chain between two neighbouring chain flops: the first one's ``QN`` drives the spare's
 ``SI`` and the spare's ``QN`` drives the second one's ``SI``. The chain then inverts once more, and
 the chain list is updated with it. A shift link needs hold margin at FF, so the two inverters of
-the cluster may be put in series on it.
+the cluster may be put in series on it. In release 1.2.1, with the spare flop on the same leaf as
+both neighbours, its two shift links had 15.5 and 21.3 ps of hold at FF without them.
 
 Keeping the spares
 ------------------
@@ -1125,7 +1126,8 @@ take twice the gates without long wires. With 81 clusters the spares are about 1
 1.2% of the cell area.
 
 ``scripts/spare_map`` lists every spare with its kind, place, state and tie, and gives the count
-and area of each kind, the share of the cell area and the largest distance to a whole cluster.
+and area of each kind, the share of the cell area, the largest distance to a whole cluster and the
+most that used clusters have raised it.
 It fails when the share leaves 1% to 2%, when the distance exceeds 20 um, or when a spare input
 is open or on a rail. Given a point (``--near X Y``) or a net (``--net NAME``), it lists the
 nearest free spares of each kind for a fix.

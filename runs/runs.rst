@@ -245,9 +245,43 @@ an estimate.
      - 9,943.4
      - :doc:`release-1.2`
 
+   * - release-1.2.1 trial 2
+     - e52ca06, release 1.2's final database with the fix's edits
+     - 15 nets routed whole on M2 to M4, every other wire held
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - 0 router violations in 168 s; 1 new shape 0.018 um from a clock trunk
+     - unchanged
+     - :doc:`release-1.2.1`
+   * - release-1.2.1 trial 3
+     - e52ca06, as trial 2
+     - routing round with obstructions at the clock rule's spacing
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - 0 router violations, 0 shapes too close, but M5 to M7 and V4 to V6 changed
+     - unchanged
+     - :doc:`release-1.2.1`
+   * - release-1.2.1
+     - ef8948a (flow), release 1.2.1's RTL
+     - fix in metal alone, 9 nets routed whole and 6 branches on M2 to M4, finish; record run at
+       926448d, release run at e6c2fef (the first, at f5d00dc, failed one item of faults)
+     - +18.7
+     - 0
+     - +3.2
+     - 0
+     - 0 router violations, masks M1 to M4 and V1 to V3 changed, DRC and LVS passed, SIGNOFF PASS
+       (record and release runs)
+     - 9,943.4
+     - :doc:`release-1.2.1`
+
 Checks that are not flow runs are recorded in :doc:`checks-1`, the release 1.1 bench gaps and
-surviving mutants in :doc:`bench-1`, and the formal checks in ``make test``, the row slot claim of
-mutant 99 and the release 1.2.1 tag reuse test in :doc:`bench-3`.
+surviving mutants in :doc:`bench-1`, the ``STATUS.response_error`` tests of release 1.2.1 in
+:doc:`bench-2`, and the formal checks in ``make test``, the row slot claim of mutant 99 and the
+release 1.2.1 tag reuse test in :doc:`bench-3`.
 
 RTL freeze
 ==========

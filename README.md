@@ -10,7 +10,7 @@ beats. An APB slave on its own clock holds the table bases, a cap on the reads o
 counters. The block has about 63,000 cells and 18 SRAM macros, placed flat, in a 202.5 x 135.0 um
 outline.
 
-![Final layout, release 1.2](runs/routed.png)
+![Final layout, release 1.2.1](runs/routed.png)
 
 The specification is *Layton-EMB plan* (`doc/plan.rst`) with *Layton-EMB interface*
 (`doc/interface.rst`), the integration notes are `doc/integration.rst`, and the design review is
@@ -18,57 +18,60 @@ The specification is *Layton-EMB plan* (`doc/plan.rst`) with *Layton-EMB interfa
 
 ## Targets
 
-Figures are from release 1.2: release 1.1's RTL laid out again from synthesis with spare cells,
-built by `make` with the flow inputs of baa07b5, its sign-off run with `--record` in a clean
-checkout at bd72226 with every stage up to date by content hash, and its `--release` run at
-bc923e8 on the same build (record `runs/release-1.2.rst`). The bench figures are from the same
-record run. The SRAM views are typical only, so timing that rests on them is an estimate. The RTL
-of release 1.0 stays frozen at b372000, and release 1.1's RTL, which release 1.2 uses unchanged,
-is that RTL with `eco/read_limit_rtl.patch`, frozen at fbbd5d3.
+Figures are from release 1.2.1: release 1.2's final layout with `STATUS.response_error` made from
+six spare cells in metal alone. The layout is the build of the fix stage with the flow inputs of
+ef8948a, and the sign-off figures are from its record run (`make signoff SIGNOFF_FLAGS=--record`
+in a clean checkout at 926448d, every stage up to date by content hash; record
+`runs/release-1.2.1.rst`). The bench figures are from the same run. The SRAM views are typical
+only, so timing that rests on them is an estimate. The RTL of release 1.0 stays frozen at b372000,
+release 1.1's RTL (also release 1.2's) is that RTL with `eco/read_limit_rtl.patch`, frozen at
+fbbd5d3, and release 1.2.1's adds `eco/response_error/response_error_rtl.patch` (76ef31e).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Pooled rows | at most 8 cycles a row | 8.00 | bench `+test=workload`, release-1.2 |
-| Lookups while duplicates merge | 1 a cycle | 1.000 | bench `+test=workload`, release-1.2 |
-| Lookup latency, uncontended | at most 6 cycles | 5 | bench `+test=workload`, release-1.2 |
-| Reads under `READ_LIMIT` 8 | at most 8 a round trip of R + 4 cycles | 8.01 | bench `+test=read_limit`, release-1.2 |
-| Setup at SS, 888.9 ps, both modes | WNS >= 0 | +18.7 ps | release-1.2 |
-| Hold at FF, both modes | >= 0 | +3.2 ps | release-1.2 |
-| Outline | 3:2 at 52%, fixed at RTL freeze | 202.5 x 135.0 um, unchanged, 56.7% final | release-1.2 |
-| SLVT share | at most 35% of cells | 7.0% | release-1.2, clock report |
-| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 182.9 to 247.2 ps at SS, 123.2 to 164.4 ps at FF (extracted) | release-1.2, clock report |
-| Clock skew, same points | at most 80 ps | 64.2 ps at SS, 41.1 ps at FF | release-1.2, clock report |
-| Hold buffers | under 10% of cell area | 5.06% | release-1.2, clock report |
-| IR drop | at most 3% per rail | 1.35% worst rail at 162.4 mW | release-1.2 |
-| Signal layers | M1 to M7, power on M8 and M9 | M7 top, 0 router violations, DRC and LVS passed | release-1.2 |
-| Spare cells | 1 to 2% of cell area, a whole cluster within 20 um of every cell | 81 clusters, 121.6 um2 (1.21%), 18.09 um at most | release-1.2, spare map |
+| Pooled rows | at most 8 cycles a row | 8.00 | bench `+test=workload`, release-1.2.1 |
+| Lookups while duplicates merge | 1 a cycle | 1.000 | bench `+test=workload`, release-1.2.1 |
+| Lookup latency, uncontended | at most 6 cycles | 5 | bench `+test=workload`, release-1.2.1 |
+| Reads under `READ_LIMIT` 8 | at most 8 a round trip of R + 4 cycles | 8.01 | bench `+test=read_limit`, release-1.2.1 |
+| Setup at SS, 888.9 ps, both modes | WNS >= 0 | +18.7 ps | release-1.2.1 |
+| Hold at FF, both modes | >= 0 | +3.2 ps | release-1.2.1 |
+| Outline | 3:2 at 52%, fixed at RTL freeze | 202.5 x 135.0 um, unchanged, 56.7% final | release-1.2.1 |
+| SLVT share | at most 35% of cells | 7.0% | release-1.2.1, clock report |
+| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 182.9 to 247.2 ps at SS, 123.2 to 164.4 ps at FF (extracted) | release-1.2.1, clock report |
+| Clock skew, same points | at most 80 ps | 64.2 ps at SS, 41.1 ps at FF | release-1.2.1, clock report |
+| Hold buffers | under 10% of cell area | 5.06% | release-1.2.1, clock report |
+| IR drop | at most 3% per rail | 1.35% worst rail at 162.4 mW | release-1.2.1 |
+| Signal layers | M1 to M7, power on M8 and M9 | M7 top, 0 router violations, DRC and LVS passed; the fix changed M1 to M4 and V1 to V3 only | release-1.2.1 |
+| Spare cells | 1 to 2% of cell area, a whole cluster within 20 um of every cell | 81 clusters (80 whole), 121.6 um2 (1.21%), 18.09 um at most | release-1.2.1, spare map |
 
-The 81 spare flops are not clock sinks while they are spare (their clock pins are on tie cells),
-so the clock figures count the 10,577 `clk` and 86 `pclk` sinks of the design.
+The 80 free spare flops are not clock sinks (their clock pins are on tie cells), so the clock
+figures count the 10,578 `clk` sinks, the fix's spare flop among them, and the 86 `pclk` sinks.
 
 ## Closed and open
 
-Release 1.2 is signed off. Its record run (`make signoff SIGNOFF_FLAGS=--record` in a clean
-checkout at bd72226) gave `SIGNOFF PASS layton_emb_1_2: 31 passed; not applicable: antenna,
-levels, record`, and the project's own checks passed on the same build. The release run
-(`signoff run signoff/layton_emb_1_2.toml --release`, clean checkout at bc923e8, on the same
-build) gave `SIGNOFF PASS layton_emb_1_2: 32 passed; not applicable: antenna, levels`, with
-`frozen`, `equiv`, `rtl`, `rebuilt` and `faults` (8 of 8, the spare fault among them) passed and
-`signoff/pending` empty. Releases 1.0 (route-3) and 1.1 stay
-signed off with SIGNOFF PASS. At bd72226 `make final` and `make release` found every stage of
-both up to date by content hash, so building release 1.2 changed none of their inputs.
+Release 1.2.1 is signed off. Its record run (`make signoff SIGNOFF_FLAGS=--record` in a clean
+checkout at 926448d) gave `SIGNOFF PASS layton_emb_1_2_1: 31 passed; not applicable: antenna,
+levels, record`, and the project's own checks passed on the same build.
+The release run (`signoff run signoff/layton_emb_1_2_1.toml --release`, clean checkout at
+e6c2fef, on the same build) gave `SIGNOFF PASS layton_emb_1_2_1: 32 passed; not applicable:
+antenna, levels`, with `frozen` (base layers, ports, pins, pin order, outline and every layer from
+V4 up, against release 1.2's final database), `equiv`, `rtl`, `rebuilt` and `faults` (13 of 13,
+the clock-net spacing plant among them) passed and `signoff/pending` empty
+(`runs/excerpts/release121_release_summary.txt`). A first release run at f5d00dc failed one
+`faults` item, since the spacing fault's text also stood in a passing run's output. Releases 1.0 (route-3), 1.1 and 1.2 stay signed off with SIGNOFF PASS.
+In that checkout `make final`, `make release` and `make release12` found every stage of theirs up
+to date by content hash, so building release 1.2.1 changed none of their inputs.
 
-Closed: release 1.1's RTL laid out again from synthesis with 81 spare clusters, placed after
-global placement by `flow/spares.py` and kept through repair, the tree, hold repair, routing and
-fill; the spare map in `handoff/` with its check and its planted fault (clusters removed), caught;
-`frozen` against route-3 on ports, pins, pin order and outline, and the abstract unchanged byte for
-byte; `equiv` and `rtl` against release 1.1's RTL; setup and hold in both modes at every corner;
-routing, DRC, LVS, gatesim, power, IR, the clock report with the spare flops listed apart, the
-views rebuilt and compared, the scan shift simulation through all 17 chains, the view check,
-utilization and the four-state reset check on the RTL and the netlist; the four `READ_LIMIT` bench
-gaps of release 1.1, each tested and each test seen to fail on a planted fault; and mutants 24, 99
-and 103 shown by formal checks to change no output (`runs/bench-1.rst`), which `make test` now
-runs (`runs/bench-3.rst`).
+Closed: `STATUS.response_error` in the RTL (`eco/response_error/`), the interface, the reference
+model and the bench, with its four planted faults caught (`runs/bench-2.rst`); the fix in metal
+alone on six spares of cluster 062, mapped by hand in `flow/response_error_fix.toml` with every
+tap found by query, and routed on M2 to M4 with every other wire held and 0 violations; no cell
+added, removed, moved or resized; seven masks changed (M1 to M4, V1 to V3); the spare flop on the
+clock leaf of its `cfg_regs` neighbours, within their arrival spread, and in scan chain 12; the
+scan shift simulation through all 17 chains; the clock report with 10,578 `clk` sinks and 80 spare
+flops; the clock-net spacing count at 0, and its planted fault caught; the formal checks in
+`make test`, the row slot claim of mutant 99 proved on the pooling side, and a tag reused while
+its closed request waits, tested (`runs/bench-3.rst`).
 
 Open:
 
@@ -78,23 +81,26 @@ Open:
   `pool_ctrl` given that `rsp_ingress` never hands out a slot that they hold (`slot_jobs`), but
   that side is only checked on traces of 16 cycles from reset (`slot_queue_bounded`), so the claim
   as a whole is not proved (`runs/bench-3.rst`).
-- The bench has no run of its own for the new `READ_LIMIT` tests, since the design check allows 12
-  runs (`runs/bench-1.rst`). A tag reused while its closed request still waits is tested in
-  release 1.2.1's bench (`limit_tag_reuse` in `+test=read_limit`), which `make test` does not run
-  (`runs/bench-3.rst`).
+- The bench has no run of its own for the `READ_LIMIT` and `STATUS.response_error` tests, since
+  the design check allows 12 runs; they run inside existing runs (`runs/bench-1.rst`,
+  `runs/bench-2.rst`). No mutant of the draw falls in the new bit's logic, so its tests rest on the
+  four planted faults.
 - The main flow's own routing round after the routed database's repair (`flow/eco.tcl`) walks the
   whole die again and did not converge on route-3's trial or on release 1.2, where it was
-  stopped. Release 1.2 routes its repair in the held-wire round instead (`runs/release-1.2.rst`).
+  stopped. Releases 1.2 and 1.2.1 route in the held-wire round instead.
 - Clock skew at SS is 64.2 ps, against 52.9 ps on route-3's tree, within the 80 ps limit.
 - The router never raised DRT-1231 in the held-wire rounds, so its retry ran only on a stand-in
   message (`runs/eco-3.rst`).
 - The timing models have scalar input checks, which hold for the SDC's port driver only, no TT
   corner, and were not read into a chip-level timing run (*Layton-EMB integration notes*, section
   Timing models).
-- No metal-only fix has yet been made with the spares. The steps are in the integration notes.
-- CI took about 28 minutes (`.ci/run` on a clean clone of 7efe8f9 with an empty HOME, CI PASS),
-  over the 20 minutes aimed for.
-
+- `scripts/mask_diff` compares the wiring of the two databases; the two GDS files were not compared
+  mask by mask.
+- `handoff/` now holds release 1.2.1's views, so a release run of 1.2's configuration needs the
+  views of c0871ce, and one of 1.1's those of 664a708.
+- CI took about 28 minutes for release 1.2 (`.ci/run` on a clean clone of 7efe8f9 with an empty
+  HOME, CI PASS), over the 20 minutes aimed for, and `make test` now adds the formal checks (about
+  80 s).
 ## Tools and commands
 
 The project needs the installed `signoff` command, which is the project's sign-off: only its
@@ -106,24 +112,48 @@ stops with `CI FAIL` when one is missing. `make model` also needs Debian's `rumu
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: `signoff run signoff/layton_emb_1_2.toml --only lock,design,bench,coverage,mutants` (release 1.1's RTL and bench), then the bench of release 1.0 (`signoff/layton_emb.toml --only lock,design,bench`), then the SBY checks `tests/formal/run` on release 1.1's RTL (mutants 24, 99 and 103 and the row slot claim); any failed, undecided or missing check fails it |
-| `make eco_sources` | the release 1.1 sources: `rtl/`, `tb/` and `model/` with the patches in `eco/`, in `build/eco` |
-| `make release_synth` | release 1.1's RTL from `build/eco` synthesized with the flow's settings (variant `v1_1`) |
+| `make test` | the test command: `signoff run signoff/layton_emb_1_2_1.toml --only lock,design,bench,coverage,mutants` (release 1.2.1's RTL and bench), then the bench of release 1.0 (`signoff/layton_emb.toml --only lock,design,bench`), then the SBY checks `tests/formal/run` on release 1.2.1's RTL (mutants 24, 99 and 103 and the row slot claim); any failed, undecided or missing check fails it |
+| `make eco_sources`, `make r121_sources` | the release 1.1 sources (`rtl/`, `tb/` and `model/` with the patches in `eco/`) in `build/eco`, and release 1.2.1's (those with the patches in `eco/response_error/`) in `build/eco121` |
+| `make release_synth`, `make r121_synth` | release 1.1's and release 1.2.1's RTL synthesized with the flow's settings (variants `v1_1` and `v1_2_1`) |
 | `make r12_place` | release 1.2 to placement (variant `v1_2`): that synthesis, floorplan, scan swap, grid, global placement with scan stitching, the spare stage, repair and legalization |
-| `make early` | `signoff run --early` on release 1.2's placed database |
+| `make early` | `signoff run --early` on release 1.2's placed database, which release 1.2.1 shares |
 | `make check_floorplan_1_2`, `make scan_shift` | the project's floorplan check on release 1.2's placement, and the scan shift check |
 | `make ci` | what `.ci/run` runs: test, release 1.2 to placement, early and the floorplan check |
 | `make model` | the Murphi models (outside CI) |
-| `make release12`, `make views` | release 1.2 to GDS (tree, global and detailed route, the routed database's repair and fill, Vt swap, decap check, finish), and its hand-off views and spare map in `build/views/` |
+| `make release12` | release 1.2 to GDS (tree, global and detailed route, the routed database's repair and fill, Vt swap, decap check, finish) |
+| `make release121` | release 1.2.1: the fix on release 1.2's final database (`flow/spare_fix.py` with `flow/response_error_fix.toml`, then `flow/fix_route.py` around release 1.1's held-wire round), the final report and the GDS |
+| `make r121_fix_timing` | setup and hold through the fix's cells in both modes at both corners |
+| `make views` | release 1.2.1's hand-off views and spare map in `build/views/` |
 | `make check_views` | the abstract, and every port of the four timing models under a wrapper with the port budgets, against the block's own timing |
-| `scripts/spare_map` | the spare list and figures of a database, its checks, and with `--near X Y` or `--net NAME` the nearest free spares of each kind |
-| `make routed_image` | the pictures of release 1.2's final layout and of its spares |
-| `make signoff` | release 1.2 to GDS, the views, the full sign-off run of `signoff/layton_emb_1_2.toml` and the project's own checks (scan shift, clock report, view check, utilization, spare map, four-state reset); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
+| `scripts/spare_map` | the spare list and figures of a database, its checks, where used clusters raised the reach, and with `--near X Y` or `--net NAME` the nearest free spares of each kind |
+| `scripts/clock_spacing`, `scripts/mask_diff` | against a start database: new wire shapes closer to a net with a non-default rule than its spacing, and the wiring shapes and masks that changed |
+| `make routed_image` | the pictures of release 1.2.1's final layout and of its spares |
+| `make signoff` | release 1.2.1 to GDS, the views, the full sign-off run of `signoff/layton_emb_1_2_1.toml` and the project's own checks (scan shift, clock report, view check, utilization, spare map, clock-net spacing, four-state reset); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make final` | release 1.0's flow to GDS (route-3) |
 | `make release` | the release 1.1 ECO on route-3's database (patch, routing rounds, repair, Vt swap, decap check, finish) |
 
 The flow runs at 12 threads and `signoff` at 8 jobs, both pinned. `build/` may be a link to a
 cache folder. A flow stage reruns when the content of its inputs changes, not their dates.
+
+## Release 1.2.1
+
+Release 1.2.1 adds `STATUS.response_error` (bit 2), a sticky bit that tells software that the
+fabric has returned a row that the block could not use: it is set from the cycle after the first
+row counted in `DROPPED` or `PROTOCOL_ERRORS` and cleared only by the core reset (*Layton-EMB
+interface*, section Registers). The RTL change is `eco/response_error/response_error_rtl.patch` on
+release 1.1's RTL, with the bench and reference model in `eco/response_error/`, applied by
+`make r121_sources`.
+
+The layout is release 1.2's final database with the change made in metal alone. Six spares of
+cluster 062, beside the held response register, make the register and its read term, and take
+their inputs from existing nets found by query: the two count pulses, the synchronized core reset,
+the STATUS decode, an OR input of the read mux's bit 2, a `clk` leaf of the `cfg_regs` flops and a
+scan enable net. The spare flop sits in scan chain 12. The 15 changed nets were routed on M2 to M4
+in release 1.1's held-wire round with every other wire held, and the nets that only gained loads
+kept their wires and got branches, so only M1 to M4 and V1 to V3 changed. The record is
+`runs/release-1.2.1.rst`, and the integration notes give the masks of a 1.2.1 respin and the steps
+of the next fix (*Layton-EMB integration notes*, section Spare cells). On the record run's build
+the release run gave `SIGNOFF PASS layton_emb_1_2_1: 32 passed`.
 
 ## Release 1.2
 
@@ -143,7 +173,8 @@ spare map `handoff/layton_emb_spares.txt` lists every spare, and `scripts/spare_
 or `--net NAME` gives the nearest free spares for a fix (*Layton-EMB integration notes*, section
 Spare cells). The
 record is `runs/release-1.2.rst`. On that build the release run gave `SIGNOFF PASS layton_emb_1_2:
-32 passed` (`runs/excerpts/release12_release_summary.txt`).
+32 passed` (`runs/excerpts/release12_release_summary.txt`). Its views stood in `handoff/` up to
+c0871ce.
 
 ![Release 1.2 with its spare cells highlighted](runs/spares.png)
 
@@ -166,7 +197,7 @@ stitched the 19 new flops into chains 5 to 9. The ECO then routed it in a round 
 other wire, repaired it on extracted wires (165 buffers that keep the patch's loads off the
 start's nets), routed the repair and swapped 23 cells to SLVT on the routed database. Each routing
 round ended at 0 violations in about 20 minutes, at 12 threads, against 2 h 8 min for route-3's
-main route. Its views were committed in `handoff/` at 664a708, which now holds release 1.2's. The
+main route. Its views were committed in `handoff/` at 664a708, which now holds release 1.2.1's. The
 abstract is that of release 1.0 byte for byte. On that build the release run gave `SIGNOFF PASS
 layton_emb_1_1: 32 passed` (`runs/excerpts/release11_release_summary.txt`). Its configuration
 compares the views in `handoff/`, so a release run of 1.1 now needs that commit's views.
