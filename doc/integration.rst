@@ -251,9 +251,9 @@ Masks of release 1.2.1
 
 Release 1.2.1 is release 1.2 with new M1, V1, M2, V2, M3, V3 and M4 masks, seven in all. Every
 mask below M1 (the base layers) and every mask from V4 up (V4 to V8, M5 to M9) is release 1.2's,
-as ``scripts/mask_diff`` shows against release 1.2's final database. M1 and V1 change only where
-a via lands on a spare's pin. A chip that already holds release 1.2's base layers takes release
-1.2.1 with those seven masks.
+as ``scripts/mask_diff`` shows against release 1.2's final database. M1 and V1 change only at the
+vias on the pins of the changed nets. A chip that already holds release 1.2's base layers takes
+release 1.2.1 with those seven masks.
 
 The next fix
 ------------

@@ -24,9 +24,14 @@ AOI22 of the core reset and the held value. The read term joins the held respons
 data path at an OR input of the read mux's last gate for bit 2. That register loads its data only
 on a read taken without error, so the term needs only the STATUS decode.
 
-``flow/response_error_fix.toml`` is the mapping, written by hand from ``scripts/spare_map
---near 124.2 105.2`` (the held response register's bit 2) and ``--net`` queries, and
-``flow/spare_fix.py`` reads it. Each tap is found by a query on the netlist, and the net names
+``flow/response_error_fix.toml`` is the mapping, written by hand and read by
+``flow/spare_fix.py``. ``scripts/spare_map --near 124.2 105.2``, at the held response register's
+bit 2, gives cluster 062 first for every kind, 2.2 to 4.0 um away. ``--net`` on the two count
+pulses and the STATUS decode gives clusters 047 and 058, 12 to 17 um from the centre of those nets' pins
+(``runs/excerpts/release121_spare_queries.txt``). The register and the read term must sit by the
+held response register, so all six cells come from cluster 062: the nets between them stay under
+5 um, at the cost of two branches of about 22 um from the count pulses, where a NAND in cluster
+047 would have needed one new net of about 20 um instead. Each tap is found by a query on the netlist, and the net names
 below are what the queries found in release 1.2's final database:
 
 .. list-table::
@@ -191,7 +196,7 @@ Masks
    * - M1, V1
      - 25, 25
      - 20, 20
-     - changed, only where a via lands on a spare's pin
+     - changed, only at the V1 vias on the pins of the 15 changed nets
    * - M2, V2
      - 240, 140
      - 63, 24
