@@ -362,6 +362,11 @@ removed spare clusters (spare map) and the clock wire's neighbour (clock-net spa
 Not run or not checked
 ======================
 
+- ``flow/spare_fix.py`` refuses a spare that is not free: run again on release 1.2.1's own final
+  database it stops with ``SPARE FIX FAIL: spare spare_062_nand2_0/A is not on a tie``. Its check
+  that no cell moved, and the splice's check that each spliced wire is the held wire and the
+  routed one together, were not seen to fail.
+
 - The scan shift hop into the spare flop has +15.5 ps of hold at FF with no spare buffer; nothing
   was added, since no path failed.
 - ``scripts/mask_diff`` compares the wiring of two databases; the GDS was not compared mask by mask.

@@ -98,9 +98,9 @@ Open:
   mask by mask.
 - `handoff/` now holds release 1.2.1's views, so a release run of 1.2's configuration needs the
   views of c0871ce, and one of 1.1's those of 664a708.
-- CI took about 28 minutes for release 1.2 (`.ci/run` on a clean clone of 7efe8f9 with an empty
-  HOME, CI PASS), over the 20 minutes aimed for, and `make test` now adds the formal checks (about
-  80 s).
+- CI took 29 min 51 s (`.ci/run` on a clean clone of b1971a7 with an empty HOME, CI PASS, the
+  formal checks included), over the 20 minutes aimed for. Later commits change records and
+  documents only.
 ## Tools and commands
 
 The project needs the installed `signoff` command, which is the project's sign-off: only its
