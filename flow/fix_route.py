@@ -4,19 +4,6 @@ from pathlib import Path
 
 import odb
 
-# The routing round of a metal-only fix, around release 1.1's held-wire round (flow/eco_route.tcl,
-# phase scratch), which routes every net without a wire in a scratch design where each other wire
-# is a special wire that the router cannot move.
-#
-# prepare: the scratch design. A net that only gained loads keeps its wire: its new pins move to a
-#   branch net whose other pin is one wire shape of the net (the anchor), taken out of the held wire,
-#   so that the router joins the new pins to the old wire. Held wires of nets with a non-default rule
-#   get obstructions as wide as the rule's spacing exceeds the layer's, since a special wire loses its
-#   net's rule.
-# splice: each net routed whole takes its wire from the scratch design, and each branch is appended
-#   to its net's wire.
-
-
 class RouteError(Exception):
     pass
 
@@ -77,6 +64,8 @@ def prepare(arguments):
     high = tech.findLayer(arguments.max_layer).getRoutingLevel()
 
     # RULE SPACING
+    # The scratch round holds every other wire as a special wire, which loses its net's rule, so
+    # the rule's extra spacing stands around each held shape as an obstruction.
     keepouts = 0
     for net in block.getNets():
         rule = net.getNonDefaultRule()
@@ -98,6 +87,8 @@ def prepare(arguments):
                     keepouts += 1
 
     # BRANCHES
+    # A net that only gained loads keeps its wire. Its new pins move to a branch net whose other pin
+    # is a stretch of the old wire, so that the router joins them to it.
     lines = []
     for name, pins in sorted(branches.items()):
         net = block.findNet(name)
@@ -209,6 +200,7 @@ def prepare(arguments):
 
 
 # SPLICE
+# A net routed whole takes its wire from the scratch design, and a branch is appended to its net's.
 def copy_wire(source, target, block, tech, append):
     decoder = odb.dbWireDecoder()
     decoder.begin(source.getWire())

@@ -8,11 +8,7 @@ from pathlib import Path
 
 import odb
 
-# A metal-only fix read from its mapping file: every tap is found in the netlist by a query, each
-# spare named there is checked free and connected pin by pin, and every net whose pins change
-# loses its wire for the routing round. No cell is added, removed, moved or resized.
-
-MAX_VARIABLES = 16
+MAX_VARIABLES = 16                       # source bits of a function tap, 65,536 patterns
 
 
 class FixError(Exception):
