@@ -315,9 +315,9 @@ inputs. Its rebuild of release 1.2's tail with that change gave ``6_final.def`` 
 Sign-off
 ========
 
-The record run, ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14`` in a clean checkout at
-926448d, found every flow stage up to date by content hash and took 27 min 48 s with the views
-(``runs/excerpts/release121_summary.txt``)::
+The first record run, ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14`` in a clean
+checkout at 926448d, found every flow stage up to date by content hash and took 27 min 48 s with
+the views::
 
    PASS  rebuilt      8 of 8 items passed, 3 s
    PASS  equiv        6 of 6 items passed, 218 s
@@ -344,8 +344,7 @@ The clock-net spacing check prints its count, ``new shapes closer than a non-def
 in a passing run too, so the fault's text was no sign of the fault. The fault now looks for the
 check's verdict, ``CLOCK SPACING FAIL`` (e6c2fef), which a passing run never prints.
 
-The second release run, in a clean checkout at e6c2fef on the same build, took 18 min 48 s
-(``runs/excerpts/release121_release_summary.txt``)::
+The second release run, in a clean checkout at e6c2fef on the same build, took 18 min 48 s::
 
    PASS  frozen       15 of 15 items passed, 326 s
    PASS  faults       13 of 13 items passed, 218 s
@@ -358,6 +357,14 @@ four ``STATUS.response_error`` patches (bench), the model without margins (view 
 removed spare clusters (spare map) and the clock wire's neighbour (clock-net spacing).
 ``signoff/pending`` is empty. In the same checkout ``make final``, ``make release``,
 ``make release12`` and ``make release121`` found every stage up to date.
+
+32ffa23 then took the file headers out of ``flow/spare_fix.py``, ``flow/fix_route.py`` and the
+mapping, a change of comments alone. The fix stage ran again on it (10 min 46 s) and gave
+``6_final.def``, ``6_final.v`` and the chain list byte for byte as before. The record run in a
+clean checkout at 32ffa23 gave ``SIGNOFF PASS layton_emb_1_2_1: 31 passed`` with the same
+figures (``runs/signoff.csv`` unchanged) and every project check passed, in 31 min 35 s
+(``runs/excerpts/release121_summary.txt``). The release run in a clean checkout at 32ffa23, on
+that build, gave ``SIGNOFF PASS layton_emb_1_2_1: 32 passed; not applicable: antenna, levels`` in 20 min 57 s.
 
 Not run or not checked
 ======================

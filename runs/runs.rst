@@ -268,7 +268,8 @@ an estimate.
    * - release-1.2.1
      - ef8948a (flow), release 1.2.1's RTL
      - fix in metal alone, 9 nets routed whole and 6 branches on M2 to M4, finish; record run at
-       926448d, release run at e6c2fef (the first, at f5d00dc, failed one item of faults)
+       926448d and 32ffa23, release runs at e6c2fef and 32ffa23 (one at f5d00dc failed one item
+       of faults)
      - +18.7
      - 0
      - +3.2
