@@ -22,10 +22,11 @@ Figures are from release 1.2.1: release 1.2's final layout with `STATUS.response
 six spare cells in metal alone. The layout is the build of the fix stage with the flow inputs of
 32ffa23 (the same database as with those of ef8948a), and the sign-off figures are from its record
 run (`make signoff SIGNOFF_FLAGS=--record` in a clean checkout at 32ffa23, every stage up to date
-by content hash; record `runs/release-1.2.1.rst`). The bench figures are from the same run. The SRAM views are typical
-only, so timing that rests on them is an estimate. The RTL of release 1.0 stays frozen at b372000,
-release 1.1's RTL (also release 1.2's) is that RTL with `eco/read_limit_rtl.patch`, frozen at
-fbbd5d3, and release 1.2.1's adds `eco/response_error/response_error_rtl.patch` (76ef31e).
+by content hash; record `runs/release-1.2.1.rst`). The bench figures are from the same run. The
+SRAM views are typical only, so timing that rests on them is an estimate. The RTL of release 1.0
+stays frozen at b372000, release 1.1's RTL (also release 1.2's) is that RTL with
+`eco/read_limit_rtl.patch`, frozen at fbbd5d3, and release 1.2.1's adds
+`eco/response_error/response_error_rtl.patch` (76ef31e).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,18 +52,19 @@ figures count the 10,578 `clk` sinks, the fix's spare flop among them, and the 8
 
 Release 1.2.1 is signed off. Its record run (`make signoff SIGNOFF_FLAGS=--record` in a clean
 checkout at 32ffa23) gave `SIGNOFF PASS layton_emb_1_2_1: 31 passed; not applicable: antenna,
-levels, record`, and the project's own checks passed on the same build. The release run
-(`signoff run signoff/layton_emb_1_2_1.toml --release`, clean checkout at 32ffa23, on the same
-build) gave `SIGNOFF PASS layton_emb_1_2_1: 32 passed; not applicable: antenna, levels`, with `frozen` (base layers, ports, pins, pin order, outline and every layer from
-V4 up, against release 1.2's final database), `equiv`, `rtl`, `rebuilt` and `faults` (13 of 13,
-the clock-net spacing plant among them) passed and `signoff/pending` empty
-(`runs/excerpts/release121_release_summary.txt`). Both runs repeat the first pair (record at
-926448d, release at e6c2fef, both SIGNOFF PASS) after a change of comments alone in the fix's
-scripts, whose stage then gave the same final DEF and netlist byte for byte. A release run at
-f5d00dc before them failed one `faults` item, since the spacing fault's text also stood in a
-passing run's output. Releases 1.0 (route-3), 1.1 and 1.2 stay signed off with SIGNOFF PASS.
-In that checkout `make final`, `make release` and `make release12` found every stage of theirs up
-to date by content hash, so building release 1.2.1 changed none of their inputs.
+levels, record`, and the project's own checks passed on the same build. The release run (`signoff
+run signoff/layton_emb_1_2_1.toml --release`, clean checkout at 32ffa23, on the same build) gave
+`SIGNOFF PASS layton_emb_1_2_1: 32 passed; not applicable: antenna, levels`, with `frozen` (base
+layers, ports, pins, pin order, outline and every layer from V4 up, against release 1.2's final
+database), `equiv`, `rtl`, `rebuilt` and `faults` (13 of 13, the clock-net spacing plant among
+them) passed and `signoff/pending` empty (`runs/excerpts/release121_release_summary.txt`). Both
+runs repeat the first pair (record at 926448d, release at e6c2fef, both SIGNOFF PASS) after a
+change of comments alone in the fix's scripts, whose stage then gave the same final DEF and netlist
+byte for byte. A release run at f5d00dc before them failed one `faults` item, since the spacing
+fault's text also stood in a passing run's output. Releases 1.0 (route-3), 1.1 and 1.2 stay signed
+off with SIGNOFF PASS. In that checkout `make final`, `make release` and `make release12` found
+every stage of theirs up to date by content hash, so building release 1.2.1 changed none of their
+inputs.
 
 Closed: `STATUS.response_error` in the RTL (`eco/response_error/`), the interface, the reference
 model and the bench, with its four planted faults caught (`runs/bench-2.rst`); the fix in metal
