@@ -22,7 +22,7 @@ ECO_INPUTS = flow/config.mk flow/eco.tcl
 FINAL_INPUTS = flow/config.mk flow/final.tcl
 
 .PHONY: all synth floorplan place cts grt route eco final views units images routed_image clean_flow
-all: release12
+all: release13
 
 -include model/model.mk
 -include scripts/checks.mk
@@ -343,21 +343,101 @@ r121_fix_timing: release121
 	done; done
 	@grep -h "^fix timing\|^worst slack" $(R121_RESULTS)/fix_timing_*.txt
 
+# RELEASE 1.3
+# Release 1.2.1's RTL laid out again from synthesis with release 1.2's flow, in a variant of its own.
+# Its synthesis is release 1.2.1's, copied from the v1_2_1 variant. The chains are stitched again
+# after the clock tree, leaf by leaf (flow/scan_leaf_stitch.tcl), ahead of the repair that follows
+# the tree.
+R13 = v1_3
+R13_RESULTS = $(BUILD)/results/asap7/layton_emb/$(R13)
+R13_LOGS = $(BUILD)/logs/asap7/layton_emb/$(R13)
+R13_STAMPS = $(BUILD)/stamps/$(R13)
+ORFS_R13 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	FLOW_VARIANT=$(R13) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(R121_VERILOG)"
+
+define r13_stage
+@mkdir -p $(R13_STAMPS)
+@hash=$$( ( cat $(R13_STAMPS)/$(1) 2>/dev/null; echo '$(DONT_USE) $(R13)'; cat $(2) | sha256sum ) | sha256sum | cut -d' ' -f1 ); \
+if [ "$$hash" = "$$(cat $(R13_STAMPS)/$(3) 2>/dev/null)" ]; then \
+	echo "$(R13) $(3): up to date"; \
+else \
+	rm -f $(R13_STAMPS)/$(3) && $(4) && echo $$hash > $(R13_STAMPS)/$(3); \
+fi
+endef
+
+.PHONY: r13_synth r13_floorplan r13_global_place r13_spares r13_place r13_cts r13_grt r13_route r13_eco r13_vt release13
+r13_synth: r121_synth
+	$(call r13_stage,none,$(R121_STAMPS)/yosys $(SDC),synth,\
+		mkdir -p $(R13_RESULTS) $(R13_LOGS) && \
+		cp $(R121_RESULTS)/1_2_yosys.v $(R121_RESULTS)/mem.json $(R13_RESULTS)/ && \
+		cp constraints/func.sdc $(R13_RESULTS)/1_2_yosys.sdc && $(ORFS_R13) do-1_synth)
+
+r13_floorplan: r13_synth
+	$(call r13_stage,synth,$(FLOORPLAN_INPUTS),floorplan,\
+		$(ORFS_R13) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=2_0_outline && $(ORFS_R13) do-floorplan)
+
+r13_global_place: r13_floorplan
+	$(call r13_stage,floorplan,$(PLACE_INPUTS),global_place,\
+		$(ORFS_R13) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+		cp $(R13_RESULTS)/3_3_place_gp.odb $(R13_RESULTS)/3_3_place_gp_nospares.odb)
+
+r13_spares: r13_global_place
+	$(call r13_stage,global_place,$(SPARE_INPUTS),spares,\
+		openroad -python -exit -no_init flow/spares.py --input $(R13_RESULTS)/3_3_place_gp_nospares.odb \
+			--output $(R13_RESULTS)/3_3_spares.odb > $(R13_LOGS)/3_3_spares.log 2>&1 || \
+		{ tail -n 20 $(R13_LOGS)/3_3_spares.log; exit 1; } && \
+		cp $(R13_RESULTS)/3_3_spares.odb $(R13_RESULTS)/3_3_place_gp.odb)
+
+r13_place: r13_spares
+	$(call r13_stage,spares,flow/config.mk,place,\
+		$(ORFS_R13) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+R13_CTS_INPUTS = $(CTS_INPUTS) flow/cts_stitch.tcl flow/scan_leaf_stitch.tcl
+r13_cts: r13_place
+	$(call r13_stage,place,$(R13_CTS_INPUTS),cts,$(ORFS_R13) POST_CTS_TCL=$(CURDIR)/flow/cts_stitch.tcl do-cts)
+
+r13_grt: r13_cts
+	$(call r13_stage,cts,$(GRT_INPUTS),grt,$(ORFS_R13) do-grt)
+
+r13_route: r13_grt
+	$(call r13_stage,grt,$(ROUTE_INPUTS),route,$(ORFS_R13) do-5_2_route && cp $(R13_RESULTS)/5_2_route.odb $(R13_RESULTS)/5_2_route_pre_eco.odb)
+
+r13_eco: r13_route
+	$(call r13_stage,route,$(R12_ECO_INPUTS),eco,\
+		$(ORFS_R13) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_extract ECO_PHASE=extract && \
+		$(ORFS_R13) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_PHASE=repair && \
+		$(ORFS_R13) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_repair_route \
+			ECO_ROUTE_INPUT=$(CURDIR)/$(R13_RESULTS)/5_2_repair.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(R13_RESULTS)/5_2_route.odb \
+			ECO_ROUTE_CELLS=$(CURDIR)/$(R13_RESULTS)/5_2_repair.cells.txt && \
+		$(ORFS_R13) do-5_3_fillcell do-5_route do-5_route.sdc)
+
+r13_vt: r13_eco
+	$(call r13_stage,eco,flow/config.mk flow/eco_vt.tcl flow/eco_vt_apply.py flow/eco_decap.py,vt,\
+		$(ORFS_R13) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_vt_extract ECO_PHASE=extract && \
+		$(ORFS_R13) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_vt ECO_PHASE=swap && \
+		openroad -python -exit flow/eco_vt_apply.py $(R13_RESULTS)/5_3_fillcell.odb $(R13_RESULTS)/5_4_vt_swaps.txt \
+			$(R13_RESULTS)/5_route.odb > $(R13_LOGS)/5_4_vt_apply.log 2>&1 || { tail -n 5 $(R13_LOGS)/5_4_vt_apply.log; exit 1; } && \
+		openroad -python -exit flow/eco_decap.py $(R13_RESULTS)/5_route.odb $(R13_RESULTS)/5_route.odb \
+			> $(R13_LOGS)/5_4_decap.log 2>&1 || { tail -n 5 $(R13_LOGS)/5_4_decap.log; exit 1; })
+
+release13: r13_vt
+	$(call r13_stage,vt,$(FINAL_INPUTS),final,$(ORFS_R13) do-finish do-gds)
+
 # HAND-OFF VIEWS
-# Abstract, netlist, parasitics, constraints and GDS of release 1.2.1's final layout, a timing model
-# of each mode at each corner, the clock report of each corner and the spare map. Each model is
+# Abstract, netlist, parasitics, constraints and GDS of release 1.3's final layout, a timing model
+# of each mode at each corner, the clock report of each corner, the spare map and the scan chains. Each model is
 # written in a session of its own, all four side by side, and then gets the block's derated timing
 # at its ports from scripts/model_margins.
 VIEWS = build/views
 VIEW_MODELS = func_slow func_fast shift_slow shift_fast
 VIEW_CORES ?= 3
 VIEW_FILES = layton_emb.lef layton_emb.v layton_emb.spef $(foreach model,$(VIEW_MODELS),layton_emb_$(model).lib) \
-	layton_emb_clock_slow.txt layton_emb_clock_fast.txt layton_emb_spares.txt
-views: release121
+	layton_emb_clock_slow.txt layton_emb_clock_fast.txt layton_emb_spares.txt layton_emb_scan_chains.txt
+views: release13
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)/raw
 	@status=0; jobs=""; \
 	for model in $(VIEW_MODELS); do \
-		$(ORFS_R121) NUM_CORES=$(VIEW_CORES) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$model \
+		$(ORFS_R13) NUM_CORES=$(VIEW_CORES) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$model \
 			CORNERS=$${model#*_} VIEW_MODE=$${model%_*} VIEWS_DIR=$(CURDIR)/$(VIEWS) \
 			PROJECT_SDC=$(CURDIR)/constraints/$${model%_*}.sdc > $(VIEWS)/raw/$$model.log 2>&1 & \
 		jobs="$$jobs $$!"; \
@@ -367,17 +447,19 @@ views: release121
 	scripts/model_margins $(foreach model,$(VIEW_MODELS),--model $(model)) --views $(VIEWS)
 	@status=0; jobs=""; \
 	for corner in slow fast; do \
-		scripts/clock_report $(R121_RESULTS)/6_final.odb --corner $$corner --spef $(R121_RESULTS)/6_final.spef \
+		scripts/clock_report $(R13_RESULTS)/6_final.odb --corner $$corner --spef $(R13_RESULTS)/6_final.spef \
 			> $(VIEWS)/layton_emb_clock_$$corner.txt & \
 		jobs="$$jobs $$!"; \
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
 	[ $$status = 0 ] || { cat $(VIEWS)/layton_emb_clock_*.txt; echo "views: the clock report failed"; exit 1; }
-	cp $(R121_RESULTS)/6_final.gds $(VIEWS)/layton_emb.gds
-	cp $(R121_RESULTS)/6_final.spef $(VIEWS)/layton_emb.spef
+	cp $(R13_RESULTS)/6_final.gds $(VIEWS)/layton_emb.gds
+	cp $(R13_RESULTS)/6_final.spef $(VIEWS)/layton_emb.spef
 	cp $(SDC) $(VIEWS)/
-	@scripts/spare_map $(R121_RESULTS)/6_final.odb --map $(VIEWS)/layton_emb_spares.txt > $(VIEWS)/raw/spare_map.log 2>&1; \
+	@scripts/spare_map $(R13_RESULTS)/6_final.odb --map $(VIEWS)/layton_emb_spares.txt > $(VIEWS)/raw/spare_map.log 2>&1; \
 		test -s $(VIEWS)/layton_emb_spares.txt || { tail -n 5 $(VIEWS)/raw/spare_map.log; echo "views: the spare map failed"; exit 1; }
+	@scripts/scan_chains $(R13_RESULTS)/6_final.odb --out $(VIEWS)/layton_emb_scan_chains.txt > $(VIEWS)/raw/scan_chains.log 2>&1; \
+		test -s $(VIEWS)/layton_emb_scan_chains.txt || { tail -n 5 $(VIEWS)/raw/scan_chains.log; echo "views: the scan chain description failed"; exit 1; }
 	@for file in $(VIEW_FILES); do test -s $(VIEWS)/$$file || { echo "views: $$file was not written"; exit 1; }; done
 
 clean_flow:
@@ -397,13 +479,13 @@ images: place
 	IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/placement.png QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_init flow/images.tcl
 
-routed_image: release121
-	IMAGE_ODB=$(R121_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/routed.png IMAGE_ROUTING=1 IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+routed_image: release13
+	IMAGE_ODB=$(R13_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/routed.png IMAGE_ROUTING=1 IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_init flow/images.tcl
-	scripts/spare_map $(R121_RESULTS)/6_final.odb --map $(BUILD)/spares.txt > /dev/null; test -s $(BUILD)/spares.txt
+	scripts/spare_map $(R13_RESULTS)/6_final.odb --map $(BUILD)/spares.txt > /dev/null; test -s $(BUILD)/spares.txt
 	awk '/^spare_/ { print $$1; split($$1, part, "_"); tie["spare_" part[2] "_tie_logic"]; tie["spare_" part[2] "_tie_flop"] } \
 		END { for (name in tie) print name }' $(BUILD)/spares.txt > $(BUILD)/spares.cells.txt
-	IMAGE_ODB=$(R121_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/spares.png IMAGE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
+	IMAGE_ODB=$(R13_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/spares.png IMAGE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
 		IMAGE_HIGHLIGHT="$(CURDIR)/$(BUILD)/spares.cells.txt" openroad -gui -no_init flow/images.tcl
 
 -include signoff/signoff.mk

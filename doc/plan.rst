@@ -1007,12 +1007,55 @@ with the 196 ps of clock to output at FF. The hold buffer area stays well inside
 Test
 ====
 
-The design is fully scanned, with 16 chains on ``clk`` (about 530 flops each, ``scan_in[15:0]`` to
-``scan_out[15:0]``) and one chain on ``pclk`` (``scan_in[16]`` to ``scan_out[16]``). No chain
-mixes clocks and no chain ends on a synchronizer's first stage. Chains are stitched by placement,
-and ``scan_out`` is tied to 0 in the RTL until then. The four ``reset_sync`` flops are the only
-unscanned flops. ASAP7 scan flops have QN only, so the chains invert. A chain load takes about
-5.3 us at 100 MHz.
+The design is fully scanned, with 16 chains on ``clk`` (658 or 659 flops each, ``scan_in[15:0]``
+to ``scan_out[15:0]``) and one chain on ``pclk`` (84 flops, ``scan_in[16]`` to ``scan_out[16]``).
+No chain mixes clocks and no chain ends on a synchronizer's first stage. The four ``reset_sync``
+flops are the only unscanned flops, and the spare flops stay off the chains and the clock tree.
+ASAP7 scan flops have QN only, so every flop inverts and a chain inverts when its length is odd.
+``scan_out`` is tied to 0 in the RTL until the stitch. A chain load takes about 6.6 us at 100 MHz.
+
+In shift (``test_mode`` = 1, ``scan_en`` = 1) every clock gate is open through its test enable, and
+each ``reset_sync`` passes its raw pin. A core or APB reset asserted during shift therefore drives
+the handshake outputs low but does not disturb the chains, since every flop takes ``SI`` while
+``scan_en`` is high and the resets act only through the flops' D logic. In capture (``scan_en`` =
+0) the flops take their functional D inputs and the chain order plays no part.
+
+Chain order
+-----------
+
+Up to release 1.2.1 the chains were stitched once, after global placement, in horizontal bands in
+column order. The order ignored the clock tree, and about 40% of the shift links ran between flops
+on two gated branches or on a gated and the ungated branch. Such a link shares only the clock's
+root with its neighbour, so it carries the derates over almost all of both clock paths, and it
+needs about 25 ps of hold (library hold, 8 ps of uncertainty and the derates less the common
+path's credit) plus the skew between the two leaves, against about 31 ps of clock to Q at FF. Two
+thirds of those links were buffered, with 3,733 buffers in all. A link inside one leaf needs about
+15 ps and was never buffered (runs/release-1.3.rst).
+
+From release 1.3 the chains are stitched again right after the clock tree, before the repair that
+follows it, by ``flow/scan_leaf_stitch.tcl``:
+
+* A leaf is the net on a set of flops' clock pins. Leaves are taken from south to north by their
+  centre and cut into the 16 ``clk`` chains by flop count. A leaf that a cut falls into is split
+  by height between two chains. The ``pclk`` flops form chain 16.
+* In each chain the leaves are ordered from the end nearest its scan input. Each step goes to the
+  leaf of least cost, the distance plus 4 um for every picosecond by which that leaf's clock
+  arrives more than 3 ps later than the current one (slow corner, placement parasitics), plus the
+  distance again for a step backwards. The flops of a leaf follow one another, nearest first.
+* The flop that ends a chain is taken from its last leaf, so no chain ends on a synchronizer's
+  first stage and every leaf stays one run of its chain.
+
+A link inside a leaf then needs no buffer. A step between leaves does where the next leaf's clock
+arrives late, and the repair after the tree buffers it, with the same 10 ps hold margin as every
+other path. No lockup latch is used. All links are between flops of one clock, and a step that
+needs delay needs one or two buffers, which take less area than one latch (DLLx1, 0.22 um2
+against 0.073 um2 for a hold buffer).
+
+``scripts/scan_chains`` traces each chain in the database and checks the clocks, the lengths, the
+ends, the spare flops and that every leaf forms one run of its chain. It also writes the chain
+description of the hand-off (each chain's ports and length, and its cells in shift order with
+their polarity). ``scripts/scan_shift_sim`` shifts a random pattern through every chain of the
+final netlist, once with the resets released and once with both held asserted.
 
 Spare cells
 ===========

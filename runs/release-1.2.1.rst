@@ -217,6 +217,75 @@ Masks
 Seven masks change: M1, V1, M2, V2, M3, V3 and M4. The sign-off configuration holds every layer
 from V4 up under ``[frozen]`` ``layers``, with ``base_layers``, ports, pins, pin order and outline.
 
+GDS comparison
+--------------
+
+``scripts/gds_xor OLD NEW TOP`` compares two GDS files mask by mask. It flattens both from the top
+cell and XORs every layer and datatype found in either file with KLayout's tiling processor, on 8
+threads and 20 um tiles. It compares each layer's texts by string and position, since texts have
+no area. Layer names come from the platform's KLayout technology and layer properties. The script
+fails on a missing or unreadable file, a missing top cell or a layer it cannot process. It also
+fails on a placed cell without geometry unless ``--allow-empty`` names it. The fake memories have
+no GDS by design (``GDS_ALLOW_EMPTY = fake.*`` in the flow configuration), so we pass
+``--allow-empty 'fake.*'`` and the script compares the 18 macros' placements instead.
+
+Release 1.2 against release 1.2.1, ``6_final.gds`` of each, took 71 s wall and 312 s of CPU, with
+880 MB at most (``runs/excerpts/release121_gds_xor.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - XOR area (um2)
+     - XOR polygons
+   * - M1 (19/0), V1 (21/0)
+     - 0.0015, 0.0107
+     - 10, 33
+   * - M2 (20/0), V2 (25/0)
+     - 0.8101, 0.0531
+     - 91, 164
+   * - M3 (30/0), V3 (35/0)
+     - 2.1846, 0.0281
+     - 109, 65
+   * - M4 (40/0)
+     - 1.2410
+     - 32
+
+The other 35 layers and datatypes are the same. These are the cells' own layers from well to V0,
+the threshold and SDT layers, the boundary and die area, V4 to V8, M5 to M9, and the pin and label
+layers with their texts. The 18 macro placements are the same.
+
+The GDS XOR and ``scripts/mask_diff`` (above) name the same seven masks, M1, V1, M2, V2,
+M3, V3 and M4, and nothing from V4 up. No layer differs in one and not the other. The layers that
+only the GDS holds are all unchanged, as a fix without added, moved or resized cells and with the
+same ports should leave them. The counts differ because the XOR counts merged polygons of the
+difference, while ``scripts/mask_diff`` counts boxes with their nets. Counted without nets by a
+one-off script on the two databases, V1 has 19 boxes added and 14 removed, which makes the XOR's
+33. The 6 other boxes stay in place and change net where a pin moved. V2 (140 and 24) and V3 (55
+and 10) match the XOR's 164 and 65 in the same way. The M1 difference is 10 slivers of 0.0015 um2
+in all, because most of the new and removed V1 pads lie on the cells' M1 pins, which stay on the
+mask.
+
+A flat XOR without tiles, on one thread, gave the same area and polygon count on all 42 layers in
+287 s.
+
+Faults of the GDS comparison
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/faults/plant_gds_shape.py`` writes a copy of release 1.2's GDS with one M6 box of 0.5 by
+0.064 um at the die's centre, 0.020704 um2 of it clear of the existing M6. Against release 1.2 the
+script reports M6 (60/0) alone as differing, with 0.020704 um2 in 1 polygon, and exits 0. A missing
+file, the first 20 MB of the GDS, the wrong top cell and the run without ``--allow-empty`` each
+print ``FAIL`` with the reason and ``GDS XOR FAIL`` and exit 1.
+
+Not run in the GDS comparison
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A layer that the tiling processor cannot process is reported as ``FAIL layer``. The path was
+  seen in development on an earlier form of the script, and not on this one.
+- The text comparison was not seen to fail on a planted label.
+- The check is not part of the sign-off configuration or of a make target.
+
 Clock-net spacing
 =================
 

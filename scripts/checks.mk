@@ -7,13 +7,16 @@ CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 CLOCK_SPEF_SLOW ?=
 CLOCK_SPEF_FAST ?=
 
-.PHONY: check_floorplan check_floorplan_1_2 scan_shift clock_report
+.PHONY: check_floorplan check_floorplan_1_2 check_floorplan_1_3 scan_shift clock_report
 
 check_floorplan: place
 	scripts/check_floorplan $(RESULTS)/3_place.odb --config flow/config.mk
 
 check_floorplan_1_2: r12_place
 	scripts/check_floorplan $(R12_RESULTS)/3_place.odb --config flow/config.mk
+
+check_floorplan_1_3: r13_place
+	scripts/check_floorplan $(R13_RESULTS)/3_place.odb --config flow/config.mk
 
 scan_shift: place
 	scripts/scan_shift_sim $(SCAN_NETLIST) $(SCAN_CHAINS)

@@ -1,42 +1,41 @@
 # SIGN-OFF
 # signoff is the installed sign-off command. Each run gets its own folder, since a run empties it.
-SIGNOFF_CONFIG = signoff/layton_emb_1_2_1.toml
-PLACED_CONFIG = signoff/layton_emb_1_2.toml
+SIGNOFF_CONFIG = signoff/layton_emb_1_3.toml
 BASE_CONFIG = signoff/layton_emb.toml
 SIGNOFF_CORES ?= 8
 # --record for a run whose figures go into runs/signoff.csv
 SIGNOFF_FLAGS ?=
-PLACED_ODB = build/flow/results/asap7/layton_emb/v1_2/3_place.odb
+PLACED_ODB = build/flow/results/asap7/layton_emb/v1_3/3_place.odb
 
 .PHONY: test early ci signoff
 
-# The README's test command: lock, design, bench, coverage and mutants of release 1.2.1, the bench
-# of release 1.0, and the SBY checks of tests/formal on release 1.2.1's RTL. Each line stops the
-# target when it fails.
+# The README's test command: lock, design, bench, coverage and mutants of release 1.3 (release
+# 1.2.1's RTL and bench), the bench of release 1.0, and the SBY checks of tests/formal on release
+# 1.2.1's RTL. Each line stops the target when it fails.
 test: r121_sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/test
 	signoff run $(BASE_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/test_base
 	tests/formal/run
 
-# Release 1.2.1 changes metal alone, so its placement is release 1.2's.
-early: r12_place
-	signoff run $(PLACED_CONFIG) --early $(PLACED_ODB) -j $(SIGNOFF_CORES) --out build/signoff/early
+early: r13_place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(SIGNOFF_CORES) --out build/signoff/early
 
-ci: test early check_floorplan_1_2
+ci: test early check_floorplan_1_3
 	@echo "CI PASS"
 
-# The whole sign-off on release 1.2.1's final layout, then the project's own checks. Every step
-# runs, and the target fails at the end if any of them failed.
-FINAL = build/flow/results/asap7/layton_emb/$(R121)/6_final
-signoff: release121 views
+# The whole sign-off on release 1.3's final layout, then the project's own checks. Every step runs,
+# and the target fails at the end if any of them failed.
+FINAL = build/flow/results/asap7/layton_emb/$(R13)/6_final
+signoff: release13 views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/layton_emb_1_2_1 || status=1; \
-	scripts/scan_shift_sim $(FINAL).odb $(R121_RESULTS)/scan_chains.txt || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/layton_emb_1_3 || status=1; \
+	scripts/scan_shift_sim $(FINAL).odb $(R13_RESULTS)/scan_chains.txt || status=1; \
+	scripts/scan_shift_sim $(FINAL).odb $(R13_RESULTS)/scan_chains.txt --resets-low --work build/dft/shift_reset || status=1; \
+	scripts/scan_chains $(FINAL).odb || status=1; \
 	cat build/views/layton_emb_clock_slow.txt build/views/layton_emb_clock_fast.txt; \
-	$(MAKE) --no-print-directory check_views VIEW_RESULTS=$(R121_RESULTS) || status=1; \
+	$(MAKE) --no-print-directory check_views VIEW_RESULTS=$(R13_RESULTS) || status=1; \
 	scripts/utilization $(FINAL).odb || status=1; \
 	scripts/spare_map $(FINAL).odb || status=1; \
-	scripts/clock_spacing $(FINAL).odb --start $(R12_RESULTS)/6_final.odb || status=1; \
 	scripts/reset_x_check --files $(R121_VERILOG) || status=1; \
-	scripts/reset_x_check --netlist $(R121_RESULTS)/1_2_yosys.v || status=1; \
+	scripts/reset_x_check --netlist $(R13_RESULTS)/1_2_yosys.v || status=1; \
 	exit $$status
