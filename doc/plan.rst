@@ -1018,7 +1018,18 @@ In shift (``test_mode`` = 1, ``scan_en`` = 1) every clock gate is open through i
 each ``reset_sync`` passes its raw pin. A core or APB reset asserted during shift therefore drives
 the handshake outputs low but does not disturb the chains, since every flop takes ``SI`` while
 ``scan_en`` is high and the resets act only through the flops' D logic. In capture (``scan_en`` =
-0) the flops take their functional D inputs and the chain order plays no part.
+0) the flops take their functional D inputs and the chain order plays no part. ``clk`` and
+``pclk`` are asynchronous in function, and paths between them (the APB crossing) are not timed as
+synchronous paths in any mode, so a capture pulses one clock only, never ``clk`` and ``pclk``
+together. Every scan port has a budget of 30% of the 10 ns shift period from the mean clock
+arrival, with a minimum of 0 (constraints of the shift mode).
+
+Capture is not a mode of its own. Its paths are those of ``func`` at a tenth of the rate, on the
+same clock paths, since a gate held open by its test enable passes the clock with the same delay
+as one opened by its functional enable. Three things of test mode alone stay untimed: ``scan_en`` to the
+flops' ``SE`` pins, ``test_mode`` through the gates' ``SE``, and the raw reset pins through the
+``reset_sync`` bypass. Each must settle within a shift cycle before capture, which at 10 ns leaves
+a wide margin, but no timing run shows it.
 
 Chain order
 -----------
@@ -1040,10 +1051,19 @@ follows it, by ``flow/scan_leaf_stitch.tcl``:
   by height between two chains. The ``pclk`` flops form chain 16.
 * In each chain the leaves are ordered from the end nearest its scan input. Each step goes to the
   leaf of least cost, the distance plus 4 um for every picosecond by which that leaf's clock
-  arrives more than 3 ps later than the current one (slow corner, placement parasitics), plus the
-  distance again for a step backwards. The flops of a leaf follow one another, nearest first.
+  arrives late (slow corner, placement parasitics), plus the distance again for a step backwards.
+  A step inside a branch of the tree is charged from 0 ps. A step into another branch (under
+  another clock gate, or between a gated and the ungated branch) is charged unless that leaf
+  arrives at least 12 ps earlier, because such a link needs about 32 ps of hold at FF in the worst
+  tenth of release 1.2.1's links, and with the 10 ps repair margin against 31 to 34 ps of clock to
+  Q its capture clock must come about 8 ps early at FF. The flops of a leaf follow one another,
+  nearest first.
+* A synchronizer's second stage follows its first stage in the chain, joining the first stage's
+  leaf for the order where the tree put it on another leaf, so that the first stage's output
+  drives no other flop's scan input.
 * The flop that ends a chain is taken from its last leaf, so no chain ends on a synchronizer's
-  first stage and every leaf stays one run of its chain.
+  first stage and every leaf stays one run of its chain. A leaf split at a cut is one run in each
+  of its two chains.
 
 A link inside a leaf then needs no buffer. A step between leaves does where the next leaf's clock
 arrives late, and the repair after the tree buffers it, with the same 10 ps hold margin as every
@@ -1052,9 +1072,9 @@ needs delay needs one or two buffers, which take less area than one latch (DLLx1
 against 0.073 um2 for a hold buffer).
 
 ``scripts/scan_chains`` traces each chain in the database and checks the clocks, the lengths, the
-ends, the spare flops and that every leaf forms one run of its chain. It also writes the chain
-description of the hand-off (each chain's ports and length, and its cells in shift order with
-their polarity). ``scripts/scan_shift_sim`` shifts a random pattern through every chain of the
+ends, the synchronizer stages, the spare flops and that every leaf forms one run of its chain. It
+also writes the chain description of the hand-off (the shift and capture conditions, each chain's
+ports, clock and length, and its cells in shift order with their polarity). ``scripts/scan_shift_sim`` shifts a random pattern through every chain of the
 final netlist, once with the resets released and once with both held asserted.
 
 Spare cells

@@ -3,10 +3,17 @@ set ::micron [expr {double([$block getDbUnitsPerMicron])}]
 set chain_file [file join $::env(RESULTS_DIR) scan_chains.txt]
 
 # A step into a leaf that the clock reaches later costs hold margin, so the leaf order weighs each
-# picosecond of such a step beyond the first few like this many microns of wire. A backward step
-# along the chain's direction counts twice, which keeps leaves from being left behind.
+# picosecond of such a step like this many microns of wire. A step into another branch of the tree
+# (under another clock gate, or between a gated and the ungated branch) shares only the trunk, so
+# the derates count over almost all of both clock paths. At FF it needs about 32 ps of hold (90th
+# percentile in release 1.2.1), against 20 to 24 ps inside a branch and 31 to 34 ps of clock to Q.
+# With the 10 ps repair margin the leaf it steps into must then arrive about 8 ps earlier at FF,
+# about 12 ps at the slow corner whose arrivals the order reads. A step inside a branch is charged
+# from 0 ps. A backward step along the chain's direction counts twice, which keeps leaves from
+# being left behind.
 set ::late_step_um_per_ps 4.0
-set ::late_step_free_ps 3.0
+set ::branch_step_free_ps 0.0
+set ::cross_step_free_ps -12.0
 
 proc leaf_center {iterms} {
   set x 0.0
@@ -87,10 +94,24 @@ proc flop_leaf {inst} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
+# A synchronizer's second stage (data_out of sync_2ff) joins the leaf of its first stage, so that it
+# can follow the first stage in the chain even where the tree put it on another leaf.
+set first_stages [dict create]
+foreach clock {clk pclk} {
+  foreach inst [dict get $domains $clock] {
+    if {[regexp {^(.*sync)\.stage1} [$inst getName] -> prefix]} {
+      dict set first_stages $prefix $inst
+    }
+  }
+}
 set leaves [dict create]
 foreach clock {clk pclk} {
   foreach inst [dict get $domains $clock] {
-    dict lappend leaves [[flop_leaf $inst] getName] $inst
+    set leader $inst
+    if {[regexp {^(.*sync)\.data_out} [$inst getName] -> prefix] && [dict exists $first_stages $prefix]} {
+      set leader [dict get $first_stages $prefix]
+    }
+    dict lappend leaves [[flop_leaf $leader] getName] $inst
   }
 }
 set flop_arrival [dict create]
@@ -155,6 +176,26 @@ dict for {leaf insts} $leaves {
   }
 }
 
+# Clock gate above a leaf, or - for the ungated branch
+proc leaf_branch {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      return "-"
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [lindex [lmap iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }] 0]
+    if {$input == "" || [$input getNet] == "NULL"} {
+      return "-"
+    }
+    set net [$input getNet]
+  }
+  return "-"
+}
+
 # LEAF ORDER
 # From the end of the chain's band nearest its scan input, each step goes to the leaf of least cost:
 # the distance, plus the late-step weight, plus the distance again for a step back.
@@ -163,7 +204,7 @@ proc order_leaves {parts west_to_east} {
   foreach part $parts {
     lassign $part leaf insts
     lassign [leaf_center [lmap inst $insts {$inst findITerm CLK}]] x y
-    lappend entries [list $leaf $insts $x $y [dict get $::leaf_arrival $leaf]]
+    lappend entries [list $leaf $insts $x $y [dict get $::leaf_arrival $leaf] [leaf_branch [[[lindex $insts 0] findITerm CLK] getNet]]]
   }
   set direction [expr {$west_to_east ? 1 : -1}]
   set entries [lsort -real -index 2 $entries]
@@ -173,13 +214,14 @@ proc order_leaves {parts west_to_east} {
   set order [list [lindex $entries 0]]
   set entries [lrange $entries 1 end]
   while {[llength $entries] > 0} {
-    lassign [lindex $order end] leaf insts x y arrival
+    lassign [lindex $order end] leaf insts x y arrival branch
     set best ""
     set index 0
     foreach entry $entries {
-      lassign $entry next_leaf next_insts next_x next_y next_arrival
+      lassign $entry next_leaf next_insts next_x next_y next_arrival next_branch
+      set free [expr {$next_branch == $branch ? $::branch_step_free_ps : $::cross_step_free_ps}]
       set cost [expr {(abs($next_x - $x) + abs($next_y - $y)) / $::micron
-        + $::late_step_um_per_ps * max(0.0, $next_arrival - $arrival - $::late_step_free_ps)
+        + $::late_step_um_per_ps * max(0.0, $next_arrival - $arrival - $free)
         + max(0.0, $direction * ($x - $next_x)) / $::micron}]
       if {$best == "" || $cost < $best} {
         set best $cost
@@ -216,12 +258,33 @@ proc order_flops {insts x y} {
   return $order
 }
 
+# A synchronizer's second stage (data_out of sync_2ff) follows its first stage, so that the first
+# stage's output, which may go metastable, drives no other flop's scan input.
+proc follow_first_stages {insts} {
+  foreach inst $insts {
+    if {![regexp {^(.*sync)\.stage1} [$inst getName] -> prefix]} {
+      continue
+    }
+    set second [lsearch -glob [lmap other $insts {$other getName}] "$prefix.data_out*"]
+    if {$second < 0} {
+      puts "scan_leaf_stitch: [$inst getName] has its second stage in another part of the chains"
+      continue
+    }
+    set follower [lindex $insts $second]
+    set insts [lreplace $insts $second $second]
+    set first [lsearch -exact $insts $inst]
+    set insts [linsert $insts [expr {$first + 1}] $follower]
+  }
+  return $insts
+}
+
 # CHAIN ORDER
 # A chain never ends on a synchronizer's first stage (stage1 of sync_2ff), since the crossing check
 # would see the scan output as a second load on it.
 set orders [dict create]
 set late_steps 0
 set leaf_steps 0
+set branch_steps 0
 foreach chain [lsort -integer [dict keys $chains]] {
   lassign [port_center $block "scan_in\[$chain\]"] in_x in_y
   lassign [port_center $block "scan_out\[$chain\]"] out_x out_y
@@ -231,15 +294,19 @@ foreach chain [lsort -integer [dict keys $chains]] {
   set y $in_y
   set previous ""
   foreach entry $leaf_order {
-    lassign $entry leaf insts leaf_x leaf_y arrival
+    lassign $entry leaf insts leaf_x leaf_y arrival branch
     if {$previous != ""} {
       incr leaf_steps
-      if {$arrival - $previous > $::late_step_free_ps} {
+      if {$branch != $previous_branch} {
+        incr branch_steps
+      }
+      if {$arrival - $previous > ($branch == $previous_branch ? $::branch_step_free_ps : $::cross_step_free_ps)} {
         incr late_steps
       }
     }
     set previous $arrival
-    set ordered [order_flops $insts $x $y]
+    set previous_branch $branch
+    set ordered [follow_first_stages [order_flops $insts $x $y]]
     lassign [[lindex $ordered end] getLocation] x y
     set flops [concat $flops $ordered]
   }
@@ -259,7 +326,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
   }
   dict set orders $chain $flops
 }
-puts "scan_leaf_stitch: $leaf_steps steps between leaves, $late_steps of them more than $::late_step_free_ps ps later"
+puts "scan_leaf_stitch: $leaf_steps steps between leaves, $branch_steps of them between branches, $late_steps later than their free allowance"
 
 # STITCH
 # Each chain runs from the net behind its scan input's port buffer to the port buffer of its scan
@@ -316,29 +383,34 @@ foreach chain [lsort -integer [dict keys $orders]] {
 }
 close $stream
 
-# Buffers and nets left without a load
-set removed 0
+# Buffers left without a load
+# They are only listed here, and flow/cts_stitch.tcl removes them after the repair. The resizer keeps
+# its own list of drivers from the tree's repair, and removing cells under it crashed the repair.
+set ::stranded_buffers {}
+set stranded [dict create]
 while {[llength $loose_nets] > 0} {
   set loose_nets [lassign $loose_nets name]
   set net [$block findNet $name]
-  if {$net == "NULL"} {
+  if {$net == "NULL" || [llength [$net getBTerms]] > 0} {
     continue
   }
-  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
-  if {[llength $loads] > 0 || [llength [$net getBTerms]] > 0} {
-    continue
-  }
+  set live [lmap iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $stranded [[$iterm getInst] getName]]} { set iterm } else { continue }
+  }]
   set driver [$net getFirstOutput]
-  if {$driver != "NULL"} {
-    set inst [$driver getInst]
-    if {![is_repeater $inst]} {
-      continue
-    }
-    set input [lindex [lmap iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }] 0]
-    lappend loose_nets [[$input getNet] getName]
-    odb::dbInst_destroy $inst
-    incr removed
+  if {[llength $live] > 0 || $driver == "NULL" || ![is_repeater [$driver getInst]]} {
+    continue
   }
-  odb::dbNet_destroy $net
+  set inst [$driver getInst]
+  if {[dict exists $stranded [$inst getName]]} {
+    continue
+  }
+  dict set stranded [$inst getName] 1
+  lappend ::stranded_buffers [$inst getName]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
+      lappend loose_nets [[$iterm getNet] getName]
+    }
+  }
 }
-puts "scan_leaf_stitch: $removed buffers of the placement's stitch removed, chains written to $chain_file"
+puts "scan_leaf_stitch: [llength $::stranded_buffers] buffers of the placement's stitch left without a load, chains written to $chain_file"
