@@ -7,6 +7,8 @@ plan, each finding shown with a failing case. The plan was then fixed. Rows R1 t
 first review and S1 to S5 the second, which reviewed the plan as fixed after the first. Rows Q1 to
 Q6 review the ``READ_LIMIT`` change of release 1.1 (plan, section Read limit), read by a reviewer
 who had only the requirements, the plan, the interface and the proposed change with its RTL.
+Rows T1 to T12 review the chain order of release 1.3 (plan, section Test), read by a reviewer who
+had only the requirements and that section, and the section was then fixed as listed.
 
 Bench runs are named by their plusarg. The Murphi models run with ``make model``. A run marked
 "to come" has not been made yet, and the row stays open until it passes.
@@ -220,4 +222,95 @@ Bench runs are named by their plusarg. The Murphi models run with ``make model``
        patches in ``eco/``, applied to a copy of the release 1.0 sources, with a sign-off
        configuration of its own.
      - the scan shift simulation on the release 1.1 layout, the release 1.1 sign-off run
-
+   * - T1
+     - In capture both ``clk`` and ``pclk`` run at 100 MHz. A ``pclk`` register feeds a ``clk``
+       flop (a base read by the core, a synchronizer's first stage) and the counters feed the
+       ``pclk`` read mux. Pulsed in one capture cycle, the result depends on the skew between the
+       two trees, which nothing bounds, so a flop may take the new value where the patterns
+       expect the old.
+     - high
+     - None in the design, since the crossing is asynchronous by design. The plan and the chain
+       description state the capture procedure: one clock pulsed per capture, never ``clk`` and
+       ``pclk`` together.
+     - The chain description's header (``handoff/layton_emb_scan_chains.txt``). Pattern
+       generation and its simulation are integration's and were not run here.
+   * - T2
+     - ``scan_en`` to the ``SE`` pins, ``test_mode`` through the gates and the raw reset pins
+       through the ``reset_sync`` bypass are constant in both modes, so no mode times them.
+     - medium
+     - None in release 1.3, whose modes are the specification's two. The plan states the three
+       untimed paths and that each must settle within a 10 ns shift cycle before capture.
+     - Open. No timing run covers them.
+   * - T3
+     - The reviewer found no budget on the scan ports, so a chip-level neighbour clocked later
+       could take ``scan_out`` a bit early, and proposed a lockup latch at each ``scan_out``.
+     - medium
+     - None needed inside the block. The shift mode gives every scan port 30% of the 10 ns period
+       from the mean clock arrival, with a minimum of 0, which the plan now states. A lockup latch
+       between two blocks is the integration's, from those budgets.
+     - Sign-off timing of the shift mode at SS and FF (port budgets and output hold)
+   * - T4
+     - The gates' test enable is ``test_mode``, so in capture every gate is open and a stuck-at
+       fault on a functional enable, or in logic that only feeds enables, is not detected.
+     - medium
+     - None in release 1.3, whose RTL is release 1.2.1's. Moving the test enable to ``scan_en``
+       is an RTL change for a later release.
+     - Open. No pattern generation was run.
+   * - T5
+     - In shift the SRAM clock pins toggle with random inputs, so their read data is unknown at
+       capture and the logic that only feeds the macros is not observed.
+     - medium
+     - None in release 1.3 (RTL unchanged). The macros' outputs are unknown sources for pattern
+       generation, which the integration notes say.
+     - Open. No pattern generation was run.
+   * - T6
+     - The leaf order charged a step only when the next leaf was more than 3 ps later, but a step
+       into another branch at equal arrival needs about 25 ps against 21 ps that a link may need
+       without a buffer, so most such steps were buffered.
+     - low
+     - The order charges a step into another branch unless that leaf arrives 12 ps earlier, and a
+       step inside a branch from 0 ps. On release 1.2's tree this took the links below the repair
+       margin from 334 to 258.
+     - ``scripts/shift_hold`` on release 1.3 after the tree and on its final layout, hold buffers
+       by kind of link (``runs/release-1.3.rst``)
+   * - T7
+     - Nothing bounds a step's skew, and a latch (0.22 um2) equals three hold buffers in area, so
+       a step that needs three or more buffers would be better with a lockup latch.
+     - low
+     - None needed. After the tree's repair 237 cells sit on 210 of the 10,609 links, and 4 links
+       have three or more.
+     - ``scripts/shift_hold`` (``runs/release-1.3.rst``)
+   * - T8
+     - Within a leaf a synchronizer's second stage need not follow its first, so the first
+       stage's output, which may go metastable, also drives another flop's scan input.
+     - low
+     - A second stage follows its first in the chain, from another leaf too.
+     - ``scripts/scan_chains`` (first stages), release 1.3
+   * - T9
+     - The chain description gave neither each chain's clock, the shift and capture conditions
+       nor the capture procedure.
+     - low
+     - The description's header gives the shift and capture conditions and the procedure, and
+       each chain's line its clock.
+     - ``handoff/layton_emb_scan_chains.txt``, compared by the sign-off's ``rebuilt``
+   * - T10
+     - A leaf split at a chain cut lies in two chains, which the rule "every leaf one run of its
+       chain" seemed to forbid.
+     - low
+     - None needed. The rule is per chain, and a split leaf is one run in each chain. The plan
+       says so.
+     - ``scripts/scan_chains`` (leaf order)
+   * - T11
+     - The RTL ties ``scan_out`` low and the netlist drives it from the chains, so equivalence
+       and the netlist bench would see 17 outputs differ.
+     - low
+     - None needed. The sign-off configuration lists the scan ports as inserted, with ``scan_en``
+       held at 0.
+     - Sign-off ``equiv``, ``rtl`` and ``gatesim``, release 1.3
+   * - T12
+     - A spare flop taken into use by a metal fix joins a leaf but not a chain, and becomes an
+       unscanned flop.
+     - low
+     - None needed. A fix puts the spare flop into the chain between two neighbours on its clock
+       and updates the chain list (plan, section Spare cells), as release 1.2.1 did in chain 12.
+     - ``scripts/scan_shift_sim`` on release 1.2.1

@@ -200,15 +200,31 @@ Keep-outs
 Scan
 ====
 
-There are 17 chains, 16 on ``clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``, about 530 flops
-each) and one on ``pclk`` (``scan_in[16]`` to ``scan_out[16]``). Chains shift at 100 MHz with
-``test_mode`` and ``scan_en`` at 1, and invert because ASAP7 scan flops have QN only. The four
-reset synchronizer flops are the only flops not on a chain.
+There are 17 chains, 16 on ``clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``, 658 or 659 flops
+each) and one on ``pclk`` (``scan_in[16]`` to ``scan_out[16]``, 84 flops). Chains shift at 100 MHz
+with ``test_mode`` and ``scan_en`` at 1, and invert because ASAP7 scan flops have QN only. The four
+reset synchronizer flops are the only flops not on a chain. ``rst_n`` and ``presetn`` may be at
+either level during shift. A capture pulses one clock only, never ``clk`` and ``pclk`` together,
+since the paths between them are asynchronous crossings. The SRAM macros are clocked during shift
+with inputs from the chains, so their read data is unknown at capture, and pattern generation must
+treat it so. The clock gates' test enable is ``test_mode``, so in capture every gate is open.
+
+``handoff/layton_emb_scan_chains.txt`` describes the chains for pattern generation: the shift and
+capture conditions, then for each chain its ports, clock and length, and its cells in shift order
+from ``scan_in``, each with its polarity (the inversion from ``scan_in`` to the cell's input). Hold
+buffers on a chain are listed as buffers. There are no lockup latches. ``scripts/scan_chains``
+writes it from the final database.
+
+From release 1.3 the order within the chains is new. The chains are stitched again after the clock
+tree, so that each walks the flops of one clock leaf before it moves on, and the flops of each
+chain differ from release 1.2.1's. Patterns made for release 1.2.1 do not apply to release 1.3.
 
 The chip times shift through the ``shift`` model (see Timing models below), or with the block's
 ``shift`` SDC on the netlist: both clocks at 10 ns, and 3 ns (30% of the period) outside the block
 on every port. Chain 16 shifts on ``pclk``, and its ``scan_in[16]`` and ``scan_out[16]`` are timed
-against ``pclk``. In function, ``scan_en`` and ``test_mode`` are held at 0.
+against ``pclk``. In function, ``scan_en`` and ``test_mode`` are held at 0. ``scan_en``,
+``test_mode`` and the resets are not timed to the flops in test mode, and must settle within a
+shift cycle before capture.
 
 Spare cells
 ===========
@@ -255,11 +271,19 @@ as ``scripts/mask_diff`` shows against release 1.2's final database. M1 and V1 c
 vias on the pins of the changed nets. A chip that already holds release 1.2's base layers takes
 release 1.2.1 with those seven masks.
 
+Release 1.3
+-----------
+
+Release 1.3 is a new base. Its layout was made again from synthesis, so every mask changes and the
+spare mapping of release 1.2.1 (``flow/response_error_fix.toml``) does not apply to it.
+``STATUS.response_error`` is made by synthesis, and all 81 spare clusters are whole. A fix to
+release 1.3 finds its spares again in release 1.3's spare map.
+
 The next fix
 ------------
 
-The next fix starts from release 1.2.1's final database in a flow variant of its own, in the same
-way:
+The next fix starts from release 1.3's final database in a flow variant of its own, in the same
+way as release 1.2.1's:
 
 - Write a mapping file like ``flow/response_error_fix.toml``: each tap as a query (a register's
   pin, a function of ports and registers, an OR input of a register's data path, a clock leaf or a
@@ -352,9 +376,8 @@ Views delivered
 The Makefile builds every view from the routed block (``make views``). The abstract, the four
 timing models and the two clock reports are also committed in ``handoff/``, and the release run
 compares them with a new build. The GDS, netlist and SPEF are built only, because of their size.
-Release 1.1's views came from its ECO layout, and release 1.2's, now in ``handoff/``, from its new
-layout. Both abstracts are that of release 1.0, byte for byte, since no pin or obstruction
-changed, while the models and clock reports are new. The port figures
+Release 1.1's views came from its ECO layout, release 1.2's and 1.2.1's from their layouts, and
+release 1.3's, now in ``handoff/``, from its new layout. The port figures
 in this document are route-3's, and release 1.1's are in its record (``runs/release-1.1.rst``).
 
 .. list-table::
@@ -391,6 +414,10 @@ in this document are route-3's, and release 1.1's are in its record (``runs/rele
    * - Spare map
      - ``layton_emb_spares.txt``
      - every spare cell with its place, state and tie, and the spare figures
+   * - Scan chains
+     - ``layton_emb_scan_chains.txt``
+     - the shift and capture conditions, and each chain's ports, clock, length and cells in shift
+       order with their polarity
 
 Timing models
 =============
