@@ -178,11 +178,92 @@ there too (``formal: 6 passed, 0 failed``, 78 s).
 
 The mutant check lists the same three survivors (24, 99, 103).
 
+Induction of slot_queue_bounded
+===============================
+
+The ``rsp_ingress`` side of the row slot claim was tried again as an inductive proof. It did not
+close, so ``slot_queue_bounded`` stays a bounded check and no proof task was added to
+``tests/formal/run``. No RTL, bench or patch changed. The header comments of
+``slot_queue_check.sv`` and ``slot_queue_bounded.sby`` now give 30 minutes for the undecided
+induction instead of 400 s.
+
+Two sets of invariants were tried. The first is the committed one, where the ghost ``position``
+ties each queued slot to one entry and ``$countones`` of the queued slots equals the count. The
+second, written in a scratch copy of ``slot_queue_check.sv``, needs no count. Two ghost tables,
+``position`` (slot to entry) and ``slot_at`` (entry to slot), are kept inverse to each other over
+all 32 slots and entries, and a push swaps the pushed slot into the entry written. A slot is then
+queued when its entry is valid, so a full queue names every slot. Each valid entry holds
+``slot_at`` of its position, and the rest is as committed. The queued slots, the pending free and
+the row being written are in use and not held, the free slot is not in use, the count is at most
+32 and the write pointer is the read pointer plus the count.
+
+Each solver run had a 30-minute ``timeout``. The proof runs used ``mode prove``, depth 2 (1-step
+induction), and ``timeout 1800 sby -f slot_queue.sby`` in a scratch folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Time
+     - Result
+   * - committed invariants, ``smtbmc yices``
+     - 1800 s
+     - basecase passed, induction undecided, ended by the timeout
+   * - committed invariants, ``abc pdr``
+     - 1500 s
+     - undecided at frame 20 with one assertion proved on its own, ended by the timeout
+   * - ghost tables, ``smtbmc yices``
+     - 1800 s
+     - basecase passed, induction undecided, ended by the timeout
+   * - ghost tables, ``abc pdr``
+     - 20 min
+     - stopped by hand at frame 35, not decided
+
+To find the hard part, each group of invariants was run as assertions with the others turned into
+assumptions of the same cycle. Such a run proves nothing on its own. The row slot claim passed in
+3 s this way and the tie of valid entries to ``slot_at`` in 43 s. Each of the two inverse laws of
+the ghost tables was still undecided after 12 minutes, and so was the group of slot states after
+8 minutes. The swap of the two tables alone, without ``rsp_ingress``, was undecided after 10
+minutes with yices, z3 and ``abc pdr``.
+
+The induction step was also written as a combinational miter and given to ``yosys sat``. As a
+one-hot table the swap step was proved for 8 slots in 1.2 s but was undecided after 120 s for 16
+slots and after 300 s for 32. The queue step alone (window of valid entries, entry slots and
+``position``) was undecided after 300 s with the count and after 120 s without it. The step needs
+a one-to-one match between the 32 entries and the 32 slots, and the bit-level solvers do not find
+it in these limits.
+
+No run produced an induction counterexample, so no invariant was shown to fail. Whether the
+invariants are inductive is still undecided.
+
+The bounded task was run deeper from the same check (``depth`` raised in a copy of
+``slot_queue_bounded.sby``, ``timeout 1800 sby -f slot_queue_bounded.sby``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth
+     - Time
+     - Last line
+   * - 16 (as committed)
+     - 44 s
+     - ``DONE (PASS, rc=0)``
+   * - 24
+     - 280 s
+     - ``DONE (PASS, rc=0)``
+   * - 32
+     - 1482 s
+     - ``DONE (PASS, rc=0)``
+
+The deepest depth reached is 32 cycles from the core reset. A full ready queue needs 32 rows of
+four beats, more than 128 cycles, so none of these runs reaches it. The planted fault run was not
+made, since there is no proof task for it to fail.
+
 What failed or went unchecked
 =============================
 
-- The ``rsp_ingress`` side of the row slot claim is bounded to 16 cycles, not proved (see above),
-  so the claim as a whole is not proved.
+- The ``rsp_ingress`` side of the row slot claim is bounded to 16 cycles in ``make test``, and to 32
+  cycles in a one-off run, not proved (see above), so the claim as a whole is not proved.
 - The planted faults failed only the lone task or a bounded run; the bench fault is caught earlier
   by other tasks of ``read_limit``, and the drain fault by the bench was not tried.
 - The order in which B's row follows A's is the fabric model's. A fabric that returned B's row

@@ -11,7 +11,7 @@
 // slot_queue_bounded.sby runs this check on every trace of 16 cycles from the core reset only. The
 // invariants below are meant to be inductive (each queued slot has one entry, at `position`, and
 // the queue is full only when it names all 32 slots), but 1-step induction with them was still
-// undecided after 400 s (yices), so this side is checked, not proved.
+// undecided after 30 minutes (yices), so this side is checked, not proved.
 //
 // The response port and the merge table's answers are free, the core reset may come in any cycle,
 // and test_mode is low (functional mode).
