@@ -374,7 +374,8 @@ Views delivered
 ===============
 
 The Makefile builds every view from the routed block (``make views``). The abstract, the four
-timing models and the two clock reports are also committed in ``handoff/``, and the release run
+timing models, the two clock reports, the spare map and the scan chain description are also
+committed in ``handoff/``, and the release run
 compares them with a new build. The GDS, netlist and SPEF are built only, because of their size.
 Release 1.1's views came from its ECO layout, release 1.2's and 1.2.1's from their layouts, and
 release 1.3's, now in ``handoff/``, from its new layout. The port figures

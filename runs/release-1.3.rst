@@ -207,3 +207,415 @@ The repair after the tree inserted 2,801 hold buffers, against 6,483 at the same
 pins and other endpoints, against 114 such in release 1.2.1. All hold buffers are 204.2 um2 of
 9,640.4 um2 of cells (2.12%). The plan was judged on these figures before global routing was
 started.
+
+Final layout
+============
+
+The flow ran on to GDS with release 1.2's stages in the variant ``v1_3``: global route without
+overflow (worst setup +5.5 ps, 54 hold buffers added), detailed route in 1 h 45 min at 12 threads
+to 0 violations, the routed database's repair on extracted wires (setup -9.9 to +2.3 ps, hold -1.7
+to +3.0 ps, 11 hold buffers and 2 swaps) with its held-wire routing round (175 nets, 0
+violations), fill, a Vt swap of 2 cells (setup -0.9 to +5.3 ps) and the finish.
+
+Hold buffers
+------------
+
+From the clock report at FF on the final layouts (``handoff/layton_emb_clock_fast.txt`` of each
+release):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints reached
+     - 1.2.1 buffers
+     - 1.2.1 um2
+     - 1.3 buffers
+     - 1.3 um2
+   * - SRAM input pins
+     - 1,182
+     - 86.2
+     - 1,019
+     - 74.4
+   * - Flops fed from SRAM
+     - 5
+     - 0.4
+     - 1
+     - 0.1
+   * - Other flop to flop
+     - 1,154
+     - 84.2
+     - 1,090
+     - 79.5
+   * - Scan shift (``SI`` pins only)
+     - 4,021
+     - 293.2
+     - 277
+     - 20.3
+   * - Mixed
+     - 512
+     - 37.3
+     - 479
+     - 35.0
+   * - of which reach an ``SI`` pin
+     - 114
+     -
+     - 9
+     -
+   * - All
+     - 6,874
+     - 501.3 (5.06%)
+     - 2,866
+     - 209.3 (2.17%)
+
+Cell area fell from 9,907.3 to 9,647.1 um2. The SRAM-input and other flop-to-flop buffers differ
+by the new placement and tree, not by a change of method.
+
+Chains
+------
+
+From the stitch (wire as the sum of distances between neighbours, from the scan input's pin to
+the last flop) and ``scripts/shift_hold`` on the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Inverts
+     - Wire (um)
+     - Steps between leaves
+     - Into another branch
+     - Buffered links
+     - Cells on links
+     - Worst link hold (ps)
+   * - 0
+     - clk
+     - 658
+     - no
+     - 1,586
+     - 50
+     - 28
+     - 9
+     - 11
+     - 9.2
+   * - 1
+     - clk
+     - 659
+     - yes
+     - 1,461
+     - 42
+     - 24
+     - 8
+     - 11
+     - 9.9
+   * - 2
+     - clk
+     - 659
+     - yes
+     - 1,687
+     - 41
+     - 23
+     - 7
+     - 9
+     - 9.4
+   * - 3
+     - clk
+     - 659
+     - yes
+     - 1,519
+     - 50
+     - 32
+     - 7
+     - 7
+     - 11.3
+   * - 4
+     - clk
+     - 659
+     - yes
+     - 2,160
+     - 66
+     - 37
+     - 15
+     - 17
+     - 10.0
+   * - 5
+     - clk
+     - 659
+     - yes
+     - 2,099
+     - 51
+     - 23
+     - 17
+     - 19
+     - 10.6
+   * - 6
+     - clk
+     - 659
+     - yes
+     - 1,797
+     - 37
+     - 13
+     - 12
+     - 14
+     - 9.2
+   * - 7
+     - clk
+     - 659
+     - yes
+     - 1,709
+     - 33
+     - 18
+     - 15
+     - 17
+     - 8.1
+   * - 8
+     - clk
+     - 658
+     - no
+     - 1,722
+     - 36
+     - 18
+     - 11
+     - 12
+     - 9.8
+   * - 9
+     - clk
+     - 659
+     - yes
+     - 2,000
+     - 42
+     - 17
+     - 11
+     - 12
+     - 11.3
+   * - 10
+     - clk
+     - 659
+     - yes
+     - 1,724
+     - 38
+     - 23
+     - 12
+     - 15
+     - 11.3
+   * - 11
+     - clk
+     - 659
+     - yes
+     - 1,944
+     - 44
+     - 23
+     - 16
+     - 19
+     - 9.6
+   * - 12
+     - clk
+     - 659
+     - yes
+     - 1,917
+     - 35
+     - 17
+     - 14
+     - 16
+     - 9.3
+   * - 13
+     - clk
+     - 659
+     - yes
+     - 3,633
+     - 50
+     - 41
+     - 20
+     - 22
+     - 7.2
+   * - 14
+     - clk
+     - 659
+     - yes
+     - 3,071
+     - 48
+     - 42
+     - 29
+     - 35
+     - 9.3
+   * - 15
+     - clk
+     - 659
+     - yes
+     - 2,990
+     - 78
+     - 51
+     - 27
+     - 29
+     - 5.2
+   * - 16
+     - pclk
+     - 84
+     - no
+     - 508
+     - 7
+     - 0
+     - 0
+     - 0
+     - 13.9
+   * - All
+     -
+     - 10,626
+     -
+     - 33,527
+     - 748
+     - 430
+     - 230
+     - 265
+     - 5.2
+
+The worst link hold is ``scripts/shift_hold``'s figure on the functional constraints with
+``scan_en`` freed, at FF with the final parasitics. Every leaf is one run of its chain, the three
+synchronizer first stages each shift into their own second stage, and no chain ends on a first
+stage (``scripts/scan_chains``). Of the 10,609 links 9,861 stay in one leaf and none of those needs
+a buffer. Five links carry three or more cells, the most that a lockup latch would replace. The
+northern chains 13 to 15 are the longest, because their scan ports are on the south edge.
+
+Timing and clocks
+-----------------
+
+From the record run (``runs/excerpts/release13_summary.txt``), against release 1.2.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2.1
+     - 1.3
+   * - Setup at SS, func (shift)
+     - +18.7 ps (+3,534.8 ps)
+     - +3.9 ps (+3,636.7 ps)
+   * - Hold at FF, both modes
+     - +3.2 ps
+     - +4.7 ps
+   * - Worst shift link hold at FF (``scripts/shift_hold``)
+     - +3.2 ps
+     - +5.2 ps
+   * - ``clk`` insertion at SS, skew
+     - 182.9 to 247.2 ps, 64.2 ps
+     - 174.0 to 231.8 ps, 57.8 ps
+   * - ``clk`` insertion at FF, skew
+     - 123.2 to 164.4 ps, 41.1 ps
+     - 116.3 to 159.5 ps, 43.2 ps
+   * - Clock sinks
+     - 10,578 (the fix's spare flop among them)
+     - 10,578 (the register made by synthesis), 81 spare flops off the tree
+   * - Cell area (sign-off), wire
+     - 9,943.4 um2, 393,277 um
+     - 9,683.2 um2, 410,269 um
+   * - IR drop, worst rail
+     - 1.35%
+     - 1.36%
+   * - SLVT share
+     - 7.0%
+     - 7.4%
+
+The worst setup path at SS runs from the ``pool_ready`` port into ``u_pool_egress.output_data_q``
+in the egress under the port's budget (``runs/excerpts/release13_func_setup_SS.txt``), where
+release 1.2's ran from a lookup macro into a retry queue clock gate. The worst hold at FF, in both modes, is
+the path from the ``scan_in[9]`` port to the first flop of chain 9, which the port's budget
+bounds (``runs/excerpts/release13_shift_hold_FF.txt``). The worst flop-to-flop shift link holds
+with +5.2 ps, a step between two branches (``runs/excerpts/release13_shift_hold.txt``).
+
+Skew at SS fell from 64.2 ps to 57.8 ps, by the new tree and not by the chains, which the stitch
+changed only after the tree was built. The tree on the new placement has 1,097 buffers against
+1,088, and its earliest sink at SS comes 174.0 ps after the clock pin, 8.9 ps sooner than before,
+while the latest comes 15.4 ps sooner. At FF skew rose from 41.1 ps to 43.2 ps.
+
+Power
+-----
+
+``scripts/power_groups`` splits the per-instance power of each record run
+(``runs/excerpts/release13_power_groups.txt``):
+
+.. list-table:: Power at the workload, mW
+   :header-rows: 1
+
+   * - Group
+     - 1.2.1
+     - 1.3
+   * - Clock tree (buffers, loads, clock gates)
+     - 8.69
+     - 8.84
+   * - Hold buffers
+     - 0.48
+     - 0.37
+   * - Other sequential
+     - 10.14
+     - 10.16
+   * - Combinational
+     - 6.66
+     - 6.63
+   * - Macros (Liberty)
+     - 105.58
+     - 105.58
+   * - Macros (stated, 1.8 and 1.0 mW)
+     - 30.80
+     - 30.80
+   * - Total (``power_mw``)
+     - 162.35
+     - 162.38
+
+The power target is missed by 0.03 mW. The hold buffers took 0.48 mW at the workload's activity,
+so recovering 58% of them saved 0.11 mW. Against that, the new tree has 9 more leaf buffers and
+22 more balancing loads (+0.15 mW), and the leaf order's longer chain wire adds 3.3 pF of wire
+(63.6 to 66.9 pF) to flop outputs that toggle in function (+0.03 mW on the flops, +0.04 mW of
+switching in all). This is one layout; no second attempt at the power target was made. The
+configuration holds it as a goal (``power_mw`` at most 162.35), which stands in
+``signoff/pending`` with its figure.
+
+Review
+======
+
+The new Test section was reviewed by a reader who had no part in the change and had only the
+requirements and that section. Twelve findings (design review, T1 to T12) were worked through. The
+section now states the capture procedure (one clock a capture), the scan ports' budgets and the
+three test-mode paths that no mode times. The stitch gained the branch rule and the rule that a
+synchronizer's second stage follows its first. The chain description gained the shift and capture
+conditions. The test enable of the clock gates and the SRAMs' unknown read data in capture are RTL
+matters and stay open for a later release.
+
+Sign-off
+========
+
+The record run, ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14`` in a clean checkout at
+a604317, found every stage of release 1.3 up to date by content hash and took 29 min with the
+views and the project's own checks::
+
+   SIGNOFF FAIL layton_emb_1_3 (not signed off): 30 passed; failed: rebuilt; not applicable: antenna, levels, record
+
+``rebuilt`` compared the views then committed, which were release 1.2.1's; the views of this build
+are committed since. ``frozen`` (ports, pins, pin order and outline against release 1.2.1's final
+database), ``equiv`` (against release 1.2.1's synthesized netlist, which release 1.3 copies),
+``rtl``, ``gatesim`` and ``faults`` (10 of 10 outside a release, the chain swap among them)
+passed. The project's own checks passed: the scan shift simulation through all 17 chains with the
+resets released and with both held asserted, ``scripts/scan_chains``, both clock reports, the view
+check, utilization (55.7%), the spare map (81 whole clusters, 1.24%, 17.85 um at most) and the
+four-state reset check on the RTL and the netlist.
+
+The goals for cell area and power were added to the configuration after the record run and run
+with ``--only power,goals``. The power goal fails at 162.38 mW and stands in
+``signoff/pending``.
+
+Not run or not checked
+======================
+
+- One layout was made. The power target is missed, and no second attempt at it was made.
+- Pattern generation was not run, so the chain description has not been read by a pattern tool,
+  and capture (one clock a pulse) was not simulated.
+- ``scan_en``, ``test_mode`` and the raw resets are not timed to the flops in test mode.
+- The flop order within a leaf breaks ties of distance by the order of the chain file that the
+  stitch reads, which is the placement's on a first run and the previous run's on a rerun of the
+  tree stage. A rerun can then give another, equally valid order.
+- The shift link figures come from the functional constraints with ``scan_en`` freed, since
+  OpenSTA passes no clock through a clock gate whose ``SE`` is held at 1. Sign-off's shift mode
+  times the same paths and read +4.7 ps at worst, on a scan input port.
+- The estimate of a buffered link's slack before repair takes its wire as the median of the
+  unbuffered links'.
+- The trials on release 1.2's tree and the judgement at the tree used placement parasitics.

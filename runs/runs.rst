@@ -279,10 +279,36 @@ an estimate.
      - 9,943.4
      - :doc:`release-1.2.1`
 
+   * - release-1.3 trials
+     - 634df55 and later, release 1.2's tree
+     - leaf stitch on a copy of release 1.2's ``4_cts.odb``, four leaf orders compared; one
+       stitch crashed the following ``repair_design`` (cells removed under the resizer)
+     - not timed
+     - n/a
+     - 258 to 334 links below 10 ps before repair
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`release-1.3`
+   * - release-1.3
+     - a604317 (flow), release 1.2.1's RTL
+     - new layout from synthesis with the chains stitched again by leaf after the tree; record
+       run at a604317
+     - +3.9
+     - 0
+     - +4.7
+     - 0
+     - 0 router violations, DRC and LVS passed; hold buffers 2.17% of cell area (277 on ``SI``
+       pins only); 30 of 31 sign-off checks passed in the record run (``rebuilt`` against the old
+       views); power 162.38 mW against the goal of 162.35
+     - 9,683.2
+     - :doc:`release-1.3`
+
 Checks that are not flow runs are recorded in :doc:`checks-1`, the release 1.1 bench gaps and
 surviving mutants in :doc:`bench-1`, the ``STATUS.response_error`` tests of release 1.2.1 in
 :doc:`bench-2`, and the formal checks in ``make test``, the row slot claim of mutant 99 and the
-release 1.2.1 tag reuse test in :doc:`bench-3`.
+release 1.2.1 tag reuse test in :doc:`bench-3`, with the induction tried again on the
+``rsp_ingress`` side.
 
 RTL freeze
 ==========

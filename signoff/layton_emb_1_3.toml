@@ -18,6 +18,16 @@ gds = "$results/6_final.gds"
 start = "build/flow/results/asap7/layton_emb/v1_2_1/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 
+# RELEASE TARGETS
+# Cell area and power lower than release 1.2.1's, as its record run read them.
+[[goal]]
+figure = "cell_area_um2"
+max = 9943.38
+
+[[goal]]
+figure = "power_mw"
+max = 162.35
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"

@@ -10,7 +10,7 @@ beats. An APB slave on its own clock holds the table bases, a cap on the reads o
 counters. The block has about 63,000 cells and 18 SRAM macros, placed flat, in a 202.5 x 135.0 um
 outline.
 
-![Final layout, release 1.2.1](runs/routed.png)
+![Final layout, release 1.3](runs/routed.png)
 
 The specification is *Layton-EMB plan* (`doc/plan.rst`) with *Layton-EMB interface*
 (`doc/interface.rst`), the integration notes are `doc/integration.rst`, and the design review is
@@ -18,93 +18,103 @@ The specification is *Layton-EMB plan* (`doc/plan.rst`) with *Layton-EMB interfa
 
 ## Targets
 
-Figures are from release 1.2.1: release 1.2's final layout with `STATUS.response_error` made from
-six spare cells in metal alone. The layout is the build of the fix stage with the flow inputs of
-32ffa23 (the same database as with those of ef8948a), and the sign-off figures are from its record
-run (`make signoff SIGNOFF_FLAGS=--record` in a clean checkout at 32ffa23, every stage up to date
-by content hash; record `runs/release-1.2.1.rst`). The bench figures are from the same run. The
-SRAM views are typical only, so timing that rests on them is an estimate. The RTL of release 1.0
-stays frozen at b372000, release 1.1's RTL (also release 1.2's) is that RTL with
-`eco/read_limit_rtl.patch`, frozen at fbbd5d3, and release 1.2.1's adds
+Figures are from release 1.3: release 1.2.1's RTL laid out again from synthesis with release
+1.2's flow, with the scan chains stitched again by clock leaf after the tree. The layout is the
+build with the flow inputs of a604317, and the sign-off figures are from its record run (`make
+signoff SIGNOFF_FLAGS=--record` in a clean checkout at a604317, every stage up to date by content
+hash; record `runs/release-1.3.rst`). The bench figures are from the same run. The SRAM views are
+typical only, so timing that rests on them is an estimate. The RTL of release 1.0 stays frozen at
+b372000, release 1.1's RTL (also release 1.2's) is that RTL with `eco/read_limit_rtl.patch`,
+frozen at fbbd5d3, and release 1.2.1's (also release 1.3's) adds
 `eco/response_error/response_error_rtl.patch` (76ef31e).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Pooled rows | at most 8 cycles a row | 8.00 | bench `+test=workload`, release-1.2.1 |
-| Lookups while duplicates merge | 1 a cycle | 1.000 | bench `+test=workload`, release-1.2.1 |
-| Lookup latency, uncontended | at most 6 cycles | 5 | bench `+test=workload`, release-1.2.1 |
-| Reads under `READ_LIMIT` 8 | at most 8 a round trip of R + 4 cycles | 8.01 | bench `+test=read_limit`, release-1.2.1 |
-| Setup at SS, 888.9 ps, both modes | WNS >= 0 | +18.7 ps | release-1.2.1 |
-| Hold at FF, both modes | >= 0 | +3.2 ps | release-1.2.1 |
-| Outline | 3:2 at 52%, fixed at RTL freeze | 202.5 x 135.0 um, unchanged, 56.7% final | release-1.2.1 |
-| SLVT share | at most 35% of cells | 7.0% | release-1.2.1, clock report |
-| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 182.9 to 247.2 ps at SS, 123.2 to 164.4 ps at FF (extracted) | release-1.2.1, clock report |
-| Clock skew, same points | at most 80 ps | 64.2 ps at SS, 41.1 ps at FF | release-1.2.1, clock report |
-| Hold buffers | under 10% of cell area | 5.06% | release-1.2.1, clock report |
-| IR drop | at most 3% per rail | 1.35% worst rail at 162.4 mW | release-1.2.1 |
-| Signal layers | M1 to M7, power on M8 and M9 | M7 top, 0 router violations, DRC and LVS passed; the fix changed M1 to M4 and V1 to V3 only | release-1.2.1 |
-| Spare cells | 1 to 2% of cell area, a whole cluster within 20 um of every cell | 81 clusters (80 whole), 121.6 um2 (1.21%), 18.09 um at most | release-1.2.1, spare map |
+| Pooled rows | at most 8 cycles a row | 8.00 | bench `+test=workload`, release-1.3 |
+| Lookups while duplicates merge | 1 a cycle | 1.000 | bench `+test=workload`, release-1.3 |
+| Lookup latency, uncontended | at most 6 cycles | 5 | bench `+test=workload`, release-1.3 |
+| Reads under `READ_LIMIT` 8 | at most 8 a round trip of R + 4 cycles | 8.01 | bench `+test=read_limit`, release-1.3 |
+| Setup at SS, 888.9 ps, both modes | WNS >= 0 | +3.9 ps | release-1.3 |
+| Hold at FF, both modes | >= 0 | +4.7 ps | release-1.3 |
+| Outline | 3:2 at 52%, fixed at RTL freeze | 202.5 x 135.0 um, unchanged, 55.7% final | release-1.3 |
+| SLVT share | at most 35% of cells | 7.4% | release-1.3, clock report |
+| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 174.0 to 231.8 ps at SS, 116.3 to 159.5 ps at FF (extracted) | release-1.3, clock report |
+| Clock skew, same points | at most 80 ps | 57.8 ps at SS, 43.2 ps at FF | release-1.3, clock report |
+| Hold buffers | under 10% of cell area | 2.17% | release-1.3, clock report |
+| IR drop | at most 3% per rail | 1.36% worst rail at 162.4 mW | release-1.3 |
+| Signal layers | M1 to M7, power on M8 and M9 | M7 top, 0 router violations, DRC and LVS passed | release-1.3 |
+| Spare cells | 1 to 2% of cell area, a whole cluster within 20 um of every cell | 81 whole clusters, 121.6 um2 (1.24%), 17.85 um at most | release-1.3, spare map |
 
-The 80 free spare flops are not clock sinks (their clock pins are on tie cells), so the clock
-figures count the 10,578 `clk` sinks, the fix's spare flop among them, and the 86 `pclk` sinks.
+Release 1.3's own targets, against release 1.2.1:
+
+| Target | 1.2.1 | Limit for 1.3 | 1.3 |
+|---|---|---|---|
+| Hold buffers reaching only `SI` pins (clock report, FF) | 4,021 (293.2 um2) | at most 1,000, none moved to the mixed row | 277 (20.3 um2); mixed buffers that reach an `SI` pin 9, against 114 |
+| All hold buffers, share of cell area | 5.06% | at most 3.0% | 2.17% (2,866 buffers) |
+| Cell area (clock report) | 9,907.3 um2 | lower | 9,647.1 um2 |
+| Power (`power_mw`) | 162.35 mW | lower | 162.38 mW, not met |
+
+The 81 spare flops are not clock sinks (their clock pins are on tie cells), so the clock figures
+count the 10,578 `clk` sinks and the 86 `pclk` sinks.
 
 ## Closed and open
 
-Release 1.2.1 is signed off. Its record run (`make signoff SIGNOFF_FLAGS=--record` in a clean
-checkout at 32ffa23) gave `SIGNOFF PASS layton_emb_1_2_1: 31 passed; not applicable: antenna,
-levels, record`, and the project's own checks passed on the same build. The release run (`signoff
-run signoff/layton_emb_1_2_1.toml --release`, clean checkout at 32ffa23, on the same build) gave
-`SIGNOFF PASS layton_emb_1_2_1: 32 passed; not applicable: antenna, levels`, with `frozen` (base
-layers, ports, pins, pin order, outline and every layer from V4 up, against release 1.2's final
-database), `equiv`, `rtl`, `rebuilt` and `faults` (13 of 13, the clock-net spacing plant among
-them) passed and `signoff/pending` empty (`runs/excerpts/release121_release_summary.txt`). Both
-runs repeat the first pair (record at 926448d, release at e6c2fef, both SIGNOFF PASS) after a
-change of comments alone in the fix's scripts, whose stage then gave the same final DEF and netlist
-byte for byte. A release run at f5d00dc before them failed one `faults` item, since the spacing
-fault's text also stood in a passing run's output. Releases 1.0 (route-3), 1.1 and 1.2 stay signed
-off with SIGNOFF PASS. In that checkout `make final`, `make release` and `make release12` found
-every stage of theirs up to date by content hash, so building release 1.2.1 changed none of their
-inputs.
+Release 1.3 is not signed off, because its power goal is missed. Its record run (`make signoff
+SIGNOFF_FLAGS=--record` in a clean checkout at a604317) gave `SIGNOFF FAIL layton_emb_1_3: 30
+passed; failed: rebuilt`, the `rebuilt` items failing only because `handoff/` then held release
+1.2.1's views, and the project's own checks all passed on the same build
+(`runs/excerpts/release13_summary.txt`). The configuration now adds two goals against release
+1.2.1: cell area lower, which passes, and `power_mw` at most 162.35 mW, which reads 162.38 mW and
+stands in `signoff/pending`. Releases 1.0 (route-3), 1.1, 1.2 and 1.2.1 stay signed off with
+SIGNOFF PASS.
 
-Closed: `STATUS.response_error` in the RTL (`eco/response_error/`), the interface, the reference
-model and the bench, with its four planted faults caught (`runs/bench-2.rst`); the fix in metal
-alone on six spares of cluster 062, mapped by hand in `flow/response_error_fix.toml` with every
-tap found by query, and routed on M2 to M4 with every other wire held and 0 violations; no cell
-added, removed, moved or resized; seven masks changed (M1 to M4, V1 to V3); the spare flop on the
-clock leaf of its `cfg_regs` neighbours, within their arrival spread, and in scan chain 12; the
-scan shift simulation through all 17 chains; the clock report with 10,578 `clk` sinks and 80 spare
-flops; the clock-net spacing count at 0, and its planted fault caught; the formal checks in
-`make test`, the row slot claim of mutant 99 proved on the pooling side, and a tag reused while
-its closed request waits, tested (`runs/bench-3.rst`).
+Closed: the cause of the shift hold buffers, read on release 1.2.1's final layout
+(`scripts/shift_hold`, `runs/release-1.3.rst`): links whose two flops hang on different branches
+of the tree carry the derates over almost the whole clock paths; the chains stitched again after
+the tree, leaf by leaf with a branch-aware step cost (`flow/scan_leaf_stitch.tcl`), judged at the
+tree before routing; SI-only hold buffers from 4,021 to 277 and all hold buffers from 5.06% to
+2.17% of cell area; the chain check and hand-off chain description (`scripts/scan_chains`,
+`handoff/layton_emb_scan_chains.txt`) with a planted swap caught by sign-off's `faults`; the
+scan shift simulation through all 17 chains with the resets released and held; the review of the
+new Test section (design review, T1 to T12); the GDS of release 1.2.1 compared with release
+1.2's mask by mask (`scripts/gds_xor`), which names the same seven masks as `scripts/mask_diff`.
 
 Open:
 
+- Power is 162.38 mW against 162.35 mW for release 1.2.1 (`runs/release-1.3.rst`, section Power).
+  The recovered hold buffers saved 0.11 mW, while the new tree's 9 more leaf buffers and the leaf
+  order's 3.3 pF of added wire on flop outputs cost more. One layout was made.
+- The capture paths of test mode alone (`scan_en` to the `SE` pins, `test_mode` through the clock
+  gates, the raw resets through the `reset_sync` bypass) are timed in no mode, the clock gates'
+  test enable is `test_mode`, so their enables are not tested in capture, and the SRAM read data is
+  unknown at capture (design review, T2, T4, T5). No pattern generation was run.
+- Within a leaf the stitch breaks ties of distance by the order in which it reads the chain file,
+  which is the placement's on a first run and the previous run's on a rerun, so a rebuilt CTS
+  stage may order a few flops differently.
 - Mutants 24, 99 and 103 still survive the sign-off draw, since no output can tell them apart. The
   formal checks that show this run in `make test` (`tests/formal/run`, six SBY checks, about 80 s).
   That the pooling control never reads a free row slot (mutant 99) is proved for `drain_ctrl` and
   `pool_ctrl` given that `rsp_ingress` never hands out a slot that they hold (`slot_jobs`), but
-  that side is only checked on traces of 16 cycles from reset (`slot_queue_bounded`), so the claim
-  as a whole is not proved (`runs/bench-3.rst`).
+  that side is only checked on traces of 16 cycles from reset in `make test` (`slot_queue_bounded`)
+  and of 32 cycles in a one-off run. Induction with two sets of invariants stayed undecided after
+  30 minutes under Yices and ABC's PDR, so the claim as a whole is not proved (`runs/bench-3.rst`).
 - The bench has no run of its own for the `READ_LIMIT` and `STATUS.response_error` tests, since
   the design check allows 12 runs; they run inside existing runs (`runs/bench-1.rst`,
-  `runs/bench-2.rst`). No mutant of the draw falls in the new bit's logic, so its tests rest on the
-  four planted faults.
+  `runs/bench-2.rst`). No mutant of the draw falls in the `STATUS.response_error` logic, so its
+  tests rest on the four planted faults.
 - The main flow's own routing round after the routed database's repair (`flow/eco.tcl`) walks the
   whole die again and did not converge on route-3's trial or on release 1.2, where it was
-  stopped. Releases 1.2 and 1.2.1 route in the held-wire round instead.
-- Clock skew at SS is 64.2 ps, against 52.9 ps on route-3's tree, within the 80 ps limit.
+  stopped. Releases 1.2 and 1.3 route in the held-wire round instead.
 - The router never raised DRT-1231 in the held-wire rounds, so its retry ran only on a stand-in
   message (`runs/eco-3.rst`).
 - The timing models have scalar input checks, which hold for the SDC's port driver only, no TT
   corner, and were not read into a chip-level timing run (*Layton-EMB integration notes*, section
   Timing models).
-- `scripts/mask_diff` compares the wiring of the two databases; the two GDS files were not compared
-  mask by mask.
-- `handoff/` now holds release 1.2.1's views, so a release run of 1.2's configuration needs the
-  views of c0871ce, and one of 1.1's those of 664a708.
-- CI took 29 min 51 s (`.ci/run` on a clean clone of b1971a7 with an empty HOME, CI PASS, the
-  formal checks included), over the 20 minutes aimed for. Later commits change comments, records
-  and documents only, in files that CI does not run.
+- `handoff/` now holds release 1.3's views, so a release run of 1.2.1's configuration needs the
+  views of 9c8bf20, one of 1.2's those of c0871ce, and one of 1.1's those of 664a708.
+- CI last took 29 min 51 s (`.ci/run` on a clean clone of b1971a7), over the 20 minutes aimed
+  for. It now builds release 1.3's placement instead of release 1.2's and was not run again here;
+  `make test` passed on this checkout's sources.
 ## Tools and commands
 
 The project needs the installed `signoff` command, which is the project's sign-off: only its
@@ -116,28 +126,48 @@ stops with `CI FAIL` when one is missing. `make model` also needs Debian's `rumu
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: `signoff run signoff/layton_emb_1_2_1.toml --only lock,design,bench,coverage,mutants` (release 1.2.1's RTL and bench), then the bench of release 1.0 (`signoff/layton_emb.toml --only lock,design,bench`), then the SBY checks `tests/formal/run` on release 1.2.1's RTL (mutants 24, 99 and 103 and the row slot claim); any failed, undecided or missing check fails it |
+| `make test` | the test command: `signoff run signoff/layton_emb_1_3.toml --only lock,design,bench,coverage,mutants` (release 1.2.1's RTL and bench, which release 1.3 shares), then the bench of release 1.0 (`signoff/layton_emb.toml --only lock,design,bench`), then the SBY checks `tests/formal/run` on release 1.2.1's RTL (mutants 24, 99 and 103 and the row slot claim); any failed, undecided or missing check fails it |
 | `make eco_sources`, `make r121_sources` | the release 1.1 sources (`rtl/`, `tb/` and `model/` with the patches in `eco/`) in `build/eco`, and release 1.2.1's (those with the patches in `eco/response_error/`) in `build/eco121` |
 | `make release_synth`, `make r121_synth` | release 1.1's and release 1.2.1's RTL synthesized with the flow's settings (variants `v1_1` and `v1_2_1`) |
-| `make r12_place` | release 1.2 to placement (variant `v1_2`): that synthesis, floorplan, scan swap, grid, global placement with scan stitching, the spare stage, repair and legalization |
-| `make early` | `signoff run --early` on release 1.2's placed database, which release 1.2.1 shares |
-| `make check_floorplan_1_2`, `make scan_shift` | the project's floorplan check on release 1.2's placement, and the scan shift check |
-| `make ci` | what `.ci/run` runs: test, release 1.2 to placement, early and the floorplan check |
+| `make r12_place`, `make r13_place` | release 1.2 or 1.3 to placement (variants `v1_2`, `v1_3`): that release's synthesis, floorplan, scan swap, grid, global placement with scan stitching, the spare stage, repair and legalization |
+| `make early` | `signoff run --early` on release 1.3's placed database |
+| `make check_floorplan_1_2`, `make check_floorplan_1_3`, `make scan_shift` | the project's floorplan check on release 1.2's or 1.3's placement, and the scan shift check |
+| `make ci` | what `.ci/run` runs: test, release 1.3 to placement, early and the floorplan check |
 | `make model` | the Murphi models (outside CI) |
-| `make release12` | release 1.2 to GDS (tree, global and detailed route, the routed database's repair and fill, Vt swap, decap check, finish) |
-| `make release121` | release 1.2.1: the fix on release 1.2's final database (`flow/spare_fix.py` with `flow/response_error_fix.toml`, then `flow/fix_route.py` around release 1.1's held-wire round), the final report and the GDS |
+| `make release12`, `make release121` | release 1.2 to GDS, and release 1.2.1: the fix on release 1.2's final database (`flow/spare_fix.py` with `flow/response_error_fix.toml`, then `flow/fix_route.py` around release 1.1's held-wire round), the final report and the GDS |
 | `make r121_fix_timing` | setup and hold through the fix's cells in both modes at both corners |
-| `make views` | release 1.2.1's hand-off views and spare map in `build/views/` |
+| `make release13` | release 1.3 to GDS: release 1.2's stages in the variant `v1_3`, with the chains stitched again by leaf in the tree stage (`flow/cts_stitch.tcl`) |
+| `make views` | release 1.3's hand-off views, spare map and scan chain description in `build/views/` |
 | `make check_views` | the abstract, and every port of the four timing models under a wrapper with the port budgets, against the block's own timing |
 | `scripts/spare_map` | the spare list and figures of a database, its checks, where used clusters raised the reach, and with `--near X Y` or `--net NAME` the nearest free spares of each kind |
 | `scripts/clock_spacing`, `scripts/mask_diff` | against a start database: new wire shapes closer to a net with a non-default rule than its spacing, and the wiring shapes and masks that changed |
-| `make routed_image` | the pictures of release 1.2.1's final layout and of its spares |
-| `make signoff` | release 1.2.1 to GDS, the views, the full sign-off run of `signoff/layton_emb_1_2_1.toml` and the project's own checks (scan shift, clock report, view check, utilization, spare map, clock-net spacing, four-state reset); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
+| `scripts/shift_hold`, `scripts/scan_chains`, `scripts/power_groups`, `scripts/gds_xor` | hold on every shift link by clock leaf and branch; the chain check and description; power by group from a sign-off run; two GDS files compared mask by mask |
+| `make routed_image` | the pictures of release 1.3's final layout and of its spares |
+| `make signoff` | release 1.3 to GDS, the views, the full sign-off run of `signoff/layton_emb_1_3.toml` and the project's own checks (scan shift with the resets released and held, scan chains, clock report, view check, utilization, spare map, four-state reset); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make final` | release 1.0's flow to GDS (route-3) |
 | `make release` | the release 1.1 ECO on route-3's database (patch, routing rounds, repair, Vt swap, decap check, finish) |
 
 The flow runs at 12 threads and `signoff` at 8 jobs, both pinned. `build/` may be a link to a
 cache folder. A flow stage reruns when the content of its inputs changes, not their dates.
+
+## Release 1.3
+
+Release 1.3 is release 1.2.1's RTL, unchanged, laid out again from synthesis with release 1.2's
+flow in the variant `v1_3`, so that `STATUS.response_error` is made by synthesis and all 81 spare
+clusters are whole again. It is a new base: every mask changes and the spare mapping of release
+1.2.1 does not apply (*Layton-EMB integration notes*, section Spare cells).
+
+The change is the scan chain order. Release 1.2.1 carried 4,021 hold buffers that reached only
+scan inputs, because its chains, stitched in bands after placement, stepped between branches of
+the clock tree on 4,107 of 10,609 links, where the derates count over almost the whole clock
+paths. The chains are now stitched again right after the tree, before its repair: each walks the
+flops of one leaf before it moves on, steps into another branch only towards a leaf that the clock
+reaches earlier where it can, and keeps 17 chains of 658 or 659 flops (84 on `pclk`) on the same
+ports (*Layton-EMB plan*, section Test). After the tree's repair the links carried 237 cells
+instead of 4,111, and the final layout has 277 SI-only hold buffers and 2.17% of cell area in hold
+buffers. Cell area fell by 260 um2, but power rose by 0.03 mW (Closed and open, above). The chain
+description `handoff/layton_emb_scan_chains.txt` gives each chain's cells in shift order with
+their polarity. The record is `runs/release-1.3.rst`.
 
 ## Release 1.2.1
 
@@ -155,9 +185,10 @@ the STATUS decode, an OR input of the read mux's bit 2, a `clk` leaf of the `cfg
 scan enable net. The spare flop sits in scan chain 12. The 15 changed nets were routed on M2 to M4
 in release 1.1's held-wire round with every other wire held, and the nets that only gained loads
 kept their wires and got branches, so only M1 to M4 and V1 to V3 changed. The record is
-`runs/release-1.2.1.rst`, and the integration notes give the masks of a 1.2.1 respin and the steps
-of the next fix (*Layton-EMB integration notes*, section Spare cells). On the record run's build
-the release run gave `SIGNOFF PASS layton_emb_1_2_1: 32 passed`.
+`runs/release-1.2.1.rst`, and the integration notes give the masks of a 1.2.1 respin. On the record
+run's build the release run gave `SIGNOFF PASS layton_emb_1_2_1: 32 passed`. Its views stood in
+`handoff/` up to 9c8bf20. Its GDS differs from release 1.2's in the same seven masks as the
+databases (`scripts/gds_xor`, `runs/release-1.2.1.rst`).
 
 ## Release 1.2
 
@@ -201,7 +232,7 @@ stitched the 19 new flops into chains 5 to 9. The ECO then routed it in a round 
 other wire, repaired it on extracted wires (165 buffers that keep the patch's loads off the
 start's nets), routed the repair and swapped 23 cells to SLVT on the routed database. Each routing
 round ended at 0 violations in about 20 minutes, at 12 threads, against 2 h 8 min for route-3's
-main route. Its views were committed in `handoff/` at 664a708, which now holds release 1.2.1's. The
+main route. Its views were committed in `handoff/` at 664a708, which now holds release 1.3's. The
 abstract is that of release 1.0 byte for byte. On that build the release run gave `SIGNOFF PASS
 layton_emb_1_1: 32 passed` (`runs/excerpts/release11_release_summary.txt`). Its configuration
 compares the views in `handoff/`, so a release run of 1.1 now needs that commit's views.
@@ -219,9 +250,10 @@ signoff/layton_emb.toml --release` gave `SIGNOFF PASS layton_emb: 31 passed; not
 
 The delivery is what `make views` writes into `build/views/`: the GDS, the abstract LEF, Liberty
 models of the `func` and `shift` modes at SS and FF, the final netlist with scan chains, SPEF, the
-SDC of each mode, the clock report of each corner and, from release 1.2, the spare map, with the
-integration notes in `doc/integration.rst`. The abstract, the four models, the two clock reports
-and the spare map are also committed in `handoff/`, and every release run compares them with a new build. The GDS, netlist and SPEF
+SDC of each mode, the clock report of each corner, from release 1.2 the spare map and from release
+1.3 the scan chain description, with the integration notes in `doc/integration.rst`. The abstract,
+the four models, the two clock reports, the spare map and the chain description are also committed
+in `handoff/`, and every release run compares them with a new build. The GDS, netlist and SPEF
 are built only, because of their size.
 
 Release 1.0 (`runs/release-1.0.rst`) had the same layout with a `func` model only, whose input
