@@ -4,7 +4,8 @@ release-1.3: release 1.2.1 laid out again, chains by leaf
 
 Release 1.3 is release 1.2.1's RTL (release 1.1's RTL with
 ``eco/response_error/response_error_rtl.patch``, unchanged) laid out again from synthesis with
-release 1.2's flow. ``STATUS.response_error`` is now made by synthesis, so all 81 spare clusters
+release 1.2's flow. Figures are from the build with the flow inputs of a604317, its record run in a
+clean checkout at a604317 and its release run at ed308d8 on the same build. ``STATUS.response_error`` is now made by synthesis, so all 81 spare clusters
 are whole again. The one change to the flow is the scan chain order: the chains are stitched again
 after the clock tree, leaf by leaf, ahead of the repair that follows the tree. This recovers most
 of the hold buffers on the scan shift paths. Ports, pins, pin order and outline are release
@@ -599,9 +600,20 @@ resets released and with both held asserted, ``scripts/scan_chains``, both clock
 check, utilization (55.7%), the spare map (81 whole clusters, 1.24%, 17.85 um at most) and the
 four-state reset check on the RTL and the netlist.
 
-The goals for cell area and power were added to the configuration after the record run and run
-with ``--only power,goals``. The power goal fails at 162.38 mW and stands in
+The goals for cell area and power were added to the configuration after the record run, and the
+power goal failed at 162.38 mW in a run with ``--only power,goals``. It stands in
 ``signoff/pending``.
+
+The release run, ``signoff run signoff/layton_emb_1_3.toml --release -j 14`` in a clean checkout
+at ed308d8 on the same build, took 18 min (``runs/excerpts/release13_release_summary.txt``)::
+
+   SIGNOFF FAIL layton_emb_1_3 (not signed off): 31 passed; failed: goals; not applicable: antenna, levels
+
+Every check but ``goals`` passed, ``rebuilt`` on the committed views of this build, ``record``
+against the figures of the record run, and ``faults`` with 14 of 14, the four release faults
+among them. ``goals`` failed on ``power_mw`` alone, the row that ``signoff/pending`` holds. In
+that checkout ``make final``, ``make release``, ``make release12`` and ``make release121`` found
+every stage up to date by content hash, so building release 1.3 changed none of their inputs.
 
 Not run or not checked
 ======================

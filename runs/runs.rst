@@ -293,7 +293,7 @@ an estimate.
    * - release-1.3
      - a604317 (flow), release 1.2.1's RTL
      - new layout from synthesis with the chains stitched again by leaf after the tree; record
-       run at a604317
+       run at a604317, release run at ed308d8 (31 passed, the power goal failed)
      - +3.9
      - 0
      - +4.7

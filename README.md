@@ -22,7 +22,7 @@ Figures are from release 1.3: release 1.2.1's RTL laid out again from synthesis 
 1.2's flow, with the scan chains stitched again by clock leaf after the tree. The layout is the
 build with the flow inputs of a604317, and the sign-off figures are from its record run (`make
 signoff SIGNOFF_FLAGS=--record` in a clean checkout at a604317, every stage up to date by content
-hash; record `runs/release-1.3.rst`). The bench figures are from the same run. The SRAM views are
+hash) and match the release run at ed308d8 (record `runs/release-1.3.rst`). The bench figures are from the same run. The SRAM views are
 typical only, so timing that rests on them is an estimate. The RTL of release 1.0 stays frozen at
 b372000, release 1.1's RTL (also release 1.2's) is that RTL with `eco/read_limit_rtl.patch`,
 frozen at fbbd5d3, and release 1.2.1's (also release 1.3's) adds
@@ -59,14 +59,20 @@ count the 10,578 `clk` sinks and the 86 `pclk` sinks.
 
 ## Closed and open
 
-Release 1.3 is not signed off, because its power goal is missed. Its record run (`make signoff
-SIGNOFF_FLAGS=--record` in a clean checkout at a604317) gave `SIGNOFF FAIL layton_emb_1_3: 30
-passed; failed: rebuilt`, the `rebuilt` items failing only because `handoff/` then held release
-1.2.1's views, and the project's own checks all passed on the same build
-(`runs/excerpts/release13_summary.txt`). The configuration now adds two goals against release
-1.2.1: cell area lower, which passes, and `power_mw` at most 162.35 mW, which reads 162.38 mW and
-stands in `signoff/pending`. Releases 1.0 (route-3), 1.1, 1.2 and 1.2.1 stay signed off with
-SIGNOFF PASS.
+Release 1.3 is not signed off, because its power goal is missed. Every other check passes. The
+release run (`signoff run signoff/layton_emb_1_3.toml --release`, clean checkout at ed308d8, on
+the record run's build) gave `SIGNOFF FAIL layton_emb_1_3: 31 passed; failed: goals; not
+applicable: antenna, levels`, with `rebuilt` (release 1.3's views), `frozen` (ports, pins, pin
+order and outline against release 1.2.1's final database), `equiv`, `rtl`, `record` and `faults`
+(14 of 14, the planted chain swap among them) passed. The one failed item is the goal `power_mw`
+at most 162.35 mW (release 1.2.1's), which reads 162.38 mW and stands in `signoff/pending`
+(`runs/excerpts/release13_release_summary.txt`). The goal that cell area is lower passes. The
+record run before it (`make signoff SIGNOFF_FLAGS=--record` in a clean checkout at a604317, before
+the goals and the new views were committed) gave 30 passed with only `rebuilt` failing against
+release 1.2.1's views, and the project's own checks all passed on the same build
+(`runs/excerpts/release13_summary.txt`). In the release run's checkout `make final`, `make
+release`, `make release12` and `make release121` found every stage of theirs up to date by
+content hash. Releases 1.0 (route-3), 1.1, 1.2 and 1.2.1 stay signed off with SIGNOFF PASS.
 
 Closed: the cause of the shift hold buffers, read on release 1.2.1's final layout
 (`scripts/shift_hold`, `runs/release-1.3.rst`): links whose two flops hang on different branches
