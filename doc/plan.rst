@@ -1004,6 +1004,11 @@ which takes the largest share: a chain's ``SI`` pin is fed straight from the pre
 output, with no logic between. No buffer serves only flops fed from SRAM outputs, which agrees
 with the 196 ps of clock to output at FF. The hold buffer area stays well inside the 10% limit.
 
+The scan shift row came from links between flops on different branches of the tree, which the
+chain order of section Test now avoids. In release 1.3's final layout 277 buffers (20.3 um2)
+reach only ``SI`` pins, and all 2,866 hold buffers take 2.17% of the cell area
+(``runs/release-1.3.rst``).
+
 Test
 ====
 

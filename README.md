@@ -22,8 +22,9 @@ Figures are from release 1.3: release 1.2.1's RTL laid out again from synthesis 
 1.2's flow, with the scan chains stitched again by clock leaf after the tree. The layout is the
 build with the flow inputs of a604317, and the sign-off figures are from its record run (`make
 signoff SIGNOFF_FLAGS=--record` in a clean checkout at a604317, every stage up to date by content
-hash) and match the release run at ed308d8 (record `runs/release-1.3.rst`). The bench figures are from the same run. The SRAM views are
-typical only, so timing that rests on them is an estimate. The RTL of release 1.0 stays frozen at
+hash) and match the release run at ed308d8 (record `runs/release-1.3.rst`). The bench figures
+are from the same run. The SRAM views are typical only, so timing that rests on them is an
+estimate. The RTL of release 1.0 stays frozen at
 b372000, release 1.1's RTL (also release 1.2's) is that RTL with `eco/read_limit_rtl.patch`,
 frozen at fbbd5d3, and release 1.2.1's (also release 1.3's) adds
 `eco/response_error/response_error_rtl.patch` (76ef31e).
@@ -118,9 +119,11 @@ Open:
   Timing models).
 - `handoff/` now holds release 1.3's views, so a release run of 1.2.1's configuration needs the
   views of 9c8bf20, one of 1.2's those of c0871ce, and one of 1.1's those of 664a708.
-- CI last took 29 min 51 s (`.ci/run` on a clean clone of b1971a7), over the 20 minutes aimed
-  for. It now builds release 1.3's placement instead of release 1.2's and was not run again here;
-  `make test` passed on this checkout's sources.
+- CI took 36 min 2 s (`.ci/run` on a clean clone of ed308d8 with an empty HOME, CI PASS, the
+  formal checks included), over the 20 minutes aimed for. It now builds release 1.3's placement
+  (synthesis of release 1.2.1's RTL, floorplan and placement), which takes most of it. Later
+  commits change records and documents only.
+
 ## Tools and commands
 
 The project needs the installed `signoff` command, which is the project's sign-off: only its
