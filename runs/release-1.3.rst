@@ -151,7 +151,7 @@ link's slack before repair on placement parasitics.
      - 742
      - 435
      - 258
-     - about 33,800
+     - 34,015
 
 Walking leaf by leaf costs about 12 mm of chain wire over the band stitch, because a leaf's flops
 lie among those of other leaves. That is 3% of the block's wire, and each flop's output gains
