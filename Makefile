@@ -365,7 +365,7 @@ else \
 fi
 endef
 
-.PHONY: r13_synth r13_floorplan r13_global_place r13_spares r13_place r13_cts r13_grt r13_route r13_eco r13_vt release13
+.PHONY: r13_synth r13_floorplan r13_global_place r13_spares r13_place r13_cts r13_grt r13_route r13_eco r13_vt r13_power release13
 r13_synth: r121_synth
 	$(call r13_stage,none,$(R121_STAMPS)/yosys $(SDC),synth,\
 		mkdir -p $(R13_RESULTS) $(R13_LOGS) && \
@@ -418,10 +418,29 @@ r13_vt: r13_eco
 		openroad -python -exit flow/eco_vt_apply.py $(R13_RESULTS)/5_3_fillcell.odb $(R13_RESULTS)/5_4_vt_swaps.txt \
 			$(R13_RESULTS)/5_route.odb > $(R13_LOGS)/5_4_vt_apply.log 2>&1 || { tail -n 5 $(R13_LOGS)/5_4_vt_apply.log; exit 1; } && \
 		openroad -python -exit flow/eco_decap.py $(R13_RESULTS)/5_route.odb $(R13_RESULTS)/5_route.odb \
-			> $(R13_LOGS)/5_4_decap.log 2>&1 || { tail -n 5 $(R13_LOGS)/5_4_decap.log; exit 1; })
+			> $(R13_LOGS)/5_4_decap.log 2>&1 || { tail -n 5 $(R13_LOGS)/5_4_decap.log; exit 1; } && \
+		cp $(R13_RESULTS)/5_route.odb $(R13_RESULTS)/5_4_vt.odb)
 
-release13: r13_vt
-	$(call r13_stage,vt,$(FINAL_INPUTS),final,$(ORFS_R13) do-finish do-gds)
+# Dummy clock loads taken out where timing allows (flow/eco_power.tcl), and their clock nets routed
+# again with every other wire held (flow/eco_route.tcl).
+R13_POWER_INPUTS = flow/config.mk flow/eco_power.tcl flow/eco_power_apply.py flow/eco_route.tcl
+r13_power: r13_vt
+	$(call r13_stage,vt,$(R13_POWER_INPUTS),power,\
+		for phase in extract before select; do \
+			$(ORFS_R13) run RUN_SCRIPT=$(CURDIR)/flow/eco_power.tcl RUN_LOG_NAME_STEM=5_5_power_$$phase ECO_PHASE=$$phase || exit 1; \
+		done && \
+		openroad -python -exit flow/eco_power_apply.py $(R13_RESULTS)/5_4_vt.odb $(R13_RESULTS)/5_4_power_removed.txt \
+			$(R13_RESULTS)/5_4_power.odb $(R13_RESULTS)/5_4_power.cells.txt > $(R13_LOGS)/5_5_power_apply.log 2>&1 || \
+		{ tail -n 5 $(R13_LOGS)/5_5_power_apply.log; exit 1; } && \
+		$(ORFS_R13) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_power_route \
+			ECO_ROUTE_INPUT=$(CURDIR)/$(R13_RESULTS)/5_4_power.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(R13_RESULTS)/5_route.odb \
+			ECO_ROUTE_CELLS=$(CURDIR)/$(R13_RESULTS)/5_4_power.cells.txt && \
+		for phase in recheck check; do \
+			$(ORFS_R13) run RUN_SCRIPT=$(CURDIR)/flow/eco_power.tcl RUN_LOG_NAME_STEM=5_5_power_$$phase ECO_PHASE=$$phase || exit 1; \
+		done)
+
+release13: r13_power
+	$(call r13_stage,power,$(FINAL_INPUTS),final,$(ORFS_R13) do-finish do-gds)
 
 # HAND-OFF VIEWS
 # Abstract, netlist, parasitics, constraints and GDS of release 1.3's final layout, a timing model

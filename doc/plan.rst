@@ -894,6 +894,14 @@ and the test enable nets are repaired after the tree with ``test_mode`` freed, t
 slew limit of the gates' SE pins. Each SRAM gets its own clock driver
 beside its pins before CTS, so that the tree balances one small sink per macro.
 
+The tree builder also hangs dummy loads (``clkload*``, inverters whose output drives nothing) on
+clock nets to even out the load of their drivers. Each one switches with the clock and loads its
+driver. From release 1.3 they are taken out after routing where timing allows
+(``flow/eco_power.tcl``): with every dummy taken out, each endpoint within 25 ps of its limit at
+either corner, with ``scan_en`` free, that loses more than 0.5 ps keeps every dummy above its launch
+and capture registers. The clock nets that lose a dummy are then routed again with every other wire
+held, and the stage fails on a setup or hold miss in its own extraction.
+
 Power
 =====
 
