@@ -365,7 +365,7 @@ else \
 fi
 endef
 
-.PHONY: r13_synth r13_floorplan r13_global_place r13_spares r13_place r13_cts r13_grt r13_route r13_eco r13_vt r13_power release13
+.PHONY: r13_synth r13_floorplan r13_global_place r13_spares r13_place r13_cts r13_grt r13_route r13_eco r13_vt r13_power r13_power_vt release13
 r13_synth: r121_synth
 	$(call r13_stage,none,$(R121_STAMPS)/yosys $(SDC),synth,\
 		mkdir -p $(R13_RESULTS) $(R13_LOGS) && \
@@ -437,10 +437,23 @@ r13_power: r13_vt
 			ECO_ROUTE_CELLS=$(CURDIR)/$(R13_RESULTS)/5_4_power.cells.txt && \
 		for phase in recheck check; do \
 			$(ORFS_R13) run RUN_SCRIPT=$(CURDIR)/flow/eco_power.tcl RUN_LOG_NAME_STEM=5_5_power_$$phase ECO_PHASE=$$phase || exit 1; \
-		done)
+		done && \
+		cp $(R13_RESULTS)/5_route.odb $(R13_RESULTS)/5_5_power.odb)
 
-release13: r13_power
-	$(call r13_stage,power,$(FINAL_INPUTS),final,$(ORFS_R13) do-finish do-gds)
+# Cells of the paths within the setup margin swapped to their faster twin of the same footprint on
+# the routed database (flow/eco_power_vt.tcl, flow/eco_vt_apply.py), since the routing round above
+# also routes again the held nets that touch the clock nets' pins.
+R13_POWER_VT_INPUTS = flow/config.mk flow/eco_power_vt.tcl flow/eco_vt_apply.py
+r13_power_vt: r13_power
+	$(call r13_stage,power,$(R13_POWER_VT_INPUTS),power_vt,\
+		$(ORFS_R13) run RUN_SCRIPT=$(CURDIR)/flow/eco_power_vt.tcl RUN_LOG_NAME_STEM=5_5_power_vt ECO_PHASE=swap && \
+		openroad -python -exit flow/eco_vt_apply.py $(R13_RESULTS)/5_5_power.odb $(R13_RESULTS)/5_5_power_vt_swaps.txt \
+			$(R13_RESULTS)/5_route.odb > $(R13_LOGS)/5_5_power_vt_apply.log 2>&1 || \
+		{ tail -n 5 $(R13_LOGS)/5_5_power_vt_apply.log; exit 1; } && \
+		$(ORFS_R13) run RUN_SCRIPT=$(CURDIR)/flow/eco_power_vt.tcl RUN_LOG_NAME_STEM=5_5_power_vt_check ECO_PHASE=check)
+
+release13: r13_power_vt
+	$(call r13_stage,power_vt,$(FINAL_INPUTS),final,$(ORFS_R13) do-finish do-gds)
 
 # HAND-OFF VIEWS
 # Abstract, netlist, parasitics, constraints and GDS of release 1.3's final layout, a timing model

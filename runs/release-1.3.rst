@@ -216,7 +216,10 @@ The flow ran on to GDS with release 1.2's stages in the variant ``v1_3``: global
 overflow (worst setup +5.5 ps, 54 hold buffers added), detailed route in 1 h 45 min at 12 threads
 to 0 violations, the routed database's repair on extracted wires (setup -9.9 to +2.3 ps, hold -1.7
 to +3.0 ps, 11 hold buffers and 2 swaps) with its held-wire routing round (175 nets, 0
-violations), fill, a Vt swap of 2 cells (setup -0.9 to +5.3 ps) and the finish.
+violations), fill, a Vt swap of 2 cells (setup -0.9 to +5.3 ps) and the finish. That first
+layout missed the power target. The final layout adds two stages after the Vt swap: 247 of the
+tree's 386 dummy loads taken out, with their clock nets routed again in the held-wire round, and a
+Vt swap of 4 cells on the paths that the round slowed (section Power).
 
 Hold buffers
 ------------
@@ -532,44 +535,105 @@ while the latest comes 15.4 ps sooner. At FF skew rose from 41.1 ps to 43.2 ps.
 Power
 -----
 
-``scripts/power_groups`` splits the per-instance power of each record run
-(``runs/excerpts/release13_power_groups.txt``):
+``scripts/power_groups`` splits the per-instance power of a sign-off run
+(``runs/excerpts/release13_power_groups.txt``). Its clock tree group counts the tree builder's
+buffers, latency buffers (``delaybuf_*``) and dummy loads (``clkload*``), the clock input buffer,
+the SRAMs' clock drivers and the clock gates. The first version of the script left the latency
+buffers (77 and 68 cells, 0.90 and 0.80 mW) and the SRAM clock drivers in the combinational group,
+which made the first layout's tree look 0.15 mW dearer than release 1.2.1's instead of 0.05 mW.
+The table is read again with the corrected groups.
 
 .. list-table:: Power at the workload, mW
    :header-rows: 1
 
    * - Group
      - 1.2.1
-     - 1.3
-   * - Clock tree (buffers, loads, clock gates)
-     - 8.69
-     - 8.84
+     - 1.3, first layout (a604317)
+     - 1.3, final (@FINAL@)
+   * - Clock tree (buffers, latency buffers, dummy loads, SRAM clock drivers, clock gates)
+     - 10.24
+     - 10.29
+     - @CLOCK@
    * - Hold buffers
      - 0.48
      - 0.37
+     - @HOLD@
    * - Other sequential
      - 10.14
      - 10.16
+     - @SEQ@
    * - Combinational
-     - 6.66
-     - 6.63
+     - 5.12
+     - 5.19
+     - @COMB@
    * - Macros (Liberty)
+     - 105.58
      - 105.58
      - 105.58
    * - Macros (stated, 1.8 and 1.0 mW)
      - 30.80
      - 30.80
+     - 30.80
    * - Total (``power_mw``)
      - 162.35
      - 162.38
+     - @TOTAL@
 
-The power target is missed by 0.03 mW. The hold buffers took 0.48 mW at the workload's activity,
-so recovering 58% of them saved 0.11 mW. Against that, the new tree has 9 more leaf buffers and
-22 more balancing loads (+0.15 mW), and the leaf order's longer chain wire adds 3.3 pF of wire
-(63.6 to 66.9 pF) to flop outputs that toggle in function (+0.03 mW on the flops, +0.04 mW of
-switching in all). This is one layout; no second attempt at the power target was made. The
-configuration holds it as a goal (``power_mw`` at most 162.35), which stands in
-``signoff/pending`` with its figure.
+First attempt: the new layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The first layout missed the target by 0.03 mW. Recovering 58% of the hold buffers saved 0.11 mW.
+Against that, the tree cost 0.05 mW more: 9 more leaf buffers and 22 more dummy loads, and 9 fewer
+latency buffers. The combinational logic cost 0.07 mW more, and the other sequential cells 0.02 mW
+more, where the leaf order's longer chain wire adds 3.3 pF of wire to flop outputs that toggle in
+function (63.6 to 66.9 pF).
+
+Second attempt: the tree's dummy loads
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tree builder hangs dummy loads (``clkload*``, inverters whose output drives nothing) on clock
+nets to even out the load of their drivers. The first layout has 386 of them, which draw 0.22 mW
+of their own and load their drivers' nets, which switch every cycle. Taking them out moves the
+clock at the registers below by about a picosecond, so the choice was made on the routed tree by
+timing, in a stage after the Vt swap (``flow/eco_power.tcl``, ``flow/eco_power_apply.py``,
+``make r13_power``):
+
+- The routed database was extracted once, and every endpoint within 25 ps of its limit was read at
+  both corners with ``scan_en`` free, so that functional and shift paths were both seen.
+- The same was read with all 386 dummies taken out. 349 endpoints lost more than 0.5 ps. Each such
+  endpoint keeps every dummy above the launch or capture register of its worst path, through
+  buffers and clock gates. That kept 139 dummies, among them the larger ones on upper nets (0.17 mW
+  of the 0.22 mW), and left 247 to remove (0.05 mW of their own).
+- The 247 were removed, their sites covered by plain fillers of their flavour, and their 247 clock
+  nets lost their wires. The held-wire routing round (``flow/eco_route.tcl``, unchanged) routed
+  them again. By its rule for unchanged cells it also freed the 1,261 held nets that touch the
+  2,582 pins of those nets on M1 or M2, and routed all 1,508 nets in 1,664 s at 12 threads to 0
+  violations.
+
+In the flow's own extraction the worst setup fell from +5.3 to +2.4 ps and the worst hold from
++0.9 to +0.8 ps. A check of power and goals alone on this layout read 162.26 mW. The record run of
+that layout (a clean checkout at 7d38a48) then failed ``slack``: setup at SS in ``func`` read -0.7
+ps on one endpoint, the port path from ``pool_ready`` into ``u_pool_egress.output_data_q[205]``
+under its budget. On that path an ``AO32x1`` drives a net that the round routed again, now
+10.1 fF, and its delay rose from 112.7 to 118.0 ps in the flow's reading, while the dummies moved
+the path's clock by about a picosecond in its favour. Sign-off extracts each corner on its own, and
+there the path lost 4.6 ps (+3.9 to -0.7 ps), against 2.9 ps in the flow's reading.
+
+A second stage (``flow/eco_power_vt.tcl``, ``make r13_power_vt``) therefore swaps cells of the paths
+within 8 ps of setup in the flow's reading to their SLVT twins of the same footprint, and records
+the swaps, which ``flow/eco_vt_apply.py`` applies to the routed database, as after the main route.
+Registers, macros, clock gates, the tree's cells, and every cell on the nets of hold paths within
+20 ps (5,399 cells) keep their masters. It swapped 4 ``AO32x1`` cells, and the flow's worst setup
+rose from +2.4 to +9.9 ps with hold unchanged at +0.8 ps. The stage fails below the 8 ps margin or
+on a hold miss.
+
+@RESULT@
+
+The stage's own checks were seen to fail: on the power stage's first run the check read the
+routed database with an extraction made in the same session, which left the timer without
+parasitics (hold -31.4 ps), and stopped the stage; the extraction now runs in a session of its
+own. ``flow/eco_power_apply.py`` refused a list that named a hold buffer and one that named a
+clock buffer.
 
 Review
 ======
