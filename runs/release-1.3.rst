@@ -4,12 +4,18 @@ release-1.3: release 1.2.1 laid out again, chains by leaf
 
 Release 1.3 is release 1.2.1's RTL (release 1.1's RTL with
 ``eco/response_error/response_error_rtl.patch``, unchanged) laid out again from synthesis with
-release 1.2's flow. Figures are from the build with the flow inputs of a604317, its record run in a
-clean checkout at a604317 and its release run at ed308d8 on the same build. ``STATUS.response_error`` is now made by synthesis, so all 81 spare clusters
-are whole again. The one change to the flow is the scan chain order: the chains are stitched again
-after the clock tree, leaf by leaf, ahead of the repair that follows the tree. This recovers most
-of the hold buffers on the scan shift paths. Ports, pins, pin order and outline are release
-1.2.1's.
+release 1.2's flow. ``STATUS.response_error`` is now made by synthesis, so all 81 spare clusters
+are whole again. The one change to the flow's function is the scan chain order: the chains are
+stitched again after the clock tree, leaf by leaf, ahead of the repair that follows the tree. This
+recovers most of the hold buffers on the scan shift paths. Two stages after the main route's Vt
+swap then take out most of the tree's dummy loads for power (section Power). Ports, pins, pin order
+and outline are release 1.2.1's.
+
+The first layout (flow inputs of a604317, record run at a604317, release run at ed308d8) missed the
+power target by 0.03 mW. The final layout adds the two power stages to the same build. Its figures
+are from the build with the flow inputs of 4c41f5f and its record run in a clean checkout at
+4c41f5f; the release run is in section Sign-off. Figures of the cause, the plan, the trials and the
+tree stage are the first layout's, which the power stages do not change.
 
 Cause
 =====
@@ -271,8 +277,9 @@ release):
      - 2,866
      - 209.3 (2.17%)
 
-Cell area fell from 9,907.3 to 9,647.1 um2. The SRAM-input and other flop-to-flop buffers differ
-by the new placement and tree, not by a change of method.
+Cell area fell from 9,907.3 to 9,647.1 um2 in the first layout and to 9,625.6 um2 in the final
+one, whose power stages added and removed no hold buffer. The SRAM-input and other flop-to-flop
+buffers differ by the new placement and tree, not by a change of method.
 
 Chains
 ------
@@ -484,53 +491,69 @@ northern chains 13 to 15 are the longest, because their scan ports are on the so
 Timing and clocks
 -----------------
 
-From the record run (``runs/excerpts/release13_summary.txt``), against release 1.2.1's:
+From the record runs (``runs/excerpts/release13_summary.txt`` for the final layout), against
+release 1.2.1's:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 1.2.1
-     - 1.3
+     - 1.3, first layout
+     - 1.3, final
    * - Setup at SS, func (shift)
      - +18.7 ps (+3,534.8 ps)
      - +3.9 ps (+3,636.7 ps)
+     - +6.8 ps (+3,636.5 ps)
    * - Hold at FF, both modes
      - +3.2 ps
      - +4.7 ps
+     - +5.1 ps
    * - Worst shift link hold at FF (``scripts/shift_hold``)
      - +3.2 ps
      - +5.2 ps
+     - +5.6 ps
    * - ``clk`` insertion at SS, skew
      - 182.9 to 247.2 ps, 64.2 ps
      - 174.0 to 231.8 ps, 57.8 ps
+     - 174.0 to 230.8 ps, 56.8 ps
    * - ``clk`` insertion at FF, skew
      - 123.2 to 164.4 ps, 41.1 ps
      - 116.3 to 159.5 ps, 43.2 ps
+     - 116.4 to 159.7 ps, 43.3 ps
    * - Clock sinks
      - 10,578 (the fix's spare flop among them)
      - 10,578 (the register made by synthesis), 81 spare flops off the tree
+     - the same
    * - Cell area (sign-off), wire
      - 9,943.4 um2, 393,277 um
      - 9,683.2 um2, 410,269 um
+     - 9,661.7 um2, 410,574 um
    * - IR drop, worst rail
      - 1.35%
      - 1.36%
-   * - SLVT share
+     - 1.36%
+   * - SLVT share (clock report)
      - 7.0%
      - 7.4%
+     - 7.3%
 
-The worst setup path at SS runs from the ``pool_ready`` port into ``u_pool_egress.output_data_q``
-in the egress under the port's budget (``runs/excerpts/release13_func_setup_SS.txt``), where
-release 1.2's ran from a lookup macro into a retry queue clock gate. The worst hold at FF, in both modes, is
-the path from the ``scan_in[9]`` port to the first flop of chain 9, which the port's budget
-bounds (``runs/excerpts/release13_shift_hold_FF.txt``). The worst flop-to-flop shift link holds
-with +5.2 ps, a step between two branches (``runs/excerpts/release13_shift_hold.txt``).
+In the final layout the worst setup path at SS runs from the ``pool_ready`` port into
+``u_pool_egress.output_data_q[204]`` in the egress under the port's budget
+(``runs/excerpts/release13_func_setup_SS.txt``), as in the first layout, where release 1.2's ran
+from a lookup macro into a retry queue clock gate. The worst hold at FF, in both modes, is the path
+from the ``rsp_data[92]`` port into ``u_rsp_ingress.skid_q[101]``, which the port's budget bounds
+(``runs/excerpts/release13_func_hold_FF.txt``, ``runs/excerpts/release13_shift_hold_FF.txt``); in
+the first layout it was the path from ``scan_in[9]`` to the first flop of chain 9, at +4.7 ps. The
+worst flop-to-flop shift link holds with +5.6 ps, a step between two branches
+(``runs/excerpts/release13_shift_hold.txt``; +5.2 ps in the first layout).
 
-Skew at SS fell from 64.2 ps to 57.8 ps, by the new tree and not by the chains, which the stitch
-changed only after the tree was built. The tree on the new placement has 1,097 buffers against
-1,088, and its earliest sink at SS comes 174.0 ps after the clock pin, 8.9 ps sooner than before,
-while the latest comes 15.4 ps sooner. At FF skew rose from 41.1 ps to 43.2 ps.
+Skew at SS fell from 64.2 ps to 57.8 ps in the first layout, by the new tree and not by the
+chains, which the stitch changed only after the tree was built. The tree on the new placement has
+1,097 buffers against 1,088, and its earliest sink at SS comes 174.0 ps after the clock pin, 8.9
+ps sooner than before, while the latest comes 15.4 ps sooner. Taking out the dummy loads made the
+latest sink 1.0 ps sooner again (56.8 ps). At FF skew rose from 41.1 ps to 43.2 ps in the first
+layout and is 43.3 ps in the final one.
 
 Power
 -----
@@ -549,23 +572,23 @@ The table is read again with the corrected groups.
    * - Group
      - 1.2.1
      - 1.3, first layout (a604317)
-     - 1.3, final (@FINAL@)
+     - 1.3, final (4c41f5f)
    * - Clock tree (buffers, latency buffers, dummy loads, SRAM clock drivers, clock gates)
      - 10.24
      - 10.29
-     - @CLOCK@
+     - 10.16
    * - Hold buffers
      - 0.48
      - 0.37
-     - @HOLD@
+     - 0.37
    * - Other sequential
      - 10.14
      - 10.16
-     - @SEQ@
+     - 10.17
    * - Combinational
      - 5.12
      - 5.19
-     - @COMB@
+     - 5.19
    * - Macros (Liberty)
      - 105.58
      - 105.58
@@ -577,7 +600,7 @@ The table is read again with the corrected groups.
    * - Total (``power_mw``)
      - 162.35
      - 162.38
-     - @TOTAL@
+     - 162.26
 
 First attempt: the new layout
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -627,7 +650,12 @@ Registers, macros, clock gates, the tree's cells, and every cell on the nets of 
 rose from +2.4 to +9.9 ps with hold unchanged at +0.8 ps. The stage fails below the 8 ps margin or
 on a hold miss.
 
-@RESULT@
+The record run of the final layout, ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14`` in a
+clean checkout at 4c41f5f, read 162.26 mW, 0.12 mW under the first layout and 0.09 mW under release
+1.2.1, with setup +6.8 ps at SS and hold +5.1 ps at FF (section Sign-off). The whole saving is in
+the clock tree (10.29 to 10.16 mW); the four swapped cells changed no group's figure at two
+decimals. Cell area fell by 21.5 um2 to 9,625.6 um2 in the clock report. The power target is met
+at the second attempt.
 
 The stage's own checks were seen to fail: on the power stage's first run the check read the
 routed database with an extraction made in the same session, which left the timer without

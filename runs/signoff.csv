@@ -70,16 +70,16 @@ layton_emb_1_3,bench_cycles_per_lookup,1
 layton_emb_1_3,bench_cycles_per_row,8
 layton_emb_1_3,bench_lookup_latency,5
 layton_emb_1_3,bench_read_limit_rate,8.01
-layton_emb_1_3,cell_area_um2,9683.22
+layton_emb_1_3,cell_area_um2,9661.67
 layton_emb_1_3,core_area_um2,26974.2
 layton_emb_1_3,die_area_um2,27337.5
 layton_emb_1_3,excepted_endpoints,2940
 layton_emb_1_3,exceptions,24
-layton_emb_1_3,hold_slack_ns,0.004685
+layton_emb_1_3,hold_slack_ns,0.005117
 layton_emb_1_3,max_delays_ns,10.8889
 layton_emb_1_3,period_ns,0.8889
-layton_emb_1_3,power_mw,162.382
-layton_emb_1_3,setup_slack_ns,0.003945
+layton_emb_1_3,power_mw,162.261
+layton_emb_1_3,setup_slack_ns,0.006765
 layton_emb_1_3,synth_cells,62446
 layton_emb_1_3,timed_endpoints,47224
-layton_emb_1_3,wire_length_um,410269
+layton_emb_1_3,wire_length_um,410574
