@@ -277,7 +277,10 @@ Release 1.3
 Release 1.3 is a new base. Its layout was made again from synthesis, so every mask changes and the
 spare mapping of release 1.2.1 (``flow/response_error_fix.toml``) does not apply to it.
 ``STATUS.response_error`` is made by synthesis, and all 81 spare clusters are whole. A fix to
-release 1.3 finds its spares again in release 1.3's spare map.
+release 1.3 finds its spares again in release 1.3's spare map. After routing, 247 of the clock
+tree's 386 dummy loads were taken out for power and 4 cells swapped to SLVT; no port, pin, function
+or spare changed, and the views and clock reports in ``handoff/`` are those of this final layout
+(``clk`` insertion 174.0 to 230.8 ps at SS, skew 56.8 ps).
 
 The next fix
 ------------

@@ -677,40 +677,68 @@ matters and stay open for a later release.
 Sign-off
 ========
 
+First layout
+------------
+
 The record run, ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14`` in a clean checkout at
 a604317, found every stage of release 1.3 up to date by content hash and took 29 min with the
 views and the project's own checks::
 
    SIGNOFF FAIL layton_emb_1_3 (not signed off): 30 passed; failed: rebuilt; not applicable: antenna, levels, record
 
-``rebuilt`` compared the views then committed, which were release 1.2.1's; the views of this build
-are committed since. ``frozen`` (ports, pins, pin order and outline against release 1.2.1's final
-database), ``equiv`` (against release 1.2.1's synthesized netlist, which release 1.3 copies),
-``rtl``, ``gatesim`` and ``faults`` (10 of 10 outside a release, the chain swap among them)
-passed. The project's own checks passed: the scan shift simulation through all 17 chains with the
-resets released and with both held asserted, ``scripts/scan_chains``, both clock reports, the view
-check, utilization (55.7%), the spare map (81 whole clusters, 1.24%, 17.85 um at most) and the
-four-state reset check on the RTL and the netlist.
-
-The goals for cell area and power were added to the configuration after the record run, and the
-power goal failed at 162.38 mW in a run with ``--only power,goals``. It stands in
+``rebuilt`` compared the views then committed, which were release 1.2.1's. The goals for cell area
+and power were added to the configuration after that run, and the power goal failed at 162.38 mW in
+a run with ``--only power,goals``. The release run at ed308d8 on the same build gave ``SIGNOFF FAIL
+layton_emb_1_3 (not signed off): 31 passed; failed: goals``, on ``power_mw`` alone, which stood in
 ``signoff/pending``.
 
+Final layout
+------------
+
+With the dummy loads taken out (7d38a48), a run of ``--only power,goals`` read 162.26 mW, so the
+pending row was removed. The record run in a clean checkout at 7d38a48 then failed ``slack`` on
+one endpoint at -0.7 ps (section Power), which the Vt stage at 4c41f5f mends.
+
+The record run, ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14`` in a clean checkout at
+4c41f5f, found every stage up to date by content hash and took 37 min with the views and the
+project's own checks (``runs/excerpts/release13_summary.txt``)::
+
+   SIGNOFF PASS layton_emb_1_3: 31 passed; not applicable: antenna, levels, record
+
+``rebuilt`` compared the views of this build, committed at 4c41f5f. ``frozen`` (ports, pins, pin
+order and outline against release 1.2.1's final database), ``equiv`` (against release 1.2.1's
+synthesized netlist, which release 1.3 copies), ``rtl``, ``gatesim``, ``goals`` (power 162.26 mW,
+cell area 9,661.7 um2) and ``faults`` (10 of 10 outside a release, the chain swap among them)
+passed. The project's own checks passed: the scan shift simulation through all 17 chains with the
+resets released and with both held asserted, ``scripts/scan_chains``, both clock reports, the view
+check, utilization (55.6%), the spare map (81 whole clusters, 1.24%, 17.85 um at most) and the
+four-state reset check on the RTL and the netlist.
+
 The release run, ``signoff run signoff/layton_emb_1_3.toml --release -j 14`` in a clean checkout
-at ed308d8 on the same build, took 18 min (``runs/excerpts/release13_release_summary.txt``)::
+at b5bf74a on the same build, with ``signoff/pending`` empty, took 24 min
+(``runs/excerpts/release13_release_summary.txt``)::
 
-   SIGNOFF FAIL layton_emb_1_3 (not signed off): 31 passed; failed: goals; not applicable: antenna, levels
+   SIGNOFF PASS layton_emb_1_3: 32 passed; not applicable: antenna, levels
 
-Every check but ``goals`` passed, ``rebuilt`` on the committed views of this build, ``record``
-against the figures of the record run, and ``faults`` with 14 of 14, the four release faults
-among them. ``goals`` failed on ``power_mw`` alone, the row that ``signoff/pending`` holds. In
-that checkout ``make final``, ``make release``, ``make release12`` and ``make release121`` found
-every stage up to date by content hash, so building release 1.3 changed none of their inputs.
+``record`` compared the figures of the record run at 4c41f5f, and ``faults`` ran 14 of 14, the
+four release faults among them. In that checkout ``make final``, ``make release``, ``make
+release12`` and ``make release121`` found every stage up to date by content hash, so building
+release 1.3 changed none of their inputs.
 
 Not run or not checked
 ======================
 
-- One layout was made. The power target is missed, and no second attempt at it was made.
+- The power stages judge timing on the flow's single extraction. It read the routing round's loss
+  on the worst port path 1.7 ps smaller than sign-off did, and the Vt stage's 8 ps margin rests on
+  that one path.
+- The held-wire round also routed again 1,261 signal nets whose M1 or M2 wires pass over pins of
+  the 247 clock nets, which its rule for unchanged cells frees; the round's script is shared with
+  releases 1.1 and 1.2 and was not changed.
+- 139 dummy loads stay (0.17 mW). Each was kept because some endpoint within 25 ps lost more than
+  0.5 ps with every dummy out; which of the dummies above it caused the loss was not read.
+- The copies ``5_4_vt.odb`` and ``5_5_power.odb`` that the Vt and power stages' recipes now end
+  with were made by hand in this build, since a recipe's text is not part of a stage's hash; a
+  build from scratch makes them.
 - Pattern generation was not run, so the chain description has not been read by a pattern tool,
   and capture (one clock a pulse) was not simulated.
 - ``scan_en``, ``test_mode`` and the raw resets are not timed to the flops in test mode.

@@ -303,6 +303,31 @@ an estimate.
        views); power 162.38 mW against the goal of 162.35
      - 9,683.2
      - :doc:`release-1.3`
+   * - release-1.3 dummy loads
+     - 7d38a48 (flow), release 1.2.1's RTL
+     - the first layout after its Vt swap with 247 of the tree's 386 dummy loads taken out and their
+       247 clock nets routed again in the held-wire round, with 1,261 held neighbours; record run
+       at 7d38a48
+     - -0.7
+     - -0.7
+     - +5.1
+     - 0
+     - 0 router violations; power 162.26 mW; ``slack`` failed on the ``pool_ready`` port path,
+       whose rerouted ``AO32x1`` net took 4.6 ps in sign-off's reading (2.9 ps in the flow's)
+     - 9,661.7
+     - :doc:`release-1.3`
+   * - release-1.3 (final)
+     - 4c41f5f (flow), release 1.2.1's RTL
+     - the same with 4 cells on the paths within 8 ps swapped to SLVT on the routed database; record
+       run at 4c41f5f, release run at b5bf74a (SIGNOFF PASS, 32 passed)
+     - +6.8
+     - 0
+     - +5.1
+     - 0
+     - 0 router violations, DRC and LVS passed; power 162.26 mW against the goal of 162.35; skew
+       56.8 ps at SS; hold buffers 2.17% of cell area
+     - 9,661.7
+     - :doc:`release-1.3`
 
 Checks that are not flow runs are recorded in :doc:`checks-1`, the release 1.1 bench gaps and
 surviving mutants in :doc:`bench-1`, the ``STATUS.response_error`` tests of release 1.2.1 in

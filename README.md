@@ -19,10 +19,11 @@ The specification is *Layton-EMB plan* (`doc/plan.rst`) with *Layton-EMB interfa
 ## Targets
 
 Figures are from release 1.3: release 1.2.1's RTL laid out again from synthesis with release
-1.2's flow, with the scan chains stitched again by clock leaf after the tree. The layout is the
-build with the flow inputs of a604317, and the sign-off figures are from its record run (`make
-signoff SIGNOFF_FLAGS=--record` in a clean checkout at a604317, every stage up to date by content
-hash) and match the release run at ed308d8 (record `runs/release-1.3.rst`). The bench figures
+1.2's flow, with the scan chains stitched again by clock leaf after the tree and most of the tree's
+dummy loads taken out after routing. The layout is the build with the flow inputs of 4c41f5f, and
+the sign-off figures are from its record run (`make signoff SIGNOFF_FLAGS=--record` in a clean
+checkout at 4c41f5f, every stage up to date by content hash) and match the release run at b5bf74a
+(record `runs/release-1.3.rst`). The bench figures
 are from the same run. The SRAM views are typical only, so timing that rests on them is an
 estimate. The RTL of release 1.0 stays frozen at
 b372000, release 1.1's RTL (also release 1.2's) is that RTL with `eco/read_limit_rtl.patch`,
@@ -35,14 +36,14 @@ frozen at fbbd5d3, and release 1.2.1's (also release 1.3's) adds
 | Lookups while duplicates merge | 1 a cycle | 1.000 | bench `+test=workload`, release-1.3 |
 | Lookup latency, uncontended | at most 6 cycles | 5 | bench `+test=workload`, release-1.3 |
 | Reads under `READ_LIMIT` 8 | at most 8 a round trip of R + 4 cycles | 8.01 | bench `+test=read_limit`, release-1.3 |
-| Setup at SS, 888.9 ps, both modes | WNS >= 0 | +3.9 ps | release-1.3 |
-| Hold at FF, both modes | >= 0 | +4.7 ps | release-1.3 |
-| Outline | 3:2 at 52%, fixed at RTL freeze | 202.5 x 135.0 um, unchanged, 55.7% final | release-1.3 |
-| SLVT share | at most 35% of cells | 7.4% | release-1.3, clock report |
-| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 174.0 to 231.8 ps at SS, 116.3 to 159.5 ps at FF (extracted) | release-1.3, clock report |
-| Clock skew, same points | at most 80 ps | 57.8 ps at SS, 43.2 ps at FF | release-1.3, clock report |
+| Setup at SS, 888.9 ps, both modes | WNS >= 0 | +6.8 ps | release-1.3 |
+| Hold at FF, both modes | >= 0 | +5.1 ps | release-1.3 |
+| Outline | 3:2 at 52%, fixed at RTL freeze | 202.5 x 135.0 um, unchanged, 55.6% final | release-1.3 |
+| SLVT share | at most 35% of cells | 7.3% | release-1.3, clock report |
+| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 174.0 to 230.8 ps at SS, 116.4 to 159.7 ps at FF (extracted) | release-1.3, clock report |
+| Clock skew, same points | at most 80 ps | 56.8 ps at SS, 43.3 ps at FF | release-1.3, clock report |
 | Hold buffers | under 10% of cell area | 2.17% | release-1.3, clock report |
-| IR drop | at most 3% per rail | 1.36% worst rail at 162.4 mW | release-1.3 |
+| IR drop | at most 3% per rail | 1.36% worst rail at 162.3 mW | release-1.3 |
 | Signal layers | M1 to M7, power on M8 and M9 | M7 top, 0 router violations, DRC and LVS passed | release-1.3 |
 | Spare cells | 1 to 2% of cell area, a whole cluster within 20 um of every cell | 81 whole clusters, 121.6 um2 (1.24%), 17.85 um at most | release-1.3, spare map |
 
@@ -52,28 +53,36 @@ Release 1.3's own targets, against release 1.2.1:
 |---|---|---|---|
 | Hold buffers reaching only `SI` pins (clock report, FF) | 4,021 (293.2 um2) | at most 1,000, none moved to the mixed row | 277 (20.3 um2); mixed buffers that reach an `SI` pin 9, against 114 |
 | All hold buffers, share of cell area | 5.06% | at most 3.0% | 2.17% (2,866 buffers) |
-| Cell area (clock report) | 9,907.3 um2 | lower | 9,647.1 um2 |
-| Power (`power_mw`) | 162.35 mW | lower | 162.38 mW, not met |
+| Cell area (clock report) | 9,907.3 um2 | lower | 9,625.6 um2 |
+| Power (`power_mw`) | 162.35 mW | lower | 162.26 mW (first layout 162.38 mW) |
 
 The 81 spare flops are not clock sinks (their clock pins are on tie cells), so the clock figures
 count the 10,578 `clk` sinks and the 86 `pclk` sinks.
 
 ## Closed and open
 
-Release 1.3 is not signed off, because its power goal is missed. Every other check passes. The
-release run (`signoff run signoff/layton_emb_1_3.toml --release`, clean checkout at ed308d8, on
-the record run's build) gave `SIGNOFF FAIL layton_emb_1_3: 31 passed; failed: goals; not
-applicable: antenna, levels`, with `rebuilt` (release 1.3's views), `frozen` (ports, pins, pin
-order and outline against release 1.2.1's final database), `equiv`, `rtl`, `record` and `faults`
-(14 of 14, the planted chain swap among them) passed. The one failed item is the goal `power_mw`
-at most 162.35 mW (release 1.2.1's), which reads 162.38 mW and stands in `signoff/pending`
-(`runs/excerpts/release13_release_summary.txt`). The goal that cell area is lower passes. The
-record run before it (`make signoff SIGNOFF_FLAGS=--record` in a clean checkout at a604317, before
-the goals and the new views were committed) gave 30 passed with only `rebuilt` failing against
-release 1.2.1's views, and the project's own checks all passed on the same build
-(`runs/excerpts/release13_summary.txt`). In the release run's checkout `make final`, `make
-release`, `make release12` and `make release121` found every stage of theirs up to date by
-content hash. Releases 1.0 (route-3), 1.1, 1.2 and 1.2.1 stay signed off with SIGNOFF PASS.
+Release 1.3 is signed off. The release run (`signoff run signoff/layton_emb_1_3.toml --release`,
+clean checkout at b5bf74a, on the record run's build) gave `SIGNOFF PASS layton_emb_1_3: 32 passed; not applicable: antenna, levels`, with `rebuilt`
+(release 1.3's views), `frozen` (ports, pins, pin order and outline against release 1.2.1's final
+database), `equiv`, `rtl`, `record`, `goals` and `faults` (14 of 14, the planted chain swap among
+them) passed, and `signoff/pending` empty (`runs/excerpts/release13_release_summary.txt`). The
+record run before it (`make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14` in a clean checkout at
+4c41f5f) gave `SIGNOFF PASS layton_emb_1_3: 31 passed`, and the project's own checks all passed on
+the same build (`runs/excerpts/release13_summary.txt`). In the release run's checkout `make
+final`, `make release`, `make release12` and `make release121` found every stage of theirs up to
+date by content hash. Releases 1.0 (route-3), 1.1, 1.2 and 1.2.1 stay signed off with SIGNOFF
+PASS.
+
+The power target took two attempts. The first layout read 162.38 mW against release 1.2.1's
+162.35 mW: the recovered hold buffers saved 0.11 mW, and the new tree, the combinational logic and
+the flops cost 0.05, 0.07 and 0.02 mW more. In the final layout a stage after routing takes out 247
+of the tree's 386 dummy loads where no endpoint within 25 ps of its limit loses more than 0.5 ps
+(`flow/eco_power.tcl`), and their clock nets are routed again with every other wire held. That
+round also routed again the held nets that touch those nets' pins and cost one port path 4.6 ps of
+setup in sign-off's reading, to -0.7 ps, so a second stage swaps 4 cells on the paths within 8 ps
+to their SLVT twins (`flow/eco_power_vt.tcl`). Power is now 162.26 mW, all of the saving in the
+clock tree (10.29 to 10.16 mW by `scripts/power_groups`, whose clock tree group now also counts
+the tree's latency buffers and the SRAM clock drivers), with setup +6.8 ps and hold +5.1 ps.
 
 Closed: the cause of the shift hold buffers, read on release 1.2.1's final layout
 (`scripts/shift_hold`, `runs/release-1.3.rst`): links whose two flops hang on different branches
@@ -88,9 +97,17 @@ new Test section (design review, T1 to T12); the GDS of release 1.2.1 compared w
 
 Open:
 
-- Power is 162.38 mW against 162.35 mW for release 1.2.1 (`runs/release-1.3.rst`, section Power).
-  The recovered hold buffers saved 0.11 mW, while the new tree's 9 more leaf buffers and the leaf
-  order's 3.3 pF of added wire on flop outputs cost more. One layout was made.
+- The power stages judge timing on the flow's own extraction, which read the routing round's loss
+  on the worst port path 1.7 ps smaller than sign-off's; the Vt stage's 8 ps margin rests on that
+  one path. 139 dummy loads stay (0.17 mW of the 0.22 mW that all 386 drew), kept by the rule
+  above, which keeps every dummy above a path's registers however little it adds.
+- The held-wire round (`flow/eco_route.tcl`, unchanged since releases 1.1 and 1.2 read it) frees
+  every held M1 or M2 wire over a pin of a net that it routes, so the 247 clock nets took 1,261
+  signal nets with them. Its logs and reports in the `v1_3` variant now hold the power round's,
+  since the main repair round writes the same names.
+- The recipes of the `v1_3` Vt and power stages now end by copying their result (`5_4_vt.odb`,
+  `5_5_power.odb`) for the stage after them. A recipe's text is not part of a stage's hash, so in
+  this build the two copies were made by hand from the same files; a build from scratch makes them.
 - The capture paths of test mode alone (`scan_en` to the `SE` pins, `test_mode` through the clock
   gates, the raw resets through the `reset_sync` bypass) are timed in no mode, the clock gates'
   test enable is `test_mode`, so their enables are not tested in capture, and the SRAM read data is
@@ -145,7 +162,7 @@ stops with `CI FAIL` when one is missing. `make model` also needs Debian's `rumu
 | `make model` | the Murphi models (outside CI) |
 | `make release12`, `make release121` | release 1.2 to GDS, and release 1.2.1: the fix on release 1.2's final database (`flow/spare_fix.py` with `flow/response_error_fix.toml`, then `flow/fix_route.py` around release 1.1's held-wire round), the final report and the GDS |
 | `make r121_fix_timing` | setup and hold through the fix's cells in both modes at both corners |
-| `make release13` | release 1.3 to GDS: release 1.2's stages in the variant `v1_3`, with the chains stitched again by leaf in the tree stage (`flow/cts_stitch.tcl`) |
+| `make release13` | release 1.3 to GDS: release 1.2's stages in the variant `v1_3`, with the chains stitched again by leaf in the tree stage (`flow/cts_stitch.tcl`), and after the Vt swap the dummy loads taken out (`make r13_power`: `flow/eco_power.tcl`, `flow/eco_power_apply.py`, the held-wire round) and the slowed paths swapped to SLVT (`make r13_power_vt`: `flow/eco_power_vt.tcl`) |
 | `make views` | release 1.3's hand-off views, spare map and scan chain description in `build/views/` |
 | `make check_views` | the abstract, and every port of the four timing models under a wrapper with the port budgets, against the block's own timing |
 | `scripts/spare_map` | the spare list and figures of a database, its checks, where used clusters raised the reach, and with `--near X Y` or `--net NAME` the nearest free spares of each kind |
@@ -174,7 +191,10 @@ flops of one leaf before it moves on, steps into another branch only towards a l
 reaches earlier where it can, and keeps 17 chains of 658 or 659 flops (84 on `pclk`) on the same
 ports (*Layton-EMB plan*, section Test). After the tree's repair the links carried 237 cells
 instead of 4,111, and the final layout has 277 SI-only hold buffers and 2.17% of cell area in hold
-buffers. Cell area fell by 260 um2, but power rose by 0.03 mW (Closed and open, above). The chain
+buffers. Cell area fell by 260 um2, but that first layout's power rose by 0.03 mW. Two stages
+after routing then took 247 of the tree's 386 dummy loads out and swapped 4 cells that the
+rerouting slowed, which brought power to 162.26 mW, 0.09 mW under release 1.2.1's (Closed and
+open, above). The chain
 description `handoff/layton_emb_scan_chains.txt` gives each chain's cells in shift order with
 their polarity. The record is `runs/release-1.3.rst`.
 
