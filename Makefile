@@ -86,13 +86,15 @@ ECO_VERILOG = $(addprefix $(CURDIR)/,$(filter %_pkg.sv,$(ECO_RTL)) $(filter-out 
 .PHONY: eco_sources
 # The copy is made beside the old one and then synchronized by content, so that a run reading the
 # old copy never finds a file missing.
+# Each run patches a copy of its own (a folder named by the shell's process id), so that two makes
+# side by side (make ci) never share it, and rsync then rewrites only files whose content differs.
 eco_sources:
-	@rm -rf $(ECO_SOURCES).new && mkdir -p $(ECO_SOURCES).new $(ECO_SOURCES)
-	@cp -r rtl tb model $(ECO_SOURCES).new/
-	@for patch in $(sort $(wildcard eco/*.patch)); do \
-		echo "patch $$patch"; patch -d $(ECO_SOURCES).new -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	@rsync -rc --delete $(ECO_SOURCES).new/ $(ECO_SOURCES)/ && rm -rf $(ECO_SOURCES).new
+	@new=$(ECO_SOURCES).new.$$$$ && rm -rf $$new && mkdir -p $$new $(ECO_SOURCES) && \
+	cp -r rtl tb model $$new/ && \
+	for patch in $(sort $(wildcard eco/*.patch)); do \
+		echo "patch $$patch"; patch -d $$new -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done && \
+	rsync -rc --delete $$new/ $(ECO_SOURCES)/ && rm -rf $$new
 
 # RELEASE 1.1
 # The new RTL is synthesized with the flow's settings, flow/patch.py carries what differs into a copy
@@ -282,12 +284,12 @@ endef
 
 .PHONY: r121_sources r121_synth
 r121_sources: eco_sources
-	@rm -rf $(R121_SOURCES).new && mkdir -p $(R121_SOURCES).new $(R121_SOURCES)
-	@cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(ECO_SOURCES)/model $(R121_SOURCES).new/
-	@for patch in $(sort $(wildcard eco/response_error/*.patch)); do \
-		echo "patch $$patch"; patch -d $(R121_SOURCES).new -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	@rsync -rc --delete $(R121_SOURCES).new/ $(R121_SOURCES)/ && rm -rf $(R121_SOURCES).new
+	@new=$(R121_SOURCES).new.$$$$ && rm -rf $$new && mkdir -p $$new $(R121_SOURCES) && \
+	cp -r $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(ECO_SOURCES)/model $$new/ && \
+	for patch in $(sort $(wildcard eco/response_error/*.patch)); do \
+		echo "patch $$patch"; patch -d $$new -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done && \
+	rsync -rc --delete $$new/ $(R121_SOURCES)/ && rm -rf $$new
 
 r121_synth: r121_sources
 	$(call r121_stage,none,$(R121_RTL) flow/config.mk flow/canonicalize.tcl flow/synth.tcl,yosys,\

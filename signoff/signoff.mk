@@ -20,8 +20,17 @@ test: r121_sources
 early: r13_place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(SIGNOFF_CORES) --out build/signoff/early
 
-ci: test early check_floorplan_1_3
-	@echo "CI PASS"
+# CI: the test and release 1.3's placement with the early and floorplan checks, side by side, each
+# in a make of its own, so that the flow's own makes stay serial. The sources are made first, and
+# the later runs of their recipes find them equal. The test's log is printed when both have ended.
+ci: r121_sources
+	@mkdir -p build
+	@$(MAKE) --no-print-directory test > build/ci_test.log 2>&1 & test=$$!; \
+	$(MAKE) --no-print-directory early check_floorplan_1_3; status=$$?; \
+	wait $$test; test_status=$$?; cat build/ci_test.log; \
+	if [ $$test_status != 0 ]; then echo "CI FAIL: make test"; exit 1; fi; \
+	if [ $$status != 0 ]; then echo "CI FAIL: release 1.3's placement, the early check or the floorplan check"; exit 1; fi; \
+	echo "CI PASS"
 
 # The whole sign-off on release 1.3's final layout, then the project's own checks. Every step runs,
 # and the target fails at the end if any of them failed.
