@@ -136,10 +136,11 @@ Open:
   Timing models).
 - `handoff/` now holds release 1.3's views, so a release run of 1.2.1's configuration needs the
   views of 9c8bf20, one of 1.2's those of c0871ce, and one of 1.1's those of 664a708.
-- CI took 36 min 2 s (`.ci/run` on a clean clone of ed308d8 with an empty HOME, CI PASS, the
-  formal checks included), over the 20 minutes aimed for. It now builds release 1.3's placement
-  (synthesis of release 1.2.1's RTL, floorplan and placement), which takes most of it. Later
-  commits change records and documents only.
+- CI took 29 min 57 s (`.ci/run` on a clean clone of b7a08c2 with an empty HOME, CI PASS, the
+  formal checks included), over the 20 minutes aimed for. `make ci` now runs the test beside the
+  build of release 1.3's placement (synthesis of release 1.2.1's RTL, floorplan and placement),
+  which takes most of the time by itself (global placement 9 min 48 s). It took 36 min 2 s with
+  the two in series. Later commits change records and documents only.
 
 ## Tools and commands
 
@@ -158,7 +159,7 @@ stops with `CI FAIL` when one is missing. `make model` also needs Debian's `rumu
 | `make r12_place`, `make r13_place` | release 1.2 or 1.3 to placement (variants `v1_2`, `v1_3`): that release's synthesis, floorplan, scan swap, grid, global placement with scan stitching, the spare stage, repair and legalization |
 | `make early` | `signoff run --early` on release 1.3's placed database |
 | `make check_floorplan_1_2`, `make check_floorplan_1_3`, `make scan_shift` | the project's floorplan check on release 1.2's or 1.3's placement, and the scan shift check |
-| `make ci` | what `.ci/run` runs: test, release 1.3 to placement, early and the floorplan check |
+| `make ci` | what `.ci/run` runs: the test, and side by side in a make of its own release 1.3 to placement, early and the floorplan check |
 | `make model` | the Murphi models (outside CI) |
 | `make release12`, `make release121` | release 1.2 to GDS, and release 1.2.1: the fix on release 1.2's final database (`flow/spare_fix.py` with `flow/response_error_fix.toml`, then `flow/fix_route.py` around release 1.1's held-wire round), the final report and the GDS |
 | `make r121_fix_timing` | setup and hold through the fix's cells in both modes at both corners |
