@@ -140,7 +140,8 @@ Open:
   formal checks included), over the 20 minutes aimed for. `make ci` now runs the test beside the
   build of release 1.3's placement (synthesis of release 1.2.1's RTL, floorplan and placement),
   which takes most of the time by itself (global placement 9 min 48 s). It took 36 min 2 s with
-  the two in series. Later commits change records and documents only.
+  the two in series. After the release run at b5bf74a, b7a08c2 changed only how CI runs and the
+  source patching's scratch folder, and the other commits change documents only.
 
 ## Tools and commands
 
