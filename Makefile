@@ -457,6 +457,71 @@ r13_power_vt: r13_power
 release13: r13_power_vt
 	$(call r13_stage,power_vt,$(FINAL_INPUTS),final,$(ORFS_R13) do-finish do-gds)
 
+# 1.2 GHZ SPEED GRADE
+# Release 1.2.1's RTL at 833.3 ps (flow/config_1200.mk, constraints/func_1200.sdc), synthesized
+# again for the shorter clock. The trial variant t2_0 runs release 1.3's flow unchanged to global
+# route, for the headroom table. Each variant's stages are hashed in a folder of their own.
+GRADE_CONFIG = flow/config_1200.mk
+GRADE_SDC = constraints/func_1200.sdc constraints/shift.sdc
+GRADE_CORES ?= 12
+define orfs_grade
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(GRADE_CONFIG) \
+	FLOW_VARIANT=$(1) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(R121_VERILOG)" NUM_CORES=$(GRADE_CORES)
+endef
+
+# variant, stamp before, inputs, stamp, command
+define grade_stage
+@mkdir -p $(BUILD)/stamps/$(1)
+@hash=$$( ( cat $(BUILD)/stamps/$(1)/$(2) 2>/dev/null; echo '$(DONT_USE) $(1) $(GRADE_CORES)'; cat $(3) | sha256sum ) | sha256sum | cut -d' ' -f1 ); \
+if [ "$$hash" = "$$(cat $(BUILD)/stamps/$(1)/$(4) 2>/dev/null)" ]; then \
+	echo "$(1) $(4): up to date"; \
+else \
+	rm -f $(BUILD)/stamps/$(1)/$(4) && $(5) && echo $$hash > $(BUILD)/stamps/$(1)/$(4); \
+fi
+endef
+
+T20 = t2_0
+T20_RESULTS = $(BUILD)/results/asap7/layton_emb/$(T20)
+T20_LOGS = $(BUILD)/logs/asap7/layton_emb/$(T20)
+GRADE_YOSYS_INPUTS = $(R121_RTL) $(GRADE_CONFIG) flow/config.mk flow/canonicalize.tcl flow/synth.tcl $(GRADE_SDC)
+GRADE_CTS_INPUTS = $(GRADE_CONFIG) flow/config.mk flow/cts.tcl flow/post_cts.tcl flow/cts_stitch.tcl \
+	flow/scan_leaf_stitch.tcl constraints/func_1200.sdc
+
+.PHONY: t20_synth t20_floorplan t20_global_place t20_spares t20_place t20_cts t20_grt
+t20_synth: r121_sources
+	$(call grade_stage,$(T20),none,$(GRADE_YOSYS_INPUTS),synth,\
+		$(call orfs_grade,$(T20)) do-yosys-canonicalize do-yosys && \
+		cp constraints/func_1200.sdc $(T20_RESULTS)/1_2_yosys.sdc && $(call orfs_grade,$(T20)) do-1_synth)
+
+t20_floorplan: t20_synth
+	$(call grade_stage,$(T20),synth,$(FLOORPLAN_INPUTS),floorplan,\
+		$(call orfs_grade,$(T20)) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=2_0_outline && \
+		$(call orfs_grade,$(T20)) do-floorplan)
+
+t20_global_place: t20_floorplan
+	$(call grade_stage,$(T20),floorplan,$(PLACE_INPUTS),global_place,\
+		$(call orfs_grade,$(T20)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+		cp $(T20_RESULTS)/3_3_place_gp.odb $(T20_RESULTS)/3_3_place_gp_nospares.odb)
+
+t20_spares: t20_global_place
+	$(call grade_stage,$(T20),global_place,$(SPARE_INPUTS),spares,\
+		mkdir -p $(T20_LOGS) && \
+		openroad -python -exit -no_init flow/spares.py --input $(T20_RESULTS)/3_3_place_gp_nospares.odb \
+			--output $(T20_RESULTS)/3_3_spares.odb > $(T20_LOGS)/3_3_spares.log 2>&1 || \
+		{ tail -n 20 $(T20_LOGS)/3_3_spares.log; exit 1; } && \
+		cp $(T20_RESULTS)/3_3_spares.odb $(T20_RESULTS)/3_3_place_gp.odb)
+
+t20_place: t20_spares
+	$(call grade_stage,$(T20),spares,$(GRADE_CONFIG) flow/config.mk,place,\
+		$(call orfs_grade,$(T20)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+t20_cts: t20_place
+	$(call grade_stage,$(T20),place,$(GRADE_CTS_INPUTS),cts,\
+		$(call orfs_grade,$(T20)) POST_CTS_TCL=$(CURDIR)/flow/cts_stitch.tcl do-cts)
+
+t20_grt: t20_cts
+	$(call grade_stage,$(T20),cts,$(GRADE_CONFIG) $(GRT_INPUTS),grt,$(call orfs_grade,$(T20)) do-grt)
+
 # HAND-OFF VIEWS
 # Abstract, netlist, parasitics, constraints and GDS of release 1.3's final layout, a timing model
 # of each mode at each corner, the clock report of each corner, the spare map and the scan chains. Each model is
