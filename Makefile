@@ -465,14 +465,19 @@ GRADE_CONFIG = flow/config_1200.mk
 GRADE_SDC = constraints/func_1200.sdc constraints/shift.sdc
 GRADE_CORES ?= 12
 define orfs_grade
-$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(GRADE_CONFIG) \
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(if $(2),$(2),$(GRADE_CONFIG)) \
 	FLOW_VARIANT=$(1) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(R121_VERILOG)" NUM_CORES=$(GRADE_CORES)
 endef
+
+# The hash covers the recipe's text too, less the checkout's own path, so that a changed recipe runs
+# the stage again and a checkout in another folder does not.
+quote = '$(subst ','\'',$(subst $(CURDIR)/,,$(1)))'
 
 # variant, stamp before, inputs, stamp, command
 define grade_stage
 @mkdir -p $(BUILD)/stamps/$(1)
-@hash=$$( ( cat $(BUILD)/stamps/$(1)/$(2) 2>/dev/null; echo '$(DONT_USE) $(1) $(GRADE_CORES)'; cat $(3) | sha256sum ) | sha256sum | cut -d' ' -f1 ); \
+@hash=$$( ( cat $(BUILD)/stamps/$(1)/$(2) 2>/dev/null; echo '$(DONT_USE) $(1) $(GRADE_CORES)'; \
+	printf '%s\n' $(call quote,$(5)); cat $(3) | sha256sum ) | sha256sum | cut -d' ' -f1 ); \
 if [ "$$hash" = "$$(cat $(BUILD)/stamps/$(1)/$(4) 2>/dev/null)" ]; then \
 	echo "$(1) $(4): up to date"; \
 else \
@@ -522,6 +527,53 @@ t20_cts: t20_place
 t20_grt: t20_cts
 	$(call grade_stage,$(T20),cts,$(GRADE_CONFIG) $(GRT_INPUTS),grt,$(call orfs_grade,$(T20)) do-grt)
 
+# RELEASE 2.0
+# The 1.2 GHz grade. Up to the clock tree it is the trial variant t2_0, release 1.3's flow at
+# 833.3 ps, whose results are copied into the variant v2_0. Global routing and every later stage run
+# with the settings of flow/config_2_0.mk, with stages and hashes of their own.
+R20 = v2_0
+R20_CONFIG = flow/config_2_0.mk
+R20_RESULTS = $(BUILD)/results/asap7/layton_emb/$(R20)
+R20_LOGS = $(BUILD)/logs/asap7/layton_emb/$(R20)
+R20_SETTINGS = $(R20_CONFIG) $(GRADE_CONFIG) flow/config.mk
+ORFS_R20 = $(call orfs_grade,$(R20),$(R20_CONFIG))
+
+.PHONY: r20_tree r20_grt r20_route r20_eco r20_vt release20
+r20_tree: t20_cts
+	$(call grade_stage,$(R20),none,$(BUILD)/stamps/$(T20)/cts,tree,\
+		rm -rf $(R20_RESULTS) && mkdir -p $(R20_RESULTS) $(R20_LOGS) && \
+		cp $(T20_RESULTS)/[1-4]_* $(T20_RESULTS)/mem.json $(T20_RESULTS)/clock_period.txt $(T20_RESULTS)/scan_chains.txt \
+			$(R20_RESULTS)/)
+
+r20_grt: r20_tree
+	$(call grade_stage,$(R20),tree,$(R20_SETTINGS) $(GRT_INPUTS),grt,$(ORFS_R20) do-grt)
+
+r20_route: r20_grt
+	$(call grade_stage,$(R20),grt,$(R20_SETTINGS),route,\
+		$(ORFS_R20) do-5_2_route && cp $(R20_RESULTS)/5_2_route.odb $(R20_RESULTS)/5_2_route_pre_eco.odb)
+
+r20_eco: r20_route
+	$(call grade_stage,$(R20),route,$(R20_SETTINGS) flow/route_repair.tcl flow/eco_route.tcl,eco,\
+		$(ORFS_R20) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_extract ECO_PHASE=extract && \
+		$(ORFS_R20) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_PHASE=repair && \
+		$(ORFS_R20) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_repair_route \
+			ECO_ROUTE_INPUT=$(CURDIR)/$(R20_RESULTS)/5_2_repair.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(R20_RESULTS)/5_2_route.odb \
+			ECO_ROUTE_CELLS=$(CURDIR)/$(R20_RESULTS)/5_2_repair.cells.txt && \
+		$(ORFS_R20) do-5_3_fillcell do-5_route do-5_route.sdc)
+
+r20_vt: r20_eco
+	$(call grade_stage,$(R20),eco,$(R20_SETTINGS) flow/eco_vt.tcl flow/eco_vt_apply.py flow/eco_decap.py,vt,\
+		$(ORFS_R20) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_vt_extract ECO_PHASE=extract && \
+		$(ORFS_R20) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_vt ECO_PHASE=swap && \
+		openroad -python -exit flow/eco_vt_apply.py $(R20_RESULTS)/5_3_fillcell.odb $(R20_RESULTS)/5_4_vt_swaps.txt \
+			$(R20_RESULTS)/5_route.odb > $(R20_LOGS)/5_4_vt_apply.log 2>&1 || { tail -n 5 $(R20_LOGS)/5_4_vt_apply.log; exit 1; } && \
+		openroad -python -exit flow/eco_decap.py $(R20_RESULTS)/5_route.odb $(R20_RESULTS)/5_route.odb \
+			> $(R20_LOGS)/5_4_decap.log 2>&1 || { tail -n 5 $(R20_LOGS)/5_4_decap.log; exit 1; } && \
+		cp $(R20_RESULTS)/5_route.odb $(R20_RESULTS)/5_4_vt.odb)
+
+release20: r20_vt
+	$(call grade_stage,$(R20),vt,$(R20_SETTINGS) $(FINAL_INPUTS),final,$(ORFS_R20) do-finish do-gds)
+
 # HAND-OFF VIEWS
 # Abstract, netlist, parasitics, constraints and GDS of release 1.3's final layout, a timing model
 # of each mode at each corner, the clock report of each corner, the spare map and the scan chains. Each model is
@@ -560,6 +612,41 @@ views: release13
 	@scripts/scan_chains $(R13_RESULTS)/6_final.odb --out $(VIEWS)/layton_emb_scan_chains.txt > $(VIEWS)/raw/scan_chains.log 2>&1; \
 		test -s $(VIEWS)/layton_emb_scan_chains.txt || { tail -n 5 $(VIEWS)/raw/scan_chains.log; echo "views: the scan chain description failed"; exit 1; }
 	@for file in $(VIEW_FILES); do test -s $(VIEWS)/$$file || { echo "views: $$file was not written"; exit 1; }; done
+
+# Release 2.0's views, in a folder of their own beside release 1.3's.
+VIEWS20 = build/views_1200
+VIEW20_SDC = --sdc func=constraints/func_1200.sdc
+.PHONY: views20
+views20: release20
+	@rm -rf $(VIEWS20) && mkdir -p $(VIEWS20)/raw
+	@status=0; jobs=""; \
+	for model in $(VIEW_MODELS); do \
+		sdc=constraints/$${model%_*}.sdc; [ $${model%_*} = func ] && sdc=constraints/func_1200.sdc; \
+		$(call orfs_grade,$(R20),$(R20_CONFIG)) NUM_CORES=$(VIEW_CORES) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+			RUN_LOG_NAME_STEM=views_$$model CORNERS=$${model#*_} VIEW_MODE=$${model%_*} VIEWS_DIR=$(CURDIR)/$(VIEWS20) \
+			PROJECT_SDC=$(CURDIR)/$$sdc > $(VIEWS20)/raw/$$model.log 2>&1 & \
+		jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	[ $$status = 0 ] || { tail -n 5 $(VIEWS20)/raw/*.log; echo "views: a model session failed"; exit 1; }
+	scripts/model_margins $(foreach model,$(VIEW_MODELS),--model $(model)) --views $(VIEWS20) $(VIEW20_SDC)
+	@status=0; jobs=""; \
+	for corner in slow fast; do \
+		scripts/clock_report $(R20_RESULTS)/6_final.odb --corner $$corner --spef $(R20_RESULTS)/6_final.spef \
+			> $(VIEWS20)/layton_emb_clock_$$corner.txt & \
+		jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	[ $$status = 0 ] || { cat $(VIEWS20)/layton_emb_clock_*.txt; echo "views: the clock report failed"; exit 1; }
+	cp $(R20_RESULTS)/6_final.gds $(VIEWS20)/layton_emb.gds
+	cp $(R20_RESULTS)/6_final.spef $(VIEWS20)/layton_emb.spef
+	cp constraints/func_1200.sdc $(VIEWS20)/func.sdc
+	cp constraints/shift.sdc $(VIEWS20)/shift.sdc
+	@scripts/spare_map $(R20_RESULTS)/6_final.odb --map $(VIEWS20)/layton_emb_spares.txt > $(VIEWS20)/raw/spare_map.log 2>&1; \
+		test -s $(VIEWS20)/layton_emb_spares.txt || { tail -n 5 $(VIEWS20)/raw/spare_map.log; echo "views: the spare map failed"; exit 1; }
+	@scripts/scan_chains $(R20_RESULTS)/6_final.odb --out $(VIEWS20)/layton_emb_scan_chains.txt > $(VIEWS20)/raw/scan_chains.log 2>&1; \
+		test -s $(VIEWS20)/layton_emb_scan_chains.txt || { tail -n 5 $(VIEWS20)/raw/scan_chains.log; echo "views: the scan chain description failed"; exit 1; }
+	@for file in $(VIEW_FILES); do test -s $(VIEWS20)/$$file || { echo "views: $$file was not written"; exit 1; }; done
 
 clean_flow:
 	rm -rf $(BUILD)/results/asap7/layton_emb/$(FLOW_VARIANT) $(BUILD)/logs/asap7/layton_emb/$(FLOW_VARIANT) \

@@ -1,6 +1,7 @@
-# SETUP PATHS BY ENDPOINT
+# PATHS BY ENDPOINT
 # One session at one corner. Writes one line for each endpoint within the window: the worst path's
-# slack, start and end pins and cells, logic levels, cell delay and wire delay (all in ps).
+# slack, start and end pins and cells, logic levels, cell delay and wire delay (all in ps). Setup
+# unless HEADROOM_SIDE is min.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HEADROOM_ODB)
@@ -23,8 +24,11 @@ if {[info exists ::env(HEADROOM_SPEF)] && $::env(HEADROOM_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-report_worst_slack -max -digits 1
-report_tns -digits 1
+set side [expr {[info exists ::env(HEADROOM_SIDE)] ? $::env(HEADROOM_SIDE) : "max"}]
+report_worst_slack -$side -digits 1
+if {$side eq "max"} {
+  report_tns -digits 1
+}
 
 set window $::env(HEADROOM_WINDOW)
 set out [open $::env(HEADROOM_OUT) w]
@@ -36,7 +40,7 @@ proc instance_of {pin} {
 }
 
 set count 0
-foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+foreach path_end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
     -slack_max $window] {
   set points [get_property $path_end points]
   set levels 0

@@ -54,6 +54,16 @@ def flow_setting(config, name):
     raise Failure(f"cannot read {name} from {config}")
 
 
+def mode_constraints(pairs):
+    constraints = {mode: ROOT / "constraints" / f"{mode}.sdc" for mode in MODES}
+    for pair in pairs:
+        mode, _, path = pair.partition("=")
+        if mode not in MODES or not path:
+            raise Failure(f"--sdc {pair} is not MODE=FILE with a mode of {MODES}")
+        constraints[mode] = Path(path).resolve()
+    return constraints
+
+
 def tcl_list(items):
     return "{" + " ".join("{" + str(item) + "}" for item in items) + "}"
 
