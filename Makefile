@@ -538,15 +538,21 @@ R20_LOGS = $(BUILD)/logs/asap7/layton_emb/$(R20)
 R20_SETTINGS = $(R20_CONFIG) $(GRADE_CONFIG) flow/config.mk
 ORFS_R20 = $(call orfs_grade,$(R20),$(R20_CONFIG))
 
-.PHONY: r20_tree r20_grt r20_route r20_eco r20_vt release20
+.PHONY: r20_tree r20_read_clock r20_grt r20_route r20_eco r20_vt release20
 r20_tree: t20_cts
 	$(call grade_stage,$(R20),none,$(BUILD)/stamps/$(T20)/cts,tree,\
 		rm -rf $(R20_RESULTS) && mkdir -p $(R20_RESULTS) $(R20_LOGS) && \
 		cp $(T20_RESULTS)/[1-4]_* $(T20_RESULTS)/mem.json $(T20_RESULTS)/clock_period.txt $(T20_RESULTS)/scan_chains.txt \
 			$(R20_RESULTS)/)
 
-r20_grt: r20_tree
-	$(call grade_stage,$(R20),tree,$(R20_SETTINGS) $(GRT_INPUTS),grt,$(ORFS_R20) do-grt)
+# Each lookup macro's rclk gets a driver of its own, tapped higher in the tree (flow/read_clock.tcl).
+r20_read_clock: r20_tree
+	$(call grade_stage,$(R20),tree,$(R20_SETTINGS) flow/read_clock.tcl,read_clock,\
+		cp $(T20_RESULTS)/4_cts.odb $(R20_RESULTS)/4_cts.odb && \
+		$(ORFS_R20) run RUN_SCRIPT=$(CURDIR)/flow/read_clock.tcl RUN_LOG_NAME_STEM=4_2_read_clock)
+
+r20_grt: r20_read_clock
+	$(call grade_stage,$(R20),read_clock,$(R20_SETTINGS) $(GRT_INPUTS),grt,$(ORFS_R20) do-grt)
 
 r20_route: r20_grt
 	$(call grade_stage,$(R20),grt,$(R20_SETTINGS),route,\

@@ -12,15 +12,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# Extracted wires where a SPEF is given, else the global route of the database, else placement.
+# Extracted wires where a SPEF is given, else the global route that the database holds, else the
+# placement.
 if {[info exists ::env(HEADROOM_SPEF)] && $::env(HEADROOM_SPEF) ne ""} {
   read_spef $::env(HEADROOM_SPEF)
 } elseif {[info exists ::env(HEADROOM_GLOBAL_ROUTE)] && $::env(HEADROOM_GLOBAL_ROUTE)} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  source [file join [file dirname [info script]] .. flow grt.tcl]
-  global_route -congestion_iterations 30 -allow_congestion
   estimate_parasitics -global_routing
 } else {
+  # The flow builds and repairs the tree against M5's clock wires (flow/cts.tcl).
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
