@@ -538,7 +538,7 @@ R20_LOGS = $(BUILD)/logs/asap7/layton_emb/$(R20)
 R20_SETTINGS = $(R20_CONFIG) $(GRADE_CONFIG) flow/config.mk
 ORFS_R20 = $(call orfs_grade,$(R20),$(R20_CONFIG))
 
-.PHONY: r20_tree r20_read_clock r20_grt r20_route r20_eco r20_vt release20
+.PHONY: r20_tree r20_read_clock r20_grt r20_route r20_eco r20_vt r20_close release20
 r20_tree: t20_cts
 	$(call grade_stage,$(R20),none,$(BUILD)/stamps/$(T20)/cts,tree,\
 		rm -rf $(R20_RESULTS) && mkdir -p $(R20_RESULTS) $(R20_LOGS) && \
@@ -577,8 +577,23 @@ r20_vt: r20_eco
 			> $(R20_LOGS)/5_4_decap.log 2>&1 || { tail -n 5 $(R20_LOGS)/5_4_decap.log; exit 1; } && \
 		cp $(R20_RESULTS)/5_route.odb $(R20_RESULTS)/5_4_vt.odb)
 
-release20: r20_vt
-	$(call grade_stage,$(R20),vt,$(R20_SETTINGS) $(FINAL_INPUTS),final,$(ORFS_R20) do-finish do-gds)
+# The last ECO: cells of the paths within the setup margin swapped to SLVT on the routed database
+# (flow/eco_close.tcl, flow/eco_vt_apply.py). The margins are in the flow's own reading and come
+# from its correlation with sign-off on this database (runs/release-2.0.rst).
+R20_CLOSE_MARGIN = 2
+R20_CLOSE_HOLD_WINDOW = 20
+ORFS_R20_CLOSE = $(ORFS_R20) ECO_CLOSE_SETUP_MARGIN=$(R20_CLOSE_MARGIN) ECO_CLOSE_HOLD_WINDOW=$(R20_CLOSE_HOLD_WINDOW)
+r20_close: r20_vt
+	$(call grade_stage,$(R20),vt,$(R20_SETTINGS) flow/eco_close.tcl flow/eco_vt_apply.py,close,\
+		$(ORFS_R20_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=5_5_close_extract ECO_PHASE=extract && \
+		$(ORFS_R20_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=5_5_close ECO_PHASE=swap && \
+		openroad -python -exit flow/eco_vt_apply.py $(R20_RESULTS)/5_4_vt.odb $(R20_RESULTS)/5_5_close_swaps.txt \
+			$(R20_RESULTS)/5_route.odb > $(R20_LOGS)/5_5_close_apply.log 2>&1 || \
+		{ tail -n 5 $(R20_LOGS)/5_5_close_apply.log; exit 1; } && \
+		$(ORFS_R20_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=5_5_close_check ECO_PHASE=check)
+
+release20: r20_close
+	$(call grade_stage,$(R20),close,$(R20_SETTINGS) $(FINAL_INPUTS),final,$(ORFS_R20) do-finish do-gds)
 
 # HAND-OFF VIEWS
 # Abstract, netlist, parasitics, constraints and GDS of release 1.3's final layout, a timing model

@@ -7,7 +7,7 @@ CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 CLOCK_SPEF_SLOW ?=
 CLOCK_SPEF_FAST ?=
 
-.PHONY: check_floorplan check_floorplan_1_2 check_floorplan_1_3 scan_shift clock_report
+.PHONY: check_floorplan check_floorplan_1_2 check_floorplan_1_3 check_floorplan_2_0 scan_shift clock_report
 
 check_floorplan: place
 	scripts/check_floorplan $(RESULTS)/3_place.odb --config flow/config.mk
@@ -17,6 +17,10 @@ check_floorplan_1_2: r12_place
 
 check_floorplan_1_3: r13_place
 	scripts/check_floorplan $(R13_RESULTS)/3_place.odb --config flow/config.mk
+
+# Release 2.0's placement is the trial variant's.
+check_floorplan_2_0: t20_place
+	scripts/check_floorplan $(T20_RESULTS)/3_place.odb --config flow/config_2_0.mk
 
 scan_shift: place
 	scripts/scan_shift_sim $(SCAN_NETLIST) $(SCAN_CHAINS)

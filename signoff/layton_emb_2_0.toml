@@ -114,8 +114,8 @@ built = "$views/layton_emb_scan_chains.txt"
 # the block.
 [[fault]]
 name = "model_without_margins"
-build = "cp $views/raw/layton_emb_func_slow.lib $views/layton_emb_func_slow.lib"
-command = "scripts/check_views --model func_slow --work build/check_views_1200_fault --odb build/flow/results/asap7/layton_emb/v2_0/6_final.odb --spef build/flow/results/asap7/layton_emb/v2_0/6_final.spef"
+build = "cp build/views_1200/raw/layton_emb_func_slow.lib build/views_1200/layton_emb_func_slow.lib"
+command = "scripts/check_views --model func_slow --work build/check_views_1200_fault --odb build/flow/results/asap7/layton_emb/v2_0/6_final.odb --spef build/flow/results/asap7/layton_emb/v2_0/6_final.spef --lef build/views_1200/layton_emb.lef --models build/views_1200 --sdc func=constraints/func_1200.sdc"
 says = "more optimistic than the block"
 release = true
 needs = ["build/flow/results/asap7/layton_emb/v2_0/6_final.odb", "build/flow/results/asap7/layton_emb/v2_0/6_final.spef",
