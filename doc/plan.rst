@@ -902,6 +902,68 @@ either corner, with ``scan_en`` free, that loses more than 0.5 ps keeps every du
 and capture registers. The clock nets that lose a dummy are then routed again with every other wire
 held, and the stage fails on a setup or hold miss in its own extraction.
 
+1.2 GHz grade
+=============
+
+Release 2.0 is a faster grade of the block for the accelerator's next bin: ``clk`` at 833.3 ps at
+SS, hold at FF, with the same 27 ps and 8 ps of uncertainty and 5% OCV. The outline, pins and pin
+order are release 1.3's, since the block keeps its slot in the chip, and so are the port budgets
+in ps, ``pclk`` and the shift clock at 100 MHz. The macro powers for IR drop scale with the clock,
+to 1.92 mW for each regfile and 1.07 mW for each RAM. The RTL is release 1.2.1's, unchanged, so
+every port event falls in the same cycle as in the 1.125 GHz grade, and the bench's figures (8.00
+cycles a row, 1.000 lookups a cycle, a latency of 5 cycles) are the same.
+
+Every inside budget of section Timing budgets loses (888.9 - 833.3) / 1.05 = 53 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Inside the block at 833.3 ps (after OCV)
+     - Left for wire and gating
+   * - Index stream inputs
+     - 375 ps pin to register
+     - 375 ps
+   * - ``idx_ready``
+     - 401 ps register to pin
+     - 326 ps
+   * - ``pool_ready``
+     - 332 ps pin to register
+     - 332 ps
+   * - Pooled outputs
+     - 358 ps register to pin
+     - 283 ps
+   * - ``req_ready`` and response inputs
+     - 256 ps pin to register
+     - 256 ps
+   * - Request outputs and ``rsp_ready``
+     - 282 ps register to pin
+     - 207 ps
+   * - Reset, test and scan inputs on ``clk`` (250 ps, 30% of the period)
+     - 475 ps
+     - 475 ps
+
+The lookup loop keeps 833.3 - 240 - 55 - 27 - 20 = 491 ps before OCV and 468 ps after, against
+about 250 ps of logic, and the other macro read paths keep 518 ps, 494 ps after OCV. Synthesis
+maps the RTL without ABC's delay target (``SYNTH_ARGS = -noabc``), so the netlist at 833.3 ps is
+the one at 888.9 ps, and the grade is made by the layout: placement, the tree and its repair, Vt
+and the repairs after routing.
+
+Read clock of the lookup macros
+-------------------------------
+
+The tree balances each macro's clock driver with the flops, which puts the lookup macros' ``rclk``
+250 to 275 ps after the edge at SS. Their read data then feed the lookup compare, the valid bits
+and the clock gates of the retry queue, and each gate sees the edge at about 130 ps, because the
+tree balances the flops behind it. At 833.3 ps these were the worst paths of the block after the
+tree. The read addresses come from L1 with more than 200 ps to spare, so each lookup macro's
+``rclk`` has a driver of its own, tapped on the tree net that brings it nearest the earliest
+flop's insertion (``flow/read_clock.tcl``, right after the tree). ``wclk`` stays on the balanced
+driver, since the L2 write path into the macro had as little as 17 ps to spare at the tree. ``rclk``
+then lies inside the flops' own range of insertion, so the insertion and skew figures do not
+widen. The tapped driver joins a tree net, not a leaf, and the macro pin keeps a driver of its own,
+so the clock slew limit of section Clock tree still holds.
+
 Power
 =====
 

@@ -5,11 +5,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HEADROOM_ODB)
-# The port budgets count from the registers' mean clock arrival once the tree is built.
-set ::clock_tree_built 1
-read_sdc $::env(HEADROOM_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 
 # PARASITICS
 # Extracted wires where a SPEF is given, else the global route that the database holds, else the
@@ -23,6 +19,13 @@ if {[info exists ::env(HEADROOM_SPEF)] && $::env(HEADROOM_SPEF) ne ""} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
+
+# CONSTRAINTS
+# Read after the parasitics, as sign-off reads them, since each port budget takes its reference
+# register from the clock arrivals at the moment the constraints are read.
+set ::clock_tree_built 1
+read_sdc $::env(HEADROOM_SDC)
+set_propagated_clock [all_clocks]
 
 set side [expr {[info exists ::env(HEADROOM_SIDE)] ? $::env(HEADROOM_SIDE) : "max"}]
 report_worst_slack -$side -digits 1
