@@ -695,4 +695,8 @@ routed_image: release13
 	IMAGE_ODB=$(R13_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/spares.png IMAGE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
 		IMAGE_HIGHLIGHT="$(CURDIR)/$(BUILD)/spares.cells.txt" openroad -gui -no_init flow/images.tcl
 
+routed_image20: release20
+	IMAGE_ODB=$(R20_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/routed_2_0.png IMAGE_ROUTING=1 IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init flow/images.tcl
+
 -include signoff/signoff.mk

@@ -306,6 +306,30 @@ way as release 1.2.1's:
 A fix that needs a layer above M4, for a long net or a crowded area, changes more masks. The
 record of the fix names them.
 
+1.2 GHz grade
+=============
+
+Release 2.0 is the block's 1.2 GHz grade, for the accelerator's faster bin. It takes the same slot
+as release 1.3: outline, pins, pin order, supply pins and keep-outs are release 1.3's, and the
+abstract differs only where the layout under it does. What changes for the chip:
+
+- ``clk`` runs at 833.3 ps at SS (1.2 GHz), with the same uncertainty and OCV. ``pclk`` and the
+  shift clock stay at 100 MHz.
+- The port budgets outside the block are the same in ps (index 355 ps, pooled output 400 ps,
+  fabric request and response 480 ps, APB 5 ns). The reset, test and scan ports on ``clk`` take
+  30% of the shorter period, 250 ps.
+- The RTL is release 1.2.1's, so every port event falls in the same cycle as in release 1.3, and
+  the chip's dispatcher, consumer and fabric see no change of protocol.
+- The macro powers for IR drop are 1.92 mW for each regfile and 1.07 mW for each RAM, scaled by
+  the clock.
+- Each lookup macro's read clock is tapped higher in the tree, inside the flops' own range of
+  insertion (*Layton-EMB plan*, section 1.2 GHz grade). The insertion and skew that the neighbours'
+  trees are balanced to are in the grade's clock reports.
+
+The grade's views are in ``handoff/grade_1200/`` beside release 1.3's, and ``make views20``
+builds them into ``build/views_1200/``. Its timing models carry the block's own derated timing at
+every port, as release 1.3's do.
+
 Port timing
 ===========
 
