@@ -2,10 +2,10 @@
 Layton-EMB runs
 ===============
 
-Every run of the flow or of a check that decided something, newest last. Timing is at the SS
-corner (0.63 V, 100 C) at 888.9 ps, with OCV and uncertainty in. Placement figures are with ideal
-clocks and estimated wires. The SRAM views are typical only, so every figure that rests on them is
-an estimate.
+Every run of the flow or of a check that decided something, newest last. Timing is at the SS corner
+(0.63 V, 100 C) at 888.9 ps, and at 833.3 ps for release 2.0, with OCV and uncertainty in. Placement
+figures are with ideal clocks and estimated wires. The SRAM views are typical only, so every figure
+that rests on them is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -328,6 +328,39 @@ an estimate.
        56.8 ps at SS; hold buffers 2.17% of cell area
      - 9,661.7
      - :doc:`release-1.3`
+   * - release-2.0 trial, tree
+     - 4661f79 (flow), release 1.2.1's RTL
+     - release 1.3's flow at 833.3 ps (``t2_0``) to the tree and its repair; placement parasitics
+     - -8.4
+     - -8.4
+     - +8.3
+     - n/a
+     - one clock-gate enable fed by the lookup macros' read data; synthesis at 833.3 ps gives
+       release 1.2.1's netlist
+     - n/a
+     - :doc:`release-2.0`
+   * - release-2.0 trial, global route
+     - 4661f79 (flow), release 1.2.1's RTL
+     - the same to global route and its repair
+     - -3.2
+     - -3.2
+     - n/a
+     - 0
+     - the same endpoint; 311 endpoints within 20 ps
+     - n/a
+     - :doc:`release-2.0`
+   * - release-2.0, global route
+     - e0bc9d7 (flow), release 1.2.1's RTL
+     - the trial's tree with each lookup macro's ``rclk`` tapped higher (``flow/read_clock.tcl``),
+       repair at global route 20 ps above the limit
+     - +18.5
+     - 0
+     - n/a
+     - 0
+     - setup at the tree +4.5 ps after the read clock stage; 543 cells resized and 153 buffers
+       inserted at global route
+     - n/a
+     - :doc:`release-2.0`
 
 Checks that are not flow runs are recorded in :doc:`checks-1`, the release 1.1 bench gaps and
 surviving mutants in :doc:`bench-1`, the ``STATUS.response_error`` tests of release 1.2.1 in
