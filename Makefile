@@ -558,10 +558,12 @@ r20_route: r20_grt
 	$(call grade_stage,$(R20),grt,$(R20_SETTINGS),route,\
 		$(ORFS_R20) do-5_2_route && cp $(R20_RESULTS)/5_2_route.odb $(R20_RESULTS)/5_2_route_pre_eco.odb)
 
+# The routed repair of release 1.3 with the constraints read after the parasitics and the macros
+# free for hold buffers at their pins (flow/routed_repair.tcl), then release 1.1's held-wire round.
 r20_eco: r20_route
-	$(call grade_stage,$(R20),route,$(R20_SETTINGS) flow/route_repair.tcl flow/eco_route.tcl,eco,\
-		$(ORFS_R20) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_extract ECO_PHASE=extract && \
-		$(ORFS_R20) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_PHASE=repair && \
+	$(call grade_stage,$(R20),route,$(R20_SETTINGS) flow/routed_repair.tcl flow/eco_route.tcl,eco,\
+		$(ORFS_R20) run RUN_SCRIPT=$(CURDIR)/flow/routed_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_extract ECO_PHASE=extract && \
+		$(ORFS_R20) run RUN_SCRIPT=$(CURDIR)/flow/routed_repair.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_PHASE=repair && \
 		$(ORFS_R20) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_repair_route \
 			ECO_ROUTE_INPUT=$(CURDIR)/$(R20_RESULTS)/5_2_repair.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(R20_RESULTS)/5_2_route.odb \
 			ECO_ROUTE_CELLS=$(CURDIR)/$(R20_RESULTS)/5_2_repair.cells.txt && \
@@ -578,8 +580,10 @@ r20_vt: r20_eco
 		cp $(R20_RESULTS)/5_route.odb $(R20_RESULTS)/5_4_vt.odb)
 
 # The last ECO: cells of the paths within the setup margin swapped to SLVT on the routed database
-# (flow/eco_close.tcl, flow/eco_vt_apply.py). The margins are in the flow's own reading and come
-# from its correlation with sign-off on this database (runs/release-2.0.rst).
+# (flow/eco_close.tcl, flow/eco_vt_apply.py). The margins are in the flow's own reading. With the
+# constraints read after the parasitics, the flow's extraction of the repaired routed database met
+# sign-off within 0.1 ps at SS and FF over the worst 1000 endpoints (runs/release-2.0.rst), so 2 ps
+# of setup margin covers it. Cells on hold paths within 20 ps keep their masters.
 R20_CLOSE_MARGIN = 2
 R20_CLOSE_HOLD_WINDOW = 20
 ORFS_R20_CLOSE = $(ORFS_R20) ECO_CLOSE_SETUP_MARGIN=$(R20_CLOSE_MARGIN) ECO_CLOSE_HOLD_WINDOW=$(R20_CLOSE_HOLD_WINDOW)

@@ -154,13 +154,13 @@ stops with `CI FAIL` when one is missing. `make model` also needs Debian's `rumu
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: `signoff run signoff/layton_emb_1_3.toml --only lock,design,bench,coverage,mutants` (release 1.2.1's RTL and bench, which release 1.3 shares), then the bench of release 1.0 (`signoff/layton_emb.toml --only lock,design,bench`), then the SBY checks `tests/formal/run` on release 1.2.1's RTL (mutants 24, 99 and 103 and the row slot claim); any failed, undecided or missing check fails it |
+| `make test` | the test command: `signoff run signoff/layton_emb_2_0.toml --only lock,design,bench,coverage,mutants` (release 1.2.1's RTL and bench at 833.3 ps, which releases 1.3 and 2.0 share), then the bench of release 1.0 (`signoff/layton_emb.toml --only lock,design,bench`), then the SBY checks `tests/formal/run` on release 1.2.1's RTL (mutants 24, 99 and 103 and the row slot claim); any failed, undecided or missing check fails it |
 | `make eco_sources`, `make r121_sources` | the release 1.1 sources (`rtl/`, `tb/` and `model/` with the patches in `eco/`) in `build/eco`, and release 1.2.1's (those with the patches in `eco/response_error/`) in `build/eco121` |
 | `make release_synth`, `make r121_synth` | release 1.1's and release 1.2.1's RTL synthesized with the flow's settings (variants `v1_1` and `v1_2_1`) |
 | `make r12_place`, `make r13_place` | release 1.2 or 1.3 to placement (variants `v1_2`, `v1_3`): that release's synthesis, floorplan, scan swap, grid, global placement with scan stitching, the spare stage, repair and legalization |
-| `make early` | `signoff run --early` on release 1.3's placed database |
-| `make check_floorplan_1_2`, `make check_floorplan_1_3`, `make scan_shift` | the project's floorplan check on release 1.2's or 1.3's placement, and the scan shift check |
-| `make ci` | what `.ci/run` runs: the test, and side by side in a make of its own release 1.3 to placement, early and the floorplan check |
+| `make early` | `signoff run --early` on release 2.0's placed database (the trial variant's) |
+| `make check_floorplan_1_2`, `make check_floorplan_1_3`, `make check_floorplan_2_0`, `make scan_shift` | the project's floorplan check on release 1.2's, 1.3's or 2.0's placement, and the scan shift check |
+| `make ci` | what `.ci/run` runs: the test, and side by side in a make of its own release 2.0 to placement, early and the floorplan check |
 | `make model` | the Murphi models (outside CI) |
 | `make release12`, `make release121` | release 1.2 to GDS, and release 1.2.1: the fix on release 1.2's final database (`flow/spare_fix.py` with `flow/response_error_fix.toml`, then `flow/fix_route.py` around release 1.1's held-wire round), the final report and the GDS |
 | `make r121_fix_timing` | setup and hold through the fix's cells in both modes at both corners |
@@ -171,7 +171,13 @@ stops with `CI FAIL` when one is missing. `make model` also needs Debian's `rumu
 | `scripts/clock_spacing`, `scripts/mask_diff` | against a start database: new wire shapes closer to a net with a non-default rule than its spacing, and the wiring shapes and masks that changed |
 | `scripts/shift_hold`, `scripts/scan_chains`, `scripts/power_groups`, `scripts/gds_xor` | hold on every shift link by clock leaf and branch; the chain check and description; power by group from a sign-off run; two GDS files compared mask by mask |
 | `make routed_image` | the pictures of release 1.3's final layout and of its spares |
-| `make signoff` | release 1.3 to GDS, the views, the full sign-off run of `signoff/layton_emb_1_3.toml` and the project's own checks (scan shift with the resets released and held, scan chains, clock report, view check, utilization, spare map, four-state reset); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
+| `make t20_grt` | the trial variant `t2_0`: release 1.2.1's RTL synthesized at 833.3 ps (`flow/config_1200.mk`, `constraints/func_1200.sdc`) and release 1.3's flow to global route; release 2.0's stages up to the tree are this variant's |
+| `make release20` | release 2.0 to GDS in the variant `v2_0`: the trial's tree, the lookup macros' read clock tapped higher (`make r20_read_clock`: `flow/read_clock.tcl`), global route with `flow/config_2_0.mk`, route, the routed repair and Vt swap of release 1.3, the last Vt swap with the constraints read after the parasitics (`make r20_close`: `flow/eco_close.tcl`), finish |
+| `make views20` | release 2.0's hand-off views, spare map and scan chain description in `build/views_1200/` |
+| `scripts/headroom.tcl`, `scripts/headroom`, `scripts/correlate` | setup (or hold) endpoints of a database by class with their worst paths' levels, cell delay and wire, two such tables compared by class, and the flow's endpoint slacks against a sign-off run's |
+| `make routed_image20` | the picture of release 2.0's final layout |
+| `make signoff` | release 2.0 to GDS, its views, the full sign-off run of `signoff/layton_emb_2_0.toml` and the project's own checks (scan shift with the resets released and held, scan chains, clock report, view check, utilization, spare map, four-state reset); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
+| `make signoff13` | the same for release 1.3 (`signoff/layton_emb_1_3.toml`) |
 | `make final` | release 1.0's flow to GDS (route-3) |
 | `make release` | the release 1.1 ECO on route-3's database (patch, routing rounds, repair, Vt swap, decap check, finish) |
 
