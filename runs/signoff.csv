@@ -83,3 +83,20 @@ layton_emb_1_3,setup_slack_ns,0.006765
 layton_emb_1_3,synth_cells,62446
 layton_emb_1_3,timed_endpoints,47224
 layton_emb_1_3,wire_length_um,410574
+layton_emb_2_0,bench_cycles_per_lookup,1
+layton_emb_2_0,bench_cycles_per_row,8
+layton_emb_2_0,bench_lookup_latency,5
+layton_emb_2_0,bench_read_limit_rate,8.01
+layton_emb_2_0,cell_area_um2,9794.48
+layton_emb_2_0,core_area_um2,26974.2
+layton_emb_2_0,die_area_um2,27337.5
+layton_emb_2_0,excepted_endpoints,2940
+layton_emb_2_0,exceptions,24
+layton_emb_2_0,hold_slack_ns,0.004823
+layton_emb_2_0,max_delays_ns,10.8333
+layton_emb_2_0,period_ns,0.8333
+layton_emb_2_0,power_mw,172.595
+layton_emb_2_0,setup_slack_ns,0.022693
+layton_emb_2_0,synth_cells,62446
+layton_emb_2_0,timed_endpoints,47226
+layton_emb_2_0,wire_length_um,413344
