@@ -8,7 +8,9 @@ first review and S1 to S5 the second, which reviewed the plan as fixed after the
 Q6 review the ``READ_LIMIT`` change of release 1.1 (plan, section Read limit), read by a reviewer
 who had only the requirements, the plan, the interface and the proposed change with its RTL.
 Rows T1 to T12 review the chain order of release 1.3 (plan, section Test), read by a reviewer who
-had only the requirements and that section, and the section was then fixed as listed.
+had only the requirements and that section, and the section was then fixed as listed. Release
+2.0, the 1.2 GHz grade, changes no RTL, pipeline or port cycle (plan, section 1.2 GHz grade), so
+it adds no rows.
 
 Bench runs are named by their plusarg. The Murphi models run with ``make model``. A run marked
 "to come" has not been made yet, and the row stays open until it passes.

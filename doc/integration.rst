@@ -328,7 +328,58 @@ abstract differs only where the layout under it does. What changes for the chip:
 
 The grade's views are in ``handoff/grade_1200/`` beside release 1.3's, and ``make views20``
 builds them into ``build/views_1200/``. Its timing models carry the block's own derated timing at
-every port, as release 1.3's do.
+every port, as release 1.3's do. The slacks below are the block's own in the ``func`` mode at
+833.3 ps, on release 2.0's final layout with extracted wires, as the view check of its record run
+read them (setup at SS, hold at FF, worst port of each interface).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside the block
+     - Input setup
+     - Output setup
+     - Input hold
+     - Output hold
+   * - Index stream
+     - 355 ps
+     - 202.8 ps
+     - 180.0 ps
+     - 12.2 ps
+     - 61.1 ps
+   * - Pooled output
+     - 400 ps
+     - 39.3 ps
+     - 171.8 ps
+     - 13.2 ps
+     - 43.4 ps
+   * - Fabric request
+     - 480 ps
+     - 54.0 ps
+     - 83.5 ps
+     - 10.2 ps
+     - 48.3 ps
+   * - Fabric response
+     - 480 ps
+     - 22.7 ps
+     - 87.3 ps
+     - 7.3 ps
+     - 55.9 ps
+   * - APB
+     - 5 ns
+     - 4,520.2 ps
+     - 4,799.3 ps
+     - 8.8 ps
+     - 42.8 ps
+   * - Reset, test, scan
+     - 250 ps on ``clk``, 3 ns on ``pclk``
+     - 339.4 ps
+     - 206.2 ps
+     - 6.3 ps
+     - 73.4 ps
+
+Inside the block the grade's ``clk`` insertion is 190.6 to 244.7 ps at SS and 125.7 to 167.7 ps at
+FF, with 54.1 and 42.1 ps of skew (the clock reports in ``handoff/grade_1200/``).
 
 Port timing
 ===========

@@ -961,7 +961,8 @@ tree. The read addresses come from L1 with more than 200 ps to spare, so each lo
 flop's insertion (``flow/read_clock.tcl``, right after the tree). ``wclk`` stays on the balanced
 driver, since the L2 write path into the macro had as little as 17 ps to spare at the tree. ``rclk``
 then lies inside the flops' own range of insertion, so the insertion and skew figures do not
-widen. The tapped driver joins a tree net, not a leaf, and the macro pin keeps a driver of its own,
+widen. On the final layout both read clocks arrive at 196.0 ps at SS and the earliest flop at
+190.6 ps. The tapped driver joins a tree net, not a leaf, and the macro pin keeps a driver of its own,
 so the clock slew limit of section Clock tree still holds.
 
 Power

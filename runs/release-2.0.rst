@@ -291,3 +291,207 @@ meets sign-off everywhere:
 Release 1.3's stages (``flow/route_repair.tcl``, ``flow/eco_vt.tcl``) read the SDC that the flow
 wrote at the tree and are shared with the older releases, so they stay as they are. Release 2.0's
 last ECO (``flow/eco_close.tcl``) reads the constraints again after the parasitics.
+
+Routing and the repairs after it
+================================
+
+Detailed routing ran 2 h 6 min at 12 threads and ended at 0 violations, with 413,344 um of wire and
+0 global route overflow before it. The routed database read +22.7 ps of setup and -2.7 ps of hold
+(23 endpoints, on the waiter macros' write data pins) before its repair.
+
+Release 1.3's routed repair (``flow/route_repair.tcl``) marks registers, macros and clock cells
+dont_touch, and its hold repair stopped at once:
+
+.. code-block:: text
+
+   ECO repair start: setup 22.711166371691395 ps, hold -2.735631176970852 ps
+   [INFO RSZ-0046] Found 23 endpoints with hold violations.
+   [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin '_074075_/Y'.
+
+The driver's only load is a pin of a macro under dont_touch, so the resizer had no load to put a
+buffer in front of. The resizer never sizes a macro, so release 2.0's routed repair
+(``flow/routed_repair.tcl``) leaves the macros free, and it reads the constraints again after the
+parasitics (section Correlation). It added 17 cells and took hold from -2.7 to +3.1 ps, and
+release 1.1's held-wire round routed the 162 nets that they touch in 491 s to 0 violations.
+Release 1.3's Vt stage then swapped no cell (setup +19.1 ps in its own reading), and the last ECO
+(``flow/eco_close.tcl``, margin 2 ps) swapped none either (setup +22.4 ps and hold +1.7 ps with
+``scan_en`` free, so that shift paths at the functional clock are counted too).
+
+Release 1.3's two power stages, which take the tree's dummy loads out, were not run: they saved
+0.09 mW in release 1.3 and cost a routing round, and release 2.0 is 9.1 mW under its power target
+without them.
+
+Hold buffers and power
+======================
+
+The clock report at FF (``handoff/grade_1200/layton_emb_clock_fast.txt``,
+``runs/excerpts/release20_clock_summary.txt``) counts 2,997 hold buffers, 219.0 um2 of 9,758.4
+um2 of cells (2.24%), against 2,866 (2.17%) in release 1.3.
+
+.. list-table:: Hold buffers by the endpoints that they reach
+   :header-rows: 1
+
+   * - Kind
+     - 1.3
+     - 2.0
+   * - SRAM input pins
+     - 1,019
+     - 1,121
+   * - Flops fed from SRAM
+     - 1
+     - 21
+   * - Other flop to flop
+     - 1,090
+     - 1,125
+   * - Scan shift only
+     - 277
+     - 279
+   * - Mixed
+     - 479
+     - 451
+   * - Total
+     - 2,866
+     - 2,997
+
+The lookup macros' ``rclk`` reads 196.0 ps at SS, against 217.8 and 218.1 ps in release 1.3, which
+shortens hold on their read paths. The report does not name the macros behind the 20 more buffers
+on flops fed from SRAM, nor the repair that added the 102 more at SRAM input pins.
+
+Power at the workload (``scripts/power_groups`` on the record run,
+``runs/excerpts/release20_power_groups.txt``) is 172.59 mW, against 181.7 mW allowed and 162.26
+mW for release 1.3 at 1.125 GHz. Release 1.3's power scaled by the clock alone would be 173.1 mW.
+
+.. list-table:: Power at the workload, mW
+   :header-rows: 1
+
+   * - Group
+     - 1.3, 1.125 GHz
+     - 2.0, 1.2 GHz
+   * - Clock tree
+     - 10.16
+     - 10.98
+   * - Hold buffers
+     - 0.37
+     - 0.39
+   * - Other sequential
+     - 10.17
+     - 10.69
+   * - Combinational
+     - 5.19
+     - 5.41
+   * - Macros (Liberty)
+     - 105.58
+     - 112.26
+   * - Macros (stated, 1.92 and 1.07 mW)
+     - 30.80 (1.8 and 1.0 mW)
+     - 32.86
+   * - Total (``power_mw``)
+     - 162.26
+     - 172.59
+
+Clock and chains
+================
+
+.. list-table:: Clock reports of the final layout (extracted wires)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` sinks
+     - Insertion
+     - Skew
+     - Lookup macros' ``rclk``
+   * - SS
+     - 10,578 with 34 SRAM pins
+     - 190.6 to 244.7 ps
+     - 54.1 ps
+     - 196.0 ps, both
+   * - FF
+     - 10,578 with 34 SRAM pins
+     - 125.7 to 167.7 ps
+     - 42.1 ps
+     - 131.5 and 131.4 ps
+
+The chains are release 1.3's: 17 chains on the same ports, stitched again by leaf after the
+tree, 658 or 659 flops on ``clk`` and 84 on ``pclk``, 10,626 scan flops and the 4 reset
+synchronizer flops unscanned. ``scripts/scan_chains`` passed (every leaf one run in its chain,
+750 steps between leaves), and the scan shift simulation passed through all 17 chains with the
+resets released and with them held. The chain description is
+``handoff/grade_1200/layton_emb_scan_chains.txt``.
+
+Worst paths
+===========
+
+Setup at SS in ``func`` (``runs/excerpts/release20_func_setup_SS.txt``): +22.7 ps, from
+``rsp_data[73]`` into ``u_rsp_ingress.main_q[82]`` under the 480 ps budget of the fabric response.
+Hold at FF (``runs/excerpts/release20_func_hold_FF.txt``): +4.8 ps, from ``u_drain_ctrl.node_q[2]``
+into a write pin of waiter macro 1. Setup in ``shift`` is +3,655 ps at 10 ns.
+
+Sign-off
+========
+
+The record run, ``make -o t20_cts signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=14`` in a clean
+checkout at fc1cb27 beside the build, found every stage of ``v2_0`` up to date by content hash and
+gave ``SIGNOFF PASS layton_emb_2_0: 30 passed; not applicable: lock, antenna, levels, record``
+(``runs/excerpts/release20_summary.txt``). ``lock`` had no lock to compare in that checkout, and
+``record`` wrote the run's figures to ``runs/signoff.csv``. The project's own checks passed on the
+same build: scan shift with the resets released and held, scan chains, both clock reports, the
+view check (every port of the four models within 0.5 ps of the block), utilization 56.1%, the
+spare map (81 whole clusters, 1.22%, 17.82 um at most) and the four-state reset check on the RTL
+and the synthesized netlist.
+
+.. list-table:: Release 2.0 against its targets
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 2.0
+   * - Setup at SS, ``func`` and ``shift``
+     - WNS >= 0 at 833.3 ps
+     - +22.7 ps, +3,655 ps
+   * - Hold at FF, both modes
+     - >= 0
+     - +4.8 ps
+   * - Clock insertion
+     - at most 350 ps
+     - 190.6 to 244.7 ps at SS
+   * - Skew
+     - at most 80 ps
+     - 54.1 ps at SS, 42.1 ps at FF
+   * - Hold buffers
+     - at most 3.0%, at most 1,000 on ``SI`` pins only
+     - 2.24%, 279
+   * - Cell area (``cell_area_um2``)
+     - at most 10,144 um2
+     - 9,794.5 um2
+   * - Power (``power_mw``)
+     - at most 181.7 mW
+     - 172.59 mW
+   * - IR drop, worst rail
+     - at most 3.0%
+     - 1.26%
+   * - SLVT share
+     - at most 35%
+     - 8.1%
+   * - Signal layers, DRC, LVS
+     - M7 top, 0 violations
+     - M7 top, 0 router violations, DRC and LVS passed
+   * - Spares
+     - 1 to 2%, a whole cluster within 20 um
+     - 81 whole clusters, 1.22%, 17.82 um
+   * - Bench
+     - 8.00, 1.000, at most 6, 8.01
+     - 8.00, 1.000, 5, 8.01
+
+Not run
+=======
+
+- The record run did not start from an empty build folder: it ran on the build in which the stages
+  had first run, where every stage was up to date by content hash. A build from scratch was not
+  made in this session.
+- The trial's stages ran before the grade stages' hash covered their recipe, so ``make`` is told
+  ``-o t20_cts`` on this build; the stages of ``v2_0`` hash their recipes.
+- The read clock's tap was chosen on the tree's wire estimate and not judged again on extracted
+  wires. After routing both lookup macros' ``rclk`` read 196.0 ps at SS, 5.4 ps after the earliest
+  flop.
+- No pattern generation, and no chip-level timing run with the new models.

@@ -361,6 +361,30 @@ that rests on them is an estimate.
        inserted at global route
      - n/a
      - :doc:`release-2.0`
+   * - release-2.0, detailed route
+     - e0bc9d7 (flow), release 1.2.1's RTL
+     - detailed route of the same, 2 h 6 min at 12 threads
+     - +22.7
+     - 0
+     - -2.7
+     - 0
+     - 0 router violations; release 1.3's routed repair stopped on RSZ-3009 at the waiter macros'
+       write data pins
+     - n/a
+     - :doc:`release-2.0`
+   * - release-2.0 (final)
+     - 8c82217 (flow), release 1.2.1's RTL
+     - routed repair with the macros free and the constraints after the parasitics
+       (``flow/routed_repair.tcl``), held-wire round, Vt stage and last ECO (no swap), finish;
+       record run at fc1cb27
+     - +22.7
+     - 0
+     - +4.8
+     - 0
+     - 0 router violations, DRC and LVS passed; power 172.59 mW; skew 54.1 ps at SS; hold buffers
+       2.24% of cell area; SIGNOFF PASS (30 passed)
+     - 9,794.5
+     - :doc:`release-2.0`
 
 Checks that are not flow runs are recorded in :doc:`checks-1`, the release 1.1 bench gaps and
 surviving mutants in :doc:`bench-1`, the ``STATUS.response_error`` tests of release 1.2.1 in
