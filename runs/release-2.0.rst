@@ -288,9 +288,12 @@ meets sign-off everywhere:
    SS setup: 1000 endpoints, sign-off 6.8 to 63.0 ps; flow minus sign-off: mean -0.0, sd 0.0, least -0.1, 99th percentile +0.0, most +0.1 ps
    FF hold: 1000 endpoints, sign-off 5.1 to 14.9 ps; flow minus sign-off: mean -0.0, sd 0.0, least -0.1, 99th percentile +0.0, most +0.1 ps
 
-Release 1.3's stages (``flow/route_repair.tcl``, ``flow/eco_vt.tcl``) read the SDC that the flow
-wrote at the tree and are shared with the older releases, so they stay as they are. Release 2.0's
-last ECO (``flow/eco_close.tcl``) reads the constraints again after the parasitics.
+Release 1.3's stages after routing (``flow/route_repair.tcl``, ``flow/eco_vt.tcl``,
+``flow/eco_power_vt.tcl``) read the SDC that the flow wrote at the tree, whose port references
+come from the tree's estimate; they were not measured against sign-off's here, and they are shared
+with the older releases, so they stay as they are. Release 2.0's routed repair and last ECO
+(``flow/routed_repair.tcl``, ``flow/eco_close.tcl``) read the constraints again after the
+parasitics.
 
 Routing and the repairs after it
 ================================
@@ -440,6 +443,16 @@ view check (every port of the four models within 0.5 ps of the block), utilizati
 spare map (81 whole clusters, 1.22%, 17.82 um at most) and the four-state reset check on the RTL
 and the synthesized netlist.
 
+The release run, ``signoff run signoff/layton_emb_2_0.toml --release -j 8`` in a clean checkout
+at 0607a39 beside the lock, on the record run's build, gave ``SIGNOFF PASS layton_emb_2_0: 32
+passed; not applicable: antenna, levels``, with ``lock``, ``record`` (19 of 19) and ``faults`` (14
+of 14) passed and ``signoff/pending`` empty (``runs/excerpts/release20_release_summary.txt``). In
+the same checkout, ``make final``, ``make release``, ``make release12``, ``make release121`` and
+``make release13`` found every stage up to date by content hash, and release 1.3's release run
+gave ``SIGNOFF PASS layton_emb_1_3: 32 passed; not applicable: antenna, levels``. Its first try
+there failed ``rebuilt``, because the build's ``build/views/`` held older views than
+``handoff/``; ``make views`` rebuilt them equal to ``handoff/`` and the run was made again.
+
 .. list-table:: Release 2.0 against its targets
    :header-rows: 1
 
@@ -482,6 +495,22 @@ and the synthesized netlist.
    * - Bench
      - 8.00, 1.000, at most 6, 8.01
      - 8.00, 1.000, 5, 8.01
+
+Checks of the new stages
+========================
+
+The last ECO's check phase fails below its setup margin or on a hold miss. Run on the final
+database with a margin of 50 ps, it failed as it should:
+
+.. code-block:: text
+
+   ECO close check: setup 22.372992437039294 ps (margin 50), hold 1.6571466487527555 ps
+   Error: eco_close.tcl, 53 ECO close check: setup below the margin or hold missed
+
+``scripts/correlate`` refuses a flow table that lacks any of sign-off's worst endpoints. Given
+release 1.3's table of the 60 ps window against sign-off's worst 1,000 (up to 63.0 ps), it stopped
+with ``150 of sign-off's worst 1000 endpoints are not in the flow's table``. The read clock
+stage's own refusals (no lookup macro, no tree net nearer the earliest flop) were not provoked.
 
 Not run
 =======

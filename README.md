@@ -57,7 +57,15 @@ tie cells. The clock report reads release 2.0's cell area as 9,758.4 um2.
 
 ## Closed and open
 
-Release 2.0 passes sign-off at 833.3 ps. Its record run (`make -o t20_cts signoff
+Release 2.0 is signed off at 833.3 ps. The release run (`signoff run signoff/layton_emb_2_0.toml
+--release`, clean checkout at 0607a39 beside the lock, on the record run's build) gave `SIGNOFF
+PASS layton_emb_2_0: 32 passed; not applicable: antenna, levels`, with `lock`, `record` (19 of 19
+figures within 2% of `runs/signoff.csv`) and `faults` (14 of 14) passed and `signoff/pending`
+empty (`runs/excerpts/release20_release_summary.txt`). In the same checkout release 1.3's release
+run gave `SIGNOFF PASS layton_emb_1_3: 32 passed; not applicable: antenna, levels` once `make
+views` had rebuilt its views, and `make final`, `make release`, `make release12`, `make
+release121` and `make release13` found every stage of theirs up to date by content hash. The
+record run (`make -o t20_cts signoff
 SIGNOFF_FLAGS=--record SIGNOFF_CORES=14` in a clean checkout at fc1cb27 beside the build) gave
 `SIGNOFF PASS layton_emb_2_0: 30 passed; not applicable: lock, antenna, levels, record`, with
 `frozen` (ports, pins, pin order and outline against release 1.3's final database), `equiv`,
@@ -135,9 +143,11 @@ Open:
   flop's arrival at the tree, read with the tree's M5 wire estimate. After routing the read clock
   of both macros is 196.0 ps at SS, against 190.6 ps for the earliest flop, so the tap is not
   re-judged on extracted wires.
-- The power stages judge timing on the flow's own extraction, which read the routing round's loss
-  on the worst port path 1.7 ps smaller than sign-off's; the Vt stage's 8 ps margin rests on that
-  one path. 139 dummy loads stay (0.17 mW of the 0.22 mW that all 386 drew), kept by the rule
+- Release 1.3's power stages judge timing on the flow's own extraction. Read with the
+  constraints before the parasitics, that extraction of release 1.3's final layout reads every
+  `pool_ready` path 6.5 ps better than sign-off, and read after them it meets sign-off within
+  0.1 ps (`runs/excerpts/release20_correlation.txt`). The stages read the SDC that the flow wrote
+  at the tree, whose port references were not measured against sign-off's; they stay as they are. 139 dummy loads stay (0.17 mW of the 0.22 mW that all 386 drew), kept by the rule
   above, which keeps every dummy above a path's registers however little it adds.
 - The held-wire round (`flow/eco_route.tcl`, unchanged since releases 1.1 and 1.2 read it) frees
   every held M1 or M2 wire over a pin of a net that it routes, so the 247 clock nets took 1,261
@@ -175,12 +185,12 @@ Open:
 - `handoff/` holds release 1.3's views and `handoff/grade_1200/` release 2.0's, so a release run
   of 1.2.1's configuration needs the views of 9c8bf20, one of 1.2's those of c0871ce, and one of
   1.1's those of 664a708.
-- CI took 29 min 57 s (`.ci/run` on a clean clone of b7a08c2 with an empty HOME, CI PASS, the
-  formal checks included), over the 20 minutes aimed for. `make ci` now runs the test beside the
-  build of release 1.3's placement (synthesis of release 1.2.1's RTL, floorplan and placement),
-  which takes most of the time by itself (global placement 9 min 48 s). It took 36 min 2 s with
-  the two in series. After the release run at b5bf74a, b7a08c2 changed only how CI runs and the
-  source patching's scratch folder, and the other commits change documents only.
+- CI last took 29 min 57 s (`.ci/run` on a clean clone of b7a08c2 with an empty HOME, CI PASS),
+  over the 20 minutes aimed for, when it built release 1.3's placement. `make ci` now runs the
+  test with release 2.0's configuration (lock, design, bench, coverage and mutants passed at
+  833.3 ps in 11 min at 3 jobs, with the bench of release 1.0 and the six SBY checks) beside the
+  build of release 2.0's placement, the trial variant's synthesis at 833.3 ps, floorplan and
+  placement, whose early check and floorplan check passed on this build. CI_RUN
 
 ## Tools and commands
 
@@ -222,6 +232,24 @@ stops with `CI FAIL` when one is missing. `make model` also needs Debian's `rumu
 
 The flow runs at 12 threads and `signoff` at 8 jobs, both pinned. `build/` may be a link to a
 cache folder. A flow stage reruns when the content of its inputs changes, not their dates.
+
+## Release 2.0
+
+Release 2.0 is the 1.2 GHz grade: `clk` at 833.3 ps at SS, the same port budgets in ps, `pclk`
+and the shift clock at 100 MHz, and release 1.3's outline, pins and pin order, so it takes release
+1.3's slot in the chip (*Layton-EMB plan*, section 1.2 GHz grade; *Layton-EMB integration notes*,
+section 1.2 GHz grade). Its RTL is release 1.2.1's, unchanged, so every port event falls in the
+same cycle as in release 1.3. The grade's limits are `signoff/layton_emb_1200.limits.toml`, and
+its configuration `signoff/layton_emb_2_0.toml` holds the boundary against release 1.3's final
+database and adds the goals of 10,144 um2 of cell area and 181.7 mW.
+
+The trial variant `t2_0` runs release 1.3's flow unchanged at 833.3 ps, and its synthesis,
+floorplan, placement and tree are release 2.0's. The variant `v2_0` then taps each lookup macro's
+read clock higher in the tree, repairs at global route to 20 ps above the limit, and after routing
+repairs with the macros free and the constraints read after the parasitics. The views are in
+`handoff/grade_1200/` beside release 1.3's, the abstract equal to release 1.3's byte for byte. The
+record is `runs/release-2.0.rst`, with the headroom by class, the fixes, the correlation of the
+flow's timing with sign-off's and the breakdowns.
 
 ## Release 1.3
 
