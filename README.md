@@ -185,12 +185,11 @@ Open:
 - `handoff/` holds release 1.3's views and `handoff/grade_1200/` release 2.0's, so a release run
   of 1.2.1's configuration needs the views of 9c8bf20, one of 1.2's those of c0871ce, and one of
   1.1's those of 664a708.
-- CI last took 29 min 57 s (`.ci/run` on a clean clone of b7a08c2 with an empty HOME, CI PASS),
-  over the 20 minutes aimed for, when it built release 1.3's placement. `make ci` now runs the
-  test with release 2.0's configuration (lock, design, bench, coverage and mutants passed at
-  833.3 ps in 11 min at 3 jobs, with the bench of release 1.0 and the six SBY checks) beside the
-  build of release 2.0's placement, the trial variant's synthesis at 833.3 ps, floorplan and
-  placement, whose early check and floorplan check passed on this build. CI_RUN
+- CI took 23 min 26 s (`.ci/run` on a clean clone of dc27dcb with an empty HOME, CI PASS, the
+  formal checks included), over the 20 minutes aimed for. `make ci` runs the test with release
+  2.0's configuration beside the build of release 2.0's placement (the trial variant's synthesis
+  at 833.3 ps, floorplan and placement), its early check and its floorplan check. The commits
+  after dc27dcb change documents only.
 
 ## Tools and commands
 
