@@ -599,6 +599,112 @@ r20_close: r20_vt
 release20: r20_close
 	$(call grade_stage,$(R20),close,$(R20_SETTINGS) $(FINAL_INPUTS),final,$(ORFS_R20) do-finish do-gds)
 
+# RELEASE 2.1
+# The 1.2 GHz grade with its test modes closed. Its RTL is release 1.2.1's with the patches in
+# eco/test_2_1/ (the clock gates' test enable on scan_en, a test-mode bypass of every SRAM's read
+# data), applied to a copy. It is laid out from synthesis with release 2.0's flow and settings in a
+# variant of its own, on constraints that leave test_mode and scan_en free for the repairs
+# (flow/config_2_1.mk). No stage reads another variant's results.
+R21 = v2_1
+R21_SOURCES = build/eco21
+R21_RTL = $(addprefix $(R21_SOURCES)/,$(RTL))
+R21_VERILOG = $(addprefix $(CURDIR)/,$(filter %_pkg.sv,$(R21_RTL)) $(filter-out %_pkg.sv,$(R21_RTL)))
+R21_CONFIG = flow/config_2_1.mk
+R21_RESULTS = $(BUILD)/results/asap7/layton_emb/$(R21)
+R21_LOGS = $(BUILD)/logs/asap7/layton_emb/$(R21)
+R21_SETTINGS = $(R21_CONFIG) $(GRADE_CONFIG) flow/config.mk constraints/repair_1200.sdc
+ORFS_R21 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(R21_CONFIG) \
+	FLOW_VARIANT=$(R21) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(R21_VERILOG)" NUM_CORES=$(GRADE_CORES)
+
+.PHONY: r21_sources r21_synth r21_floorplan r21_global_place r21_spares r21_place r21_cts r21_read_clock \
+	r21_grt r21_route r21_eco r21_vt r21_close release21
+r21_sources: r121_sources
+	@new=$(R21_SOURCES).new.$$$$ && rm -rf $$new && mkdir -p $$new $(R21_SOURCES) && \
+	cp -r $(R121_SOURCES)/rtl $(R121_SOURCES)/tb $(R121_SOURCES)/model $$new/ && \
+	for patch in $(sort $(wildcard eco/test_2_1/*.patch)); do \
+		echo "patch $$patch"; patch -d $$new -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done && \
+	rsync -rc --delete $$new/ $(R21_SOURCES)/ && rm -rf $$new
+
+r21_synth: r21_sources
+	$(call grade_stage,$(R21),none,$(R21_RTL) $(R21_SETTINGS) flow/canonicalize.tcl flow/synth.tcl,synth,\
+		$(ORFS_R21) do-yosys-canonicalize do-yosys && \
+		cp constraints/repair_1200.sdc $(R21_RESULTS)/1_2_yosys.sdc && $(ORFS_R21) do-1_synth)
+
+r21_floorplan: r21_synth
+	$(call grade_stage,$(R21),synth,$(R21_SETTINGS) $(FLOORPLAN_INPUTS),floorplan,\
+		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=2_0_outline && $(ORFS_R21) do-floorplan)
+
+r21_global_place: r21_floorplan
+	$(call grade_stage,$(R21),floorplan,$(R21_SETTINGS) $(PLACE_INPUTS),global_place,\
+		$(ORFS_R21) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+		cp $(R21_RESULTS)/3_3_place_gp.odb $(R21_RESULTS)/3_3_place_gp_nospares.odb)
+
+r21_spares: r21_global_place
+	$(call grade_stage,$(R21),global_place,$(SPARE_INPUTS),spares,\
+		mkdir -p $(R21_LOGS) && \
+		openroad -python -exit -no_init flow/spares.py --input $(R21_RESULTS)/3_3_place_gp_nospares.odb \
+			--output $(R21_RESULTS)/3_3_spares.odb > $(R21_LOGS)/3_3_spares.log 2>&1 || \
+		{ tail -n 20 $(R21_LOGS)/3_3_spares.log; exit 1; } && \
+		cp $(R21_RESULTS)/3_3_spares.odb $(R21_RESULTS)/3_3_place_gp.odb)
+
+r21_place: r21_spares
+	$(call grade_stage,$(R21),spares,$(R21_SETTINGS),place,\
+		$(ORFS_R21) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# The tree's database is kept, so that the read clock stage starts from it when only that stage runs again.
+R21_CTS_INPUTS = $(R21_SETTINGS) flow/cts.tcl flow/cts_stitch_modes.tcl flow/post_cts_modes.tcl flow/scan_leaf_stitch.tcl
+r21_cts: r21_place
+	$(call grade_stage,$(R21),place,$(R21_CTS_INPUTS),cts,\
+		$(ORFS_R21) do-cts && cp $(R21_RESULTS)/4_cts.odb $(R21_RESULTS)/4_cts_tree.odb)
+
+r21_read_clock: r21_cts
+	$(call grade_stage,$(R21),cts,$(R21_SETTINGS) flow/read_clock.tcl,read_clock,\
+		cp $(R21_RESULTS)/4_cts_tree.odb $(R21_RESULTS)/4_cts.odb && \
+		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/read_clock.tcl RUN_LOG_NAME_STEM=4_2_read_clock)
+
+r21_grt: r21_read_clock
+	$(call grade_stage,$(R21),read_clock,$(R21_SETTINGS) $(GRT_INPUTS),grt,$(ORFS_R21) do-grt)
+
+r21_route: r21_grt
+	$(call grade_stage,$(R21),grt,$(R21_SETTINGS),route,\
+		$(ORFS_R21) do-5_2_route && cp $(R21_RESULTS)/5_2_route.odb $(R21_RESULTS)/5_2_route_pre_eco.odb)
+
+# The routed repair with the constraints of every mode read after the parasitics
+# (flow/routed_repair_modes.tcl), then release 1.1's held-wire round and fill.
+r21_eco: r21_route
+	$(call grade_stage,$(R21),route,$(R21_SETTINGS) flow/routed_repair_modes.tcl flow/eco_route.tcl,eco,\
+		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/routed_repair_modes.tcl RUN_LOG_NAME_STEM=5_2_eco_extract ECO_PHASE=extract && \
+		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/routed_repair_modes.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_PHASE=repair && \
+		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_repair_route \
+			ECO_ROUTE_INPUT=$(CURDIR)/$(R21_RESULTS)/5_2_repair.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(R21_RESULTS)/5_2_route.odb \
+			ECO_ROUTE_CELLS=$(CURDIR)/$(R21_RESULTS)/5_2_repair.cells.txt && \
+		$(ORFS_R21) do-5_3_fillcell do-5_route do-5_route.sdc)
+
+r21_vt: r21_eco
+	$(call grade_stage,$(R21),eco,$(R21_SETTINGS) flow/eco_vt.tcl flow/eco_vt_apply.py flow/eco_decap.py,vt,\
+		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_vt_extract ECO_PHASE=extract && \
+		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_vt ECO_PHASE=swap && \
+		openroad -python -exit flow/eco_vt_apply.py $(R21_RESULTS)/5_3_fillcell.odb $(R21_RESULTS)/5_4_vt_swaps.txt \
+			$(R21_RESULTS)/5_route.odb > $(R21_LOGS)/5_4_vt_apply.log 2>&1 || { tail -n 5 $(R21_LOGS)/5_4_vt_apply.log; exit 1; } && \
+		openroad -python -exit flow/eco_decap.py $(R21_RESULTS)/5_route.odb $(R21_RESULTS)/5_route.odb \
+			> $(R21_LOGS)/5_4_decap.log 2>&1 || { tail -n 5 $(R21_LOGS)/5_4_decap.log; exit 1; } && \
+		cp $(R21_RESULTS)/5_route.odb $(R21_RESULTS)/5_4_vt.odb)
+
+# The last ECO with release 2.0's margins.
+ORFS_R21_CLOSE = $(ORFS_R21) ECO_CLOSE_SETUP_MARGIN=$(R20_CLOSE_MARGIN) ECO_CLOSE_HOLD_WINDOW=$(R20_CLOSE_HOLD_WINDOW)
+r21_close: r21_vt
+	$(call grade_stage,$(R21),vt,$(R21_SETTINGS) flow/eco_close.tcl flow/eco_vt_apply.py,close,\
+		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=5_5_close_extract ECO_PHASE=extract && \
+		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=5_5_close ECO_PHASE=swap && \
+		openroad -python -exit flow/eco_vt_apply.py $(R21_RESULTS)/5_4_vt.odb $(R21_RESULTS)/5_5_close_swaps.txt \
+			$(R21_RESULTS)/5_route.odb > $(R21_LOGS)/5_5_close_apply.log 2>&1 || \
+		{ tail -n 5 $(R21_LOGS)/5_5_close_apply.log; exit 1; } && \
+		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=5_5_close_check ECO_PHASE=check)
+
+release21: r21_close
+	$(call grade_stage,$(R21),close,$(R21_SETTINGS) $(FINAL_INPUTS),final,$(ORFS_R21) do-finish do-gds)
+
 # HAND-OFF VIEWS
 # Abstract, netlist, parasitics, constraints and GDS of release 1.3's final layout, a timing model
 # of each mode at each corner, the clock report of each corner, the spare map and the scan chains. Each model is
