@@ -631,9 +631,14 @@ r21_synth: r21_sources
 		$(ORFS_R21) do-yosys-canonicalize do-yosys && \
 		cp constraints/repair_1200.sdc $(R21_RESULTS)/1_2_yosys.sdc && $(ORFS_R21) do-1_synth)
 
+# The outline check of flow/outline.tcl runs on the netlist, and its verdict is kept in
+# outline.txt, since release 2.1's test logic fills more of release 2.0's frozen core than the 52%
+# that the outline was derived from (runs/release-2.1.rst). make signoff21 reports it again.
 r21_floorplan: r21_synth
 	$(call grade_stage,$(R21),synth,$(R21_SETTINGS) $(FLOORPLAN_INPUTS),floorplan,\
-		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=2_0_outline && $(ORFS_R21) do-floorplan)
+		{ $(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=2_0_outline; \
+		  grep "^Outline:" $(R21_LOGS)/2_0_outline.log > $(R21_RESULTS)/outline.txt; } && \
+		$(ORFS_R21) do-floorplan)
 
 r21_global_place: r21_floorplan
 	$(call grade_stage,$(R21),floorplan,$(R21_SETTINGS) $(PLACE_INPUTS),global_place,\
@@ -652,11 +657,13 @@ r21_place: r21_spares
 	$(call grade_stage,$(R21),spares,$(R21_SETTINGS),place,\
 		$(ORFS_R21) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
-# The tree's database is kept, so that the read clock stage starts from it when only that stage runs again.
+# The repair after the tree aims 5 ps above the limit, as release 2.0's tree did (the trial's
+# settings), and the 20 ps of flow/config_2_1.mk take over at global route. The tree's database is
+# kept, so that the read clock stage starts from it when only that stage runs again.
 R21_CTS_INPUTS = $(R21_SETTINGS) flow/cts.tcl flow/cts_stitch_modes.tcl flow/post_cts_modes.tcl flow/scan_leaf_stitch.tcl
 r21_cts: r21_place
 	$(call grade_stage,$(R21),place,$(R21_CTS_INPUTS),cts,\
-		$(ORFS_R21) do-cts && cp $(R21_RESULTS)/4_cts.odb $(R21_RESULTS)/4_cts_tree.odb)
+		$(ORFS_R21) SETUP_SLACK_MARGIN=5 do-cts && cp $(R21_RESULTS)/4_cts.odb $(R21_RESULTS)/4_cts_tree.odb)
 
 r21_read_clock: r21_cts
 	$(call grade_stage,$(R21),cts,$(R21_SETTINGS) flow/read_clock.tcl,read_clock,\
@@ -779,6 +786,47 @@ views20: release20
 		test -s $(VIEWS20)/layton_emb_scan_chains.txt || { tail -n 5 $(VIEWS20)/raw/scan_chains.log; echo "views: the scan chain description failed"; exit 1; }
 	@for file in $(VIEW_FILES); do test -s $(VIEWS20)/$$file || { echo "views: $$file was not written"; exit 1; }; done
 
+# Release 2.1's views, in a folder of their own: a timing model of each of the four modes at each
+# corner, written four sessions at a time.
+VIEWS21 = build/views_2_1
+VIEW21_MODELS = func_slow func_fast shift_slow shift_fast capture_slow capture_fast at_speed_slow at_speed_fast
+VIEW21_SDC = --sdc func=constraints/func_1200.sdc
+VIEW21_FILES = $(filter-out %.lib,$(VIEW_FILES)) $(foreach model,$(VIEW21_MODELS),layton_emb_$(model).lib)
+.PHONY: views21
+views21: release21
+	@rm -rf $(VIEWS21) && mkdir -p $(VIEWS21)/raw
+	@status=0; \
+	for group in "func_slow func_fast shift_slow shift_fast" "capture_slow capture_fast at_speed_slow at_speed_fast"; do \
+		jobs=""; \
+		for model in $$group; do \
+			mode=$${model%_*}; corner=$${model##*_}; sdc=constraints/$$mode.sdc; [ $$mode = func ] && sdc=constraints/func_1200.sdc; \
+			$(ORFS_R21) NUM_CORES=$(VIEW_CORES) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+				RUN_LOG_NAME_STEM=views_$$model CORNERS=$$corner VIEW_MODE=$$mode VIEWS_DIR=$(CURDIR)/$(VIEWS21) \
+				PROJECT_SDC=$(CURDIR)/$$sdc > $(VIEWS21)/raw/$$model.log 2>&1 & \
+			jobs="$$jobs $$!"; \
+		done; \
+		for job in $$jobs; do wait $$job || status=1; done; \
+	done; \
+	[ $$status = 0 ] || { tail -n 5 $(VIEWS21)/raw/*.log; echo "views: a model session failed"; exit 1; }
+	scripts/model_margins $(foreach model,$(VIEW21_MODELS),--model $(model)) --views $(VIEWS21) $(VIEW21_SDC)
+	@status=0; jobs=""; \
+	for corner in slow fast; do \
+		scripts/clock_report $(R21_RESULTS)/6_final.odb --corner $$corner --spef $(R21_RESULTS)/6_final.spef \
+			> $(VIEWS21)/layton_emb_clock_$$corner.txt & \
+		jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	[ $$status = 0 ] || { cat $(VIEWS21)/layton_emb_clock_*.txt; echo "views: the clock report failed"; exit 1; }
+	cp $(R21_RESULTS)/6_final.gds $(VIEWS21)/layton_emb.gds
+	cp $(R21_RESULTS)/6_final.spef $(VIEWS21)/layton_emb.spef
+	cp constraints/func_1200.sdc $(VIEWS21)/func.sdc
+	cp constraints/shift.sdc constraints/capture.sdc constraints/at_speed.sdc $(VIEWS21)/
+	@scripts/spare_map $(R21_RESULTS)/6_final.odb --map $(VIEWS21)/layton_emb_spares.txt > $(VIEWS21)/raw/spare_map.log 2>&1; \
+		test -s $(VIEWS21)/layton_emb_spares.txt || { tail -n 5 $(VIEWS21)/raw/spare_map.log; echo "views: the spare map failed"; exit 1; }
+	@scripts/scan_chains $(R21_RESULTS)/6_final.odb --procedures --out $(VIEWS21)/layton_emb_scan_chains.txt > $(VIEWS21)/raw/scan_chains.log 2>&1; \
+		test -s $(VIEWS21)/layton_emb_scan_chains.txt || { tail -n 5 $(VIEWS21)/raw/scan_chains.log; echo "views: the scan chain description failed"; exit 1; }
+	@for file in $(VIEW21_FILES); do test -s $(VIEWS21)/$$file || { echo "views: $$file was not written"; exit 1; }; done
+
 clean_flow:
 	rm -rf $(BUILD)/results/asap7/layton_emb/$(FLOW_VARIANT) $(BUILD)/logs/asap7/layton_emb/$(FLOW_VARIANT) \
 		$(BUILD)/reports/asap7/layton_emb/$(FLOW_VARIANT) $(BUILD)/objects/asap7/layton_emb/$(FLOW_VARIANT) $(STAMPS)
@@ -807,6 +855,10 @@ routed_image: release13
 
 routed_image20: release20
 	IMAGE_ODB=$(R20_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/routed_2_0.png IMAGE_ROUTING=1 IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init flow/images.tcl
+
+routed_image21: release21
+	IMAGE_ODB=$(R21_RESULTS)/6_final.odb IMAGE_PNG=$(CURDIR)/$(BUILD)/routed_2_1.png IMAGE_ROUTING=1 IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_init flow/images.tcl
 
 -include signoff/signoff.mk

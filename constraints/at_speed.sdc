@@ -10,6 +10,9 @@ set_case_analysis 1 [get_ports test_mode]
 # Launch and capture pulses with every flop on its functional input and every clock gate on its
 # enable. scan_en falls a shift cycle before the launch, which the capture mode times.
 set_case_analysis 0 [get_ports scan_en]
+# The launch-on-capture procedure holds both resets released from the load to the unload, so the
+# raw reset pins are static here. Their paths through the bypass are timed in capture.
+set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # PORT ELECTRICAL
 set_load 4 [all_outputs]

@@ -70,8 +70,10 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
 # (reset pins through the bypass, scan_en's fall at the SE pins and gates) and at_speed (the SRAM
 # read bypass) are repaired beside the functional ones, with the functional setup and port budgets.
 # Both pins are static through a launch and capture, and their own setup is timed at the 10 ns
-# capture clock, so their setup is cut here.
-set_false_path -setup -from [get_ports {test_mode scan_en}]
+# capture clock, so their setup is cut here. So is the setup of the raw resets, which the at_speed
+# mode holds released and the capture mode times through the bypass at 10 ns. In function they
+# reach only their synchronizers' first stages.
+set_false_path -setup -from [get_ports {test_mode scan_en rst_n presetn}]
 
 # APB AND CORE CROSSINGS
 # clk and pclk are asynchronous. Every path between them starts at a handshake line or at a held

@@ -1090,22 +1090,125 @@ flops are the only unscanned flops, and the spare flops stay off the chains and 
 ASAP7 scan flops have QN only, so every flop inverts and a chain inverts when its length is odd.
 ``scan_out`` is tied to 0 in the RTL until the stitch. A chain load takes about 6.6 us at 100 MHz.
 
-In shift (``test_mode`` = 1, ``scan_en`` = 1) every clock gate is open through its test enable, and
-each ``reset_sync`` passes its raw pin. A core or APB reset asserted during shift therefore drives
-the handshake outputs low but does not disturb the chains, since every flop takes ``SI`` while
-``scan_en`` is high and the resets act only through the flops' D logic. In capture (``scan_en`` =
-0) the flops take their functional D inputs and the chain order plays no part. ``clk`` and
-``pclk`` are asynchronous in function, and paths between them (the APB crossing) are not timed as
-synchronous paths in any mode, so a capture pulses one clock only, never ``clk`` and ``pclk``
-together. Every scan port has a budget of 30% of the 10 ns shift period from the mean clock
-arrival, with a minimum of 0 (constraints of the shift mode).
+Test modes
+----------
 
-Capture is not a mode of its own. Its paths are those of ``func`` at a tenth of the rate, on the
-same clock paths, since a gate held open by its test enable passes the clock with the same delay
-as one opened by its functional enable. Three things of test mode alone stay untimed: ``scan_en`` to the
-flops' ``SE`` pins, ``test_mode`` through the gates' ``SE``, and the raw reset pins through the
-``reset_sync`` bypass. Each must settle within a shift cycle before capture, which at 10 ns leaves
-a wide margin, but no timing run shows it.
+From release 2.1 the block has four timing modes, each timed at SS and FF in sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 14 50
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``, ``pclk``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - 833.3 ps, 10 ns
+     - Function, with the functional port budgets
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns, 10 ns
+     - Chain load and unload, every port at 30% of the period
+   * - ``capture``
+     - free
+     - free
+     - 10 ns, 10 ns
+     - Stuck-at capture, every port at 30% of the period
+   * - ``at_speed``
+     - 1
+     - 0
+     - 833.3 ps, 10 ns
+     - Launch-on-capture test, with the functional port budgets
+
+With ``test_mode`` = 1 each ``reset_sync`` passes its raw pin, so that the tester controls both
+resets, and every SRAM wrapper returns its bypass word in place of the macro's read data (below).
+From release 2.1 the clock gates' test enable is ``scan_en``, so every gate is open in shift and
+follows its functional enable in capture, and a stuck-at fault on an enable or on logic that only
+feeds enables can be detected. Releases 1.3 and 2.0 keep the test enable on ``test_mode``, which
+holds every gate open in capture too.
+
+A core or APB reset asserted during shift drives the handshake outputs low but does not disturb
+the chains, since every flop takes ``SI`` while ``scan_en`` is high and the resets act only
+through the flops' D logic. ``clk`` and ``pclk`` are asynchronous in function, and paths between
+them (the APB crossing) are not timed as synchronous paths in any mode, so a capture pulses one
+clock only, never ``clk`` and ``pclk`` together.
+
+The test procedures are:
+
+* Stuck-at: load every chain with ``scan_en`` = 1, lower ``scan_en`` and wait one shift cycle,
+  pulse ``clk`` or ``pclk`` once, raise ``scan_en`` and wait one shift cycle, unload. The resets
+  may be held at either level through the capture.
+* Launch-on-capture: load with ``scan_en`` = 1, lower ``scan_en`` and wait one shift cycle, pulse
+  ``clk`` twice 833.3 ps apart (launch, then capture), raise ``scan_en``, unload. ``rst_n`` and
+  ``presetn`` stay released. Only ``clk`` is pulsed at speed, since every ``pclk`` path is timed at
+  10 ns in function.
+
+The test-mode paths are timed as follows.
+
+* ``scan_en`` to every ``SE`` pin and clock gate, in ``capture``. It is left free there, with 30%
+  of the 10 ns period as its budget, so its fall before the capture and its rise after it must
+  each settle within a shift cycle.
+* The raw resets through the bypass, in ``capture`` at 10 ns. The launch-on-capture procedure
+  holds both resets released, so ``at_speed`` holds them at 1 by case analysis.
+* ``test_mode`` itself, in ``capture``, where it is left free. It is static through a test
+  session, and timing both of its values includes the paths that ``test_mode`` = 1 selects.
+* The SRAM bypass paths, in ``capture`` and at 833.3 ps in ``at_speed``.
+
+The flow repairs on one set of constraints (``constraints/repair_1200.sdc``): the functional
+constraints with ``test_mode`` and ``scan_en`` free, and the setup of both and of the raw resets
+cut, so that every repair sees the hold paths of all four modes and the setup of ``func`` and
+``at_speed`` at 833.3 ps.
+
+SRAM read bypass
+----------------
+
+The SRAM arrays are not loaded by scan, and in shift their clocks run with random addresses and
+enables, so their read data is unknown at capture. In test mode each wrapper therefore returns a
+bypass word (``test_read_data``) built from logic beside the macro, which keeps the unknown out of
+every capture, makes the logic behind the read data controllable and observes the write data. The
+arrays themselves are tested neither by scan nor by a memory test inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Macros
+     - Bypass word in test mode
+   * - Lookup copies (2)
+     - Bits 63:45 from the L2 key register (bits 17w to 17w + 18 for way w), bits 35:0 from the L1
+       index key. Their write data comes from the L2 compare of their own read data, and taking it
+       would close a combinational loop.
+   * - Drain copies (2)
+     - Their write data (count and head of the L2 outcome)
+   * - Accumulators (8)
+     - Their write data ANDed with the write mask, so the element select is observed too
+   * - Row buffer (4)
+     - Their write data (the response beat)
+   * - Waiter banks (2)
+     - Their write data (next pointer and bag slot)
+
+In function (``test_mode`` = 0) the bypass adds one mux to each read data bit, about 1,100 muxes.
+``tests/formal/test_logic_equiv`` proves that release 2.1's RTL with ``test_mode`` = 0 and
+``scan_en`` = 0 equals release 2.0's, and that it has no combinational loop.
+
+Testability
+-----------
+
+``scripts/testability`` estimates the stuck-at testability of a final netlist from a sample of at
+least 2,000 collapsed stuck-at faults on cell pins, drawn with a fixed seed in proportion to each
+unit's cells. Each fault is decided for one capture: the scan flops' outputs and the input ports
+are free, with ``test_mode`` = 1 and ``scan_en`` = 0, and the fault is observed at the scan flops
+and the output ports. A flop behind a closed clock gate keeps its loaded value, so an enable is
+observed through its flops. The SRAM outputs and the unscanned flops are unknown values (X) in
+three-valued logic, never free inputs. Random-pattern fault simulation decides most faults, and a
+SAT proof on the netlist cut at the scan flops decides the rest, each fault ending as detected,
+proved untestable or aborted. An aborted fault counts as not detected. The report gives the
+coverage by unit and groups the undetected faults by cause.
 
 Chain order
 -----------

@@ -7,7 +7,7 @@ CLOCK_ODB ?= $(RESULTS)/4_cts.odb
 CLOCK_SPEF_SLOW ?=
 CLOCK_SPEF_FAST ?=
 
-.PHONY: check_floorplan check_floorplan_1_2 check_floorplan_1_3 check_floorplan_2_0 scan_shift clock_report
+.PHONY: check_floorplan check_floorplan_1_2 check_floorplan_1_3 check_floorplan_2_0 check_floorplan_2_1 scan_shift clock_report
 
 check_floorplan: place
 	scripts/check_floorplan $(RESULTS)/3_place.odb --config flow/config.mk
@@ -21,6 +21,9 @@ check_floorplan_1_3: r13_place
 # Release 2.0's placement is the trial variant's.
 check_floorplan_2_0: t20_place
 	scripts/check_floorplan $(T20_RESULTS)/3_place.odb --config flow/config_2_0.mk
+
+check_floorplan_2_1: r21_place
+	scripts/check_floorplan $(R21_RESULTS)/3_place.odb --config flow/config_2_1.mk
 
 scan_shift: place
 	scripts/scan_shift_sim $(SCAN_NETLIST) $(SCAN_CHAINS)

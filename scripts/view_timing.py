@@ -7,7 +7,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 TOP = "layton_emb"
-MODES = ("func", "shift")
+# The two modes of every release, and the test modes that release 2.1 adds
+MODES = ("func", "shift", "capture", "at_speed")
+BASE_MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 CHECKS = {
     "input_setup": ("input", "max", "input setup"),

@@ -1,44 +1,74 @@
 # SIGN-OFF
 # signoff is the installed sign-off command. Each run gets its own folder, since a run empties it.
-SIGNOFF_CONFIG = signoff/layton_emb_2_0.toml
+SIGNOFF_CONFIG = signoff/layton_emb_2_1.toml
+R20_CONFIG = signoff/layton_emb_2_0.toml
 R13_CONFIG = signoff/layton_emb_1_3.toml
 BASE_CONFIG = signoff/layton_emb.toml
 SIGNOFF_CORES ?= 8
 # --record for a run whose figures go into runs/signoff.csv
 SIGNOFF_FLAGS ?=
-PLACED_ODB = build/flow/results/asap7/layton_emb/t2_0/3_place.odb
+PLACED_ODB = build/flow/results/asap7/layton_emb/v2_1/3_place.odb
 
-.PHONY: test early ci signoff signoff13
+.PHONY: test early ci signoff signoff20 signoff13
 
-# The README's test command: lock, design, bench, coverage and mutants of release 2.0 (release
-# 1.2.1's RTL and bench at 833.3 ps), the bench of release 1.0, and the SBY checks of tests/formal
-# on release 1.2.1's RTL. Each line stops the target when it fails.
-test: r121_sources
+# The README's test command: lock, design, bench, coverage and mutants of release 2.1 (release
+# 1.2.1's bench at 833.3 ps on release 2.1's RTL), the bench of release 1.0, the SBY checks of
+# tests/formal on release 1.2.1's RTL, and the proof that release 2.1's test logic leaves the
+# function as it was. Each line stops the target when it fails.
+test: r21_sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/test
 	signoff run $(BASE_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/test_base
 	tests/formal/run
+	tests/formal/test_logic_equiv
 
-early: t20_place
+early: r21_place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# CI: the test and release 2.0's placement with the early and floorplan checks, side by side, each
+# CI: the test and release 2.1's placement with the early and floorplan checks, side by side, each
 # in a make of its own, so that the flow's own makes stay serial. The sources are made first, and
 # the later runs of their recipes find them equal. The test's log is printed when both have ended.
-ci: r121_sources
+ci: r21_sources
 	@mkdir -p build
 	@$(MAKE) --no-print-directory test > build/ci_test.log 2>&1 & test=$$!; \
-	$(MAKE) --no-print-directory early check_floorplan_2_0; status=$$?; \
+	$(MAKE) --no-print-directory early check_floorplan_2_1; status=$$?; \
 	wait $$test; test_status=$$?; cat build/ci_test.log; \
 	if [ $$test_status != 0 ]; then echo "CI FAIL: make test"; exit 1; fi; \
-	if [ $$status != 0 ]; then echo "CI FAIL: release 2.0's placement, the early check or the floorplan check"; exit 1; fi; \
+	if [ $$status != 0 ]; then echo "CI FAIL: release 2.1's placement, the early check or the floorplan check"; exit 1; fi; \
 	echo "CI PASS"
 
-# The whole sign-off on release 2.0's final layout, then the project's own checks. Every step runs,
-# and the target fails at the end if any of them failed.
-FINAL20 = $(R20_RESULTS)/6_final
-signoff: release20 views20
+# The whole sign-off on release 2.1's final layout, then the project's own checks: shift, capture
+# and reset simulations, chains, clock reports, views, utilization, spares, the stuck-at
+# testability estimate and the outline figure. Every step runs, and the target fails at the end if
+# any of them failed.
+FINAL21 = $(R21_RESULTS)/6_final
+TESTABILITY = build/testability
+signoff: release21 views21
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/layton_emb_2_0 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/layton_emb_2_1 || status=1; \
+	scripts/scan_shift_sim $(FINAL21).odb $(R21_RESULTS)/scan_chains.txt --work build/dft/shift_2_1 || status=1; \
+	scripts/scan_shift_sim $(FINAL21).odb $(R21_RESULTS)/scan_chains.txt --resets-low --work build/dft/shift_reset_2_1 || status=1; \
+	scripts/capture_sim $(FINAL21).odb $(R21_RESULTS)/scan_chains.txt --work build/dft/capture_2_1 || status=1; \
+	scripts/capture_sim $(FINAL21).odb $(R21_RESULTS)/scan_chains.txt --resets-low --work build/dft/capture_reset_2_1 || status=1; \
+	scripts/scan_chains $(FINAL21).odb || status=1; \
+	cat $(VIEWS21)/layton_emb_clock_slow.txt $(VIEWS21)/layton_emb_clock_fast.txt; \
+	scripts/check_views --odb $(FINAL21).odb --spef $(FINAL21).spef --lef $(VIEWS21)/layton_emb.lef --models $(VIEWS21) \
+		$(foreach model,$(VIEW21_MODELS),--model $(model)) $(VIEW21_SDC) --work build/check_views_2_1 \
+		--table $(VIEWS21)/check_views_ports.txt || status=1; \
+	scripts/utilization $(FINAL21).odb || status=1; \
+	scripts/spare_map $(FINAL21).odb || status=1; \
+	scripts/reset_x_check --files $(R21_VERILOG) || status=1; \
+	scripts/reset_x_check --netlist $(R21_RESULTS)/1_2_yosys.v || status=1; \
+	mkdir -p $(TESTABILITY); \
+	scripts/testability --netlist $(FINAL21).v --chains $(R21_RESULTS)/scan_chains.txt \
+		--report $(TESTABILITY)/release_2_1.txt || status=1; \
+	cat $(R21_RESULTS)/outline.txt; \
+	exit $$status
+
+# The same for release 2.0.
+FINAL20 = $(R20_RESULTS)/6_final
+signoff20: release20 views20
+	@status=0; \
+	signoff run $(R20_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/layton_emb_2_0 || status=1; \
 	scripts/scan_shift_sim $(FINAL20).odb $(R20_RESULTS)/scan_chains.txt --work build/dft/shift_2_0 || status=1; \
 	scripts/scan_shift_sim $(FINAL20).odb $(R20_RESULTS)/scan_chains.txt --resets-low --work build/dft/shift_reset_2_0 || status=1; \
 	scripts/scan_chains $(FINAL20).odb || status=1; \
