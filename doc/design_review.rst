@@ -10,7 +10,10 @@ who had only the requirements, the plan, the interface and the proposed change w
 Rows T1 to T12 review the chain order of release 1.3 (plan, section Test), read by a reviewer who
 had only the requirements and that section, and the section was then fixed as listed. Release
 2.0, the 1.2 GHz grade, changes no RTL, pipeline or port cycle (plan, section 1.2 GHz grade), so
-it adds no rows.
+it adds no rows. Rows U1 to U5 review release 2.1's test logic, the constraints of its four modes
+and the testability method (plan, section Test), read by a reviewer who had only the requirements,
+the plan, the RTL change and the constraints, while the layout was at synthesis. U1 was fixed
+before the layout that was kept.
 
 Bench runs are named by their plusarg. The Murphi models run with ``make model``. A run marked
 "to come" has not been made yet, and the row stays open until it passes.
@@ -240,9 +243,11 @@ Bench runs are named by their plusarg. The Murphi models run with ``make model``
      - ``scan_en`` to the ``SE`` pins, ``test_mode`` through the gates and the raw reset pins
        through the ``reset_sync`` bypass are constant in both modes, so no mode times them.
      - medium
-     - None in release 1.3, whose modes are the specification's two. The plan states the three
-       untimed paths and that each must settle within a 10 ns shift cycle before capture.
-     - Open. No timing run covers them.
+     - None in releases 1.3 and 2.0, whose modes are the specification's two. Release 2.1 adds
+       the ``capture`` mode, which leaves ``scan_en`` and ``test_mode`` free at 10 ns and so times
+       ``scan_en`` at every ``SE`` pin and gate, ``test_mode`` itself and the resets through the
+       bypass, and the ``at_speed`` mode at 833.3 ps (plan, section Test modes).
+     - Release 2.1's sign-off timing of ``capture`` and ``at_speed`` at SS and FF (to come)
    * - T3
      - The reviewer found no budget on the scan ports, so a chip-level neighbour clocked later
        could take ``scan_out`` a bit early, and proposed a lockup latch at each ``scan_out``.
@@ -255,16 +260,20 @@ Bench runs are named by their plusarg. The Murphi models run with ``make model``
      - The gates' test enable is ``test_mode``, so in capture every gate is open and a stuck-at
        fault on a functional enable, or in logic that only feeds enables, is not detected.
      - medium
-     - None in release 1.3, whose RTL is release 1.2.1's. Moving the test enable to ``scan_en``
-       is an RTL change for a later release.
-     - Open. No pattern generation was run.
+     - None in releases 1.3 and 2.0. In release 2.1 the test enable is ``scan_en``, so the gates
+       follow their enables in capture.
+     - ``scripts/testability`` on release 2.0's and release 2.1's final netlists, and the capture
+       simulation of release 2.1 (to come)
    * - T5
      - In shift the SRAM clock pins toggle with random inputs, so their read data is unknown at
        capture and the logic that only feeds the macros is not observed.
      - medium
-     - None in release 1.3 (RTL unchanged). The macros' outputs are unknown sources for pattern
-       generation, which the integration notes say.
-     - Open. No pattern generation was run.
+     - None in releases 1.3 and 2.0, where the macros' outputs are unknown sources for pattern
+       generation. In release 2.1 every SRAM wrapper returns a bypass word in test mode, taken from
+       the macro's write data or, for the lookup copies, from the L2 and L1 keys (plan, section
+       SRAM read bypass).
+     - ``scripts/capture_sim`` on release 2.1's final netlist (no unknown capture) and
+       ``scripts/testability`` before and after (to come); ``tests/formal/test_logic_equiv``
    * - T6
      - The leaf order charged a step only when the next leaf was more than 3 ps later, but a step
        into another branch at equal arrival needs about 25 ps against 21 ps that a link may need
@@ -316,3 +325,48 @@ Bench runs are named by their plusarg. The Murphi models run with ``make model``
      - None needed. A fix puts the spare flop into the chain between two neighbours on its clock
        and updates the chain list (plan, section Spare cells), as release 1.2.1 did in chain 12.
      - ``scripts/scan_shift_sim`` on release 1.2.1
+   * - U1
+     - In ``at_speed`` the raw ``rst_n`` passes the bypass with a 250 ps budget, so every
+       synchronous reset, port gate and gate enable became an 833.3 ps path from the pin. On
+       release 2.0's final layout 1,463 endpoints failed (-214.9 ps at the enable of
+       ``g_lane[0]``), and ``rst_n`` to ``rsp_ready`` has 76 ps for two port buffers, the reset mux
+       and the AND. The launch-on-capture procedure never toggles the resets.
+     - high
+     - ``at_speed`` holds ``rst_n`` and ``presetn`` at 1 by case analysis, with the procedure as
+       its reason, and the raw resets are timed in ``capture``. The flow's repair constraints cut
+       the resets' setup. The first tree of the layout, which repaired these paths, was stopped and
+       the layout started again from synthesis.
+     - Release 2.1's sign-off timing of ``at_speed`` (to come), ``runs/release-2.1.rst``
+   * - U2
+     - Release 2.1's netlist fills 52.42% of the frozen core against the 52% that the outline was
+       derived from, 113 um2 over. About 944 bypass bits are used, and no gate per bit fits in the
+       79.5 um2 left.
+     - medium
+     - None in the design, since the outline and pins are release 2.0's and the bypass needs a gate
+       on every bit. The outline check's result is kept with the floorplan and listed as a miss.
+     - ``outline.txt`` of release 2.1's floorplan, ``runs/release-2.1.rst``
+   * - U3
+     - With ``scan_en`` held at 1 OpenSTA disables the gates' clock arcs, so in a plain STA
+       session of ``shift`` the gated flops are unclocked.
+     - low
+     - None needed. Sign-off times the registers behind a gate held open, as it did for releases
+       1.3 and 2.0, and ``capture`` times the same chain links with ``scan_en`` free.
+     - Release 2.1's sign-off timing of ``shift`` and ``capture``
+   * - U4
+     - With ``scan_en`` at 0 a fault on a cell that only feeds scan inputs, or ``SE`` stuck at 0,
+       cannot be seen in one capture, though the chain test finds it (342 cells of release 2.0),
+       and a small unit's sample has about 10 faults.
+     - low
+     - The estimate follows the specification's one capture and lists these faults as a group of
+       their own, and the report gives each unit's sample size beside its coverage.
+     - ``scripts/testability`` report (to come)
+   * - U5
+     - The bypass words observe no logic whose only loads are macro address and enable pins
+       (the accumulator read address, the row buffer's write slot, the waiter banks' address
+       muxes), nor the macro side of each bypass mux.
+     - low
+     - None in the design, since folding them into the bypass words costs area that U2 does not
+       have. The faults stand in the report's group of logic that only feeds the macros, and the
+       plan says that the paths to and from the arrays are covered by no manufacturing test
+       inside the block.
+     - ``scripts/testability`` report (to come)

@@ -64,8 +64,9 @@ register mean is signoff-3's and includes the BUFx2 that the SDC puts on the pin
      - 41.9 ps
 
 ``test_mode`` is static. It is 0 in function and 1 in scan, where it bypasses the reset
-synchronizers and enables the clock gates. The block has two timed modes, ``func`` and
-``shift``, each with its own SDC.
+synchronizers (and, up to release 2.0, enables the clock gates). Releases up to 2.0 have two timed
+modes, ``func`` and ``shift``, each with its own SDC, and release 2.1 adds ``capture`` and
+``at_speed`` (section Scan).
 
 Resets
 ======
@@ -205,9 +206,7 @@ each) and one on ``pclk`` (``scan_in[16]`` to ``scan_out[16]``, 84 flops). Chain
 with ``test_mode`` and ``scan_en`` at 1, and invert because ASAP7 scan flops have QN only. The four
 reset synchronizer flops are the only flops not on a chain. ``rst_n`` and ``presetn`` may be at
 either level during shift. A capture pulses one clock only, never ``clk`` and ``pclk`` together,
-since the paths between them are asynchronous crossings. The SRAM macros are clocked during shift
-with inputs from the chains, so their read data is unknown at capture, and pattern generation must
-treat it so. The clock gates' test enable is ``test_mode``, so in capture every gate is open.
+since the paths between them are asynchronous crossings.
 
 ``handoff/layton_emb_scan_chains.txt`` describes the chains for pattern generation: the shift and
 capture conditions, then for each chain its ports, clock and length, and its cells in shift order
@@ -219,12 +218,64 @@ From release 1.3 the order within the chains is new. The chains are stitched aga
 tree, so that each walks the flops of one clock leaf before it moves on, and the flops of each
 chain differ from release 1.2.1's. Patterns made for release 1.2.1 do not apply to release 1.3.
 
+Test modes of release 2.1
+-------------------------
+
+Release 2.1 is the part that a new chip takes. It has four modes, each with its own SDC and its
+own timing models at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 16 46
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``, ``pclk``
+     - Port budgets
+   * - ``func``
+     - 0
+     - 0
+     - 833.3 ps, 10 ns
+     - functional
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns, 10 ns
+     - 3 ns (30%) on every port
+   * - ``capture``
+     - free
+     - free
+     - 10 ns, 10 ns
+     - 3 ns (30%) on every port
+   * - ``at_speed``
+     - 1
+     - 0
+     - 833.3 ps, 10 ns
+     - functional, resets held released
+
+The clock gates' test enable is ``scan_en``, so every gate is open in shift and follows its
+functional enable in capture. With ``test_mode`` = 1 each reset synchronizer passes its raw pin and
+every SRAM wrapper returns a bypass word built from logic beside the macro, so no SRAM's unknown
+contents reach a capture. The chain description gives the two procedures. In short, ``scan_en``
+must settle within one 10 ns shift cycle after each change, a stuck-at capture pulses ``clk`` or
+``pclk`` once, and a launch-on-capture pulses ``clk`` twice 833.3 ps apart with both resets
+released.
+
+No unknown source is left in capture on the block's own logic. The four reset synchronizer flops
+are not loaded by the chains, but with ``test_mode`` = 1 nothing reads them. The SRAM arrays
+themselves are tested neither by scan nor by a memory test inside the block, so their test is the
+chip's, through the block's function or a memory test of the chip's own.
+
+Releases 1.3 and 2.0 keep the test enable on ``test_mode`` and have no SRAM bypass. In their
+capture every clock gate is open, the SRAM read data is unknown and pattern generation must treat
+it so, and ``scan_en``, ``test_mode`` and the resets are not timed to the flops in test mode and
+must settle within a shift cycle before capture.
+
 The chip times shift through the ``shift`` model (see Timing models below), or with the block's
 ``shift`` SDC on the netlist: both clocks at 10 ns, and 3 ns (30% of the period) outside the block
 on every port. Chain 16 shifts on ``pclk``, and its ``scan_in[16]`` and ``scan_out[16]`` are timed
-against ``pclk``. In function, ``scan_en`` and ``test_mode`` are held at 0. ``scan_en``,
-``test_mode`` and the resets are not timed to the flops in test mode, and must settle within a
-shift cycle before capture.
+against ``pclk``. In function, ``scan_en`` and ``test_mode`` are held at 0.
 
 Spare cells
 ===========

@@ -1171,7 +1171,9 @@ The SRAM arrays are not loaded by scan, and in shift their clocks run with rando
 enables, so their read data is unknown at capture. In test mode each wrapper therefore returns a
 bypass word (``test_read_data``) built from logic beside the macro, which keeps the unknown out of
 every capture, makes the logic behind the read data controllable and observes the write data. The
-arrays themselves are tested neither by scan nor by a memory test inside the block.
+arrays themselves are tested neither by scan nor by a memory test inside the block, and neither is
+logic whose only loads are the macros' address and enable pins, nor the macro side of each bypass
+mux.
 
 .. list-table::
    :header-rows: 1
@@ -1192,7 +1194,11 @@ arrays themselves are tested neither by scan nor by a memory test inside the blo
    * - Waiter banks (2)
      - Their write data (next pointer and bag slot)
 
-In function (``test_mode`` = 0) the bypass adds one mux to each read data bit, about 1,100 muxes.
+In function (``test_mode`` = 0) the bypass adds one mux to each read data bit that is used,
+about 944 of them. Synthesis at 833.3 ps gives 8,943.2 um2 of cells, 192.8 um2 more than release
+2.0's, which fills 52.42% of the frozen core against the 52% that the outline was derived from. No
+gate per bit fits in the 79.5 um2 that was left, so the outline check's miss is kept with the
+floorplan and listed, and the outline and pins stay release 2.0's.
 ``tests/formal/test_logic_equiv`` proves that release 2.1's RTL with ``test_mode`` = 0 and
 ``scan_en`` = 0 equals release 2.0's, and that it has no combinational loop.
 
