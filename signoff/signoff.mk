@@ -1,7 +1,7 @@
 # SIGN-OFF
 # signoff is the installed sign-off command. Each run gets its own folder, since a run empties it.
 SIGNOFF_CONFIG = signoff/layton_emb_2_1.toml
-R20_CONFIG = signoff/layton_emb_2_0.toml
+R20_SIGNOFF = signoff/layton_emb_2_0.toml
 R13_CONFIG = signoff/layton_emb_1_3.toml
 BASE_CONFIG = signoff/layton_emb.toml
 SIGNOFF_CORES ?= 8
@@ -68,7 +68,7 @@ signoff: release21 views21
 FINAL20 = $(R20_RESULTS)/6_final
 signoff20: release20 views20
 	@status=0; \
-	signoff run $(R20_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/layton_emb_2_0 || status=1; \
+	signoff run $(R20_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/layton_emb_2_0 || status=1; \
 	scripts/scan_shift_sim $(FINAL20).odb $(R20_RESULTS)/scan_chains.txt --work build/dft/shift_2_0 || status=1; \
 	scripts/scan_shift_sim $(FINAL20).odb $(R20_RESULTS)/scan_chains.txt --resets-low --work build/dft/shift_reset_2_0 || status=1; \
 	scripts/scan_chains $(FINAL20).odb || status=1; \
