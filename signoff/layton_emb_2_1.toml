@@ -196,3 +196,12 @@ command = "scripts/capture_sim build/flow/results/asap7/layton_emb/v2_1/6_final.
 says = "CAPTURE SIM FAIL"
 release = true
 needs = ["build/flow/results/asap7/layton_emb/v2_1/6_final.v", "build/flow/results/asap7/layton_emb/v2_1/scan_chains.txt"]
+
+# TESTABILITY
+# The tool's own case with its flop f1 tied off must fail the fault on u_nand that the case expects
+# to be detected.
+[[fault]]
+patch = "tests/faults/testability_planted.patch"
+build = "make testability_env"
+command = "make testability_case"
+says = "TESTABILITY FAIL"

@@ -9,17 +9,38 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 PLACED_ODB = build/flow/results/asap7/layton_emb/v2_1/3_place.odb
 
-.PHONY: test early ci signoff signoff20 signoff13
+.PHONY: test early ci signoff signoff20 signoff13 testability_env testability_case testability20
+
+# STUCK-AT TESTABILITY
+# scripts/testability imports python-sat, installed from PyPI into a venv of the build folder.
+TESTABILITY_VENV = build/testability/venv
+$(TESTABILITY_VENV)/bin/python:
+	python3 -m venv $(TESTABILITY_VENV) && $(TESTABILITY_VENV)/bin/pip install --quiet python-sat==1.9.dev27
+
+testability_env: $(TESTABILITY_VENV)/bin/python
+
+# The tool on its own small case, whose verdicts were worked out by hand.
+testability_case: testability_env
+	scripts/testability --netlist tests/cases/testability/small.v --chains tests/cases/testability/small_chains.txt \
+		--work build/testability/small --expect tests/cases/testability/expected.txt --expect-detected u_nand/Y:sa0 \
+		--min-coverage 50
+
+# Release 2.0's final netlist, for the figures before release 2.1's change. It is read where
+# make release20 leaves it, and the tool fails if it is not there.
+testability20: testability_env
+	scripts/testability --netlist $(R20_RESULTS)/6_final.v --chains $(R20_RESULTS)/scan_chains.txt \
+		--report build/testability/release_2_0.txt
 
 # The README's test command: lock, design, bench, coverage and mutants of release 2.1 (release
 # 1.2.1's bench at 833.3 ps on release 2.1's RTL), the bench of release 1.0, the SBY checks of
 # tests/formal on release 1.2.1's RTL, and the proof that release 2.1's test logic leaves the
 # function as it was. Each line stops the target when it fails.
-test: r21_sources
+test: r21_sources testability_env
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/test
 	signoff run $(BASE_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/test_base
 	tests/formal/run
 	tests/formal/test_logic_equiv
+	$(MAKE) --no-print-directory testability_case
 
 early: r21_place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(SIGNOFF_CORES) --out build/signoff/early
@@ -42,7 +63,7 @@ ci: r21_sources
 # any of them failed.
 FINAL21 = $(R21_RESULTS)/6_final
 TESTABILITY = build/testability
-signoff: release21 views21
+signoff: release21 views21 testability_env
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/layton_emb_2_1 || status=1; \
 	scripts/scan_shift_sim $(FINAL21).odb $(R21_RESULTS)/scan_chains.txt --work build/dft/shift_2_1 || status=1; \
