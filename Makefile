@@ -616,7 +616,7 @@ R21_SETTINGS = $(R21_CONFIG) $(GRADE_CONFIG) flow/config.mk constraints/repair_1
 ORFS_R21 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(R21_CONFIG) \
 	FLOW_VARIANT=$(R21) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(R21_VERILOG)" NUM_CORES=$(GRADE_CORES)
 
-.PHONY: r21_sources r21_synth r21_floorplan r21_global_place r21_spares r21_place r21_cts r21_read_clock \
+.PHONY: r21_sources r21_synth r21_floorplan r21_global_place r21_spares r21_place r21_cts \
 	r21_grt r21_route r21_eco r21_vt r21_close release21
 r21_sources: r121_sources
 	@new=$(R21_SOURCES).new.$$$$ && rm -rf $$new && mkdir -p $$new $(R21_SOURCES) && \
@@ -658,20 +658,16 @@ r21_place: r21_spares
 		$(ORFS_R21) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 # The repair after the tree aims 5 ps above the limit, as release 2.0's tree did (the trial's
-# settings), and the 20 ps of flow/config_2_1.mk take over at global route. The tree's database is
-# kept, so that the read clock stage starts from it when only that stage runs again.
-R21_CTS_INPUTS = $(R21_SETTINGS) flow/cts.tcl flow/cts_stitch_modes.tcl flow/post_cts_modes.tcl flow/scan_leaf_stitch.tcl
+# settings), and the 20 ps of flow/config_2_1.mk take over at global route. Each lookup macro's rclk
+# is tapped higher in the tree inside the tree's session, ahead of that repair
+# (flow/read_clock_tap.tcl, release 2.0's flow/read_clock.tcl without its own load and write).
+R21_CTS_INPUTS = $(R21_SETTINGS) flow/cts.tcl flow/cts_stitch_modes.tcl flow/read_clock_tap.tcl flow/post_cts_modes.tcl \
+	flow/scan_leaf_stitch.tcl
 r21_cts: r21_place
-	$(call grade_stage,$(R21),place,$(R21_CTS_INPUTS),cts,\
-		$(ORFS_R21) SETUP_SLACK_MARGIN=5 do-cts && cp $(R21_RESULTS)/4_cts.odb $(R21_RESULTS)/4_cts_tree.odb)
+	$(call grade_stage,$(R21),place,$(R21_CTS_INPUTS),cts,$(ORFS_R21) SETUP_SLACK_MARGIN=5 do-cts)
 
-r21_read_clock: r21_cts
-	$(call grade_stage,$(R21),cts,$(R21_SETTINGS) flow/read_clock.tcl,read_clock,\
-		cp $(R21_RESULTS)/4_cts_tree.odb $(R21_RESULTS)/4_cts.odb && \
-		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/read_clock.tcl RUN_LOG_NAME_STEM=4_2_read_clock)
-
-r21_grt: r21_read_clock
-	$(call grade_stage,$(R21),read_clock,$(R21_SETTINGS) $(GRT_INPUTS),grt,$(ORFS_R21) do-grt)
+r21_grt: r21_cts
+	$(call grade_stage,$(R21),cts,$(R21_SETTINGS) $(GRT_INPUTS),grt,$(ORFS_R21) do-grt)
 
 r21_route: r21_grt
 	$(call grade_stage,$(R21),grt,$(R21_SETTINGS),route,\

@@ -4,7 +4,8 @@
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir scan_leaf_stitch.tcl]
 
-# REPAIR AFTER THE TREE
+# READ CLOCK, THEN REPAIR AFTER THE TREE
+source [file join $flow_dir read_clock_tap.tcl]
 source [file join $flow_dir post_cts_modes.tcl]
 
 # STRANDED BUFFERS
