@@ -42,6 +42,14 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
 }
 puts [format "read clock: earliest flop clock at %.1f ps" $earliest]
 
+# The bypass mux and the compare as synthesized put the retry-queue gates' enables about 70 ps later
+# behind the lookup read data than in release 2.0, and the tree's repair stalled at -43 ps on them
+# with the read clock at the earliest flop. The read clock therefore leads the earliest flop by
+# 25 ps. Release 2.0's sinks spread from 190.6 to 244.7 ps, so the skew stays under 80 ps.
+set lead 25.0
+set earliest [expr {$earliest - $lead}]
+puts [format "read clock: target %.1f ps, %.1f ps ahead of the earliest flop" $earliest $lead]
+
 set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set moved 0
 foreach inst [$block getInsts] {
