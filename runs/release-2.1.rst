@@ -1,0 +1,135 @@
+==========================================================
+release-2.1: the 1.2 GHz grade with its test mode closed
+==========================================================
+
+Release 2.1 is release 2.0's design with its test logic changed: the clock gates' test enable on
+``scan_en``, a test-mode bypass of every SRAM's read data, and two more timing modes, ``capture``
+and ``at_speed`` (plan, section Test). Its limits are the specification's
+(``signoff/layton_emb_1200_test.limits.toml``), and its outline, pins and pin order are release
+2.0's. The function with ``test_mode`` = 0 and ``scan_en`` = 0 is release 2.0's, which
+``tests/formal/test_logic_equiv`` proves (41,631 points). Figures are at SS unless said otherwise,
+and the SRAM views are typical only, so every figure that rests on them is an estimate.
+
+Testability before the change
+=============================
+
+``scripts/testability`` samples 10,008 collapsed stuck-at faults (seed 2021) of release 2.0's
+final netlist, decides each for one capture with the SRAM outputs as X, and groups what is not
+detected (``runs/excerpts/release21_testability_before.txt``). Faults on the scan shift path
+alone (1,158 of the sample: ``SI`` pins, ``SE`` stuck at 0, cells that only feed scan inputs, and
+the scan enable's tree stuck at its shift-stopping value) change nothing in a capture, and the
+chain test detects them, so they leave the estimate as the clock-network pins do. The report
+prints the estimate with them counted as not detected too.
+
+.. list-table:: Release 2.0's final netlist
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Estimate, off the scan shift path
+     - 92.93% +/- 0.43%
+   * - With the scan shift path counted as not detected
+     - 82.06%
+   * - ``u_row_buffer``
+     - 2.2% (224 of 229 sampled untestable)
+   * - ``u_pool_ctrl``
+     - 75.2%
+   * - Logic that only feeds the macros
+     - 268 faults
+   * - Logic behind the macros' read data
+     - 203 faults
+   * - Enable logic behind open gates
+     - 43 faults
+   * - Spare cells
+     - 141 faults
+
+Every gate is open in capture (248 of 248 held open by ``test_mode``), the row buffer's write data
+feeds nothing but its macros, and the read data of all 18 macros is unknown. Each cause is one
+that the specification's two fixes reach, so both went in: the test enable on ``scan_en`` (T4) and
+a bypass word on every SRAM wrapper (T5). The capture simulation (``scripts/capture_sim``) on the
+same netlist captured an unknown value in 1,156 flops (884 in the ``clk`` stuck-at capture, 272 in
+the at-speed one, mostly in ``u_rsp_ingress`` and ``u_pool_egress``), and every chain unloaded
+whole, so it fails as it must.
+
+RTL and review
+==============
+
+The change is ``eco/test_2_1/test_logic_rtl.patch`` on release 1.2.1's sources. The lookup copies'
+bypass word is taken from the L2 and L1 keys, because their write data depends on their own read
+data through the L2 compare. A bypass built from that write data closes a combinational loop,
+which ``tests/formal/test_logic_equiv --loops`` finds (20 loops on ``tests/faults/test_logic_loop.patch``).
+
+One reviewer read the RTL change, the four modes' constraints and the testability method while the
+layout was at synthesis (rows U1 to U5 of the design review). U1 was real and large: ``at_speed``
+and the flow's repair constraints timed the raw ``rst_n`` through the bypass at 833.3 ps, and on
+release 2.0's final layout that is 1,463 failing endpoints (-214.9 ps). The first tree of the
+layout had its repair working on those paths (-295 ps at the lane gate enable, -210 ps at
+``rsp_ready``), so it was stopped, ``at_speed`` holds both resets released and the repair
+constraints cut their setup, and the layout started again from synthesis.
+
+Outline
+=======
+
+The synthesized netlist fills 52.42% of the frozen core (8,943.2 um2 of cells, 192.8 um2 more than
+release 2.0's), against the 52% that the outline was derived from, and ``flow/outline.tcl`` fails.
+The bypass needs a gate on each of its 944 used bits, and the smallest two-input gate (0.087 um2)
+gives 83 um2 against the 79.5 um2 left, so no form of the bypass fits. The check's verdict is kept
+in the floorplan's ``outline.txt`` and listed in ``signoff/pending``, and the layout goes on in
+release 2.0's outline. After the tree the cell area is 9,701.2 um2, 13.6 um2 over release 2.0's
+trial at the same stage.
+
+Layout
+======
+
+Release 2.0's flow from synthesis, in the variant ``v2_1`` of an empty build folder, with the
+repair constraints of ``constraints/repair_1200.sdc``.
+
+.. list-table:: Runs to global route (flow's own reading, SS, placement or global-route parasitics)
+   :header-rows: 1
+
+   * - Run
+     - After the tree
+     - After the read clock
+     - Global route
+     - What followed
+   * - 1, resets timed at 833.3 ps
+     - stopped at -295 ps
+     - -
+     - -
+     - U1, started again from synthesis
+   * - 2, read clock as its own stage
+     - -80.3 ps, 1,266 endpoints
+     - -56.8 ps
+     - -25 ps after 1,100 passes, stopped
+     - tap moved into the tree's session
+   * - 3, read clock ahead of the tree's repair
+     - -43 ps, stopped
+     - (in the tree's session)
+     - -
+     - read clock 25 ps ahead of the earliest flop
+   * - 4, read clock leading
+     - -25.2 ps, 382 endpoints
+     - (in the tree's session)
+     - see below
+     -
+
+Run 2's tree repair stalled on a retry-queue clock gate fed by the lookup read data (-80.7 ps).
+Against release 2.0's trial at the same point the lookup read data reached that gate 79 ps later:
+18.7 ps in the bypass mux (``AO21x1``), and the rest in the compare and the L2 outcome as
+synthesized around it (an ``XNOR2``, ``OR4``, ``OR5`` tree and two more buffers, where release 2.0
+had ``XOR2``, ``AND4``, ``AND5``). With that path unrepairable until the read clock moved, the
+repair left 1,266 other endpoints, and every class read 50 to 70 ps worse than release 2.0's after
+the read clock (``runs/excerpts/release21_tree_headroom.txt``). Moving the tap into the tree's
+session, ahead of its repair, took the repair's end from -80.3 to about -43 ps, and a read clock
+that leads the earliest flop (rclk at 203 ps against the earliest flop at 213 ps) to -25.2 ps with
+382 endpoints left.
+
+Global route of run 4 ended with no overflow (26.15% of the resources used, 0 on every layer) and
+the repair, which aims 20 ps above the limit, at -14.6 ps with 562 endpoints under that aim, in the
+flow's reading with the repair constraints. Release 2.0 ended the same stage at +19.9 ps. Read
+afterwards with the same constraints, 57 endpoints lie below 0 ps, 47 of them in the merge table's
+L2 state update (22 levels from ``l2_set_q`` to ``closed_q``, -13.7 ps) and 8 at the retry queue's
+gate enables behind the lookup read data (-11.1 ps), so the misses are in the two classes fed by
+the lookup pipeline (``runs/excerpts/release21_grt_headroom.txt``). Detailed routing started from
+there, since no class misses by more than 14 ps and the routed repair, the Vt swap and the last
+ECO are release 2.0's means for misses of that size.

@@ -2,7 +2,7 @@
 
 Layton-EMB is an embedding gather and pooling engine for a recommendation inference accelerator,
 delivered as one hard macro in ASAP7 in two speed grades: 1.2 GHz (833.3 ps at SS, 0.63 V, 100 C,
-release 2.0) and 1.125 GHz (888.9 ps, release 1.3), in one outline and pin plan. Index lists
+releases 2.0 and 2.1) and 1.125 GHz (888.9 ps, release 1.3), in one outline and pin plan. Index lists
 arrive on a 64-bit stream from the west. Each index is hashed to a set of a two-way merge table,
 joins the waiter list of a row read already in flight or issues a 48-bit read to the memory fabric
 in the east, and each returned row (64 BF16 elements in four 256-bit beats) is added by eight
@@ -10,6 +10,12 @@ BF16-into-FP32 lanes into its bags' accumulators. Finished bags leave to the wes
 beats. An APB slave on its own clock holds the table bases, a cap on the reads outstanding and the
 counters. The block has about 69,000 cells and 18 SRAM macros, placed flat, in a 202.5 x 135.0 um
 outline.
+
+Release 2.1 is the part that a new chip takes once it is signed off: the 1.2 GHz grade with its
+test mode closed (the clock gates' test enable on `scan_en`, a test-mode bypass of every SRAM's
+read data, and the `capture` and `at_speed` modes). It is not signed off yet: its layout is being
+built (section Release 2.1). Releases 1.3 and 2.0 are signed off and keep the clock gates' test
+enable on `test_mode`, with every gate open and the SRAM read data unknown in capture.
 
 ![Final layout, release 2.0](runs/routed_2_0.png)
 
@@ -156,10 +162,11 @@ Open:
 - The recipes of the `v1_3` Vt and power stages now end by copying their result (`5_4_vt.odb`,
   `5_5_power.odb`) for the stage after them. A recipe's text is not part of a stage's hash, so in
   this build the two copies were made by hand from the same files; a build from scratch makes them.
-- The capture paths of test mode alone (`scan_en` to the `SE` pins, `test_mode` through the clock
-  gates, the raw resets through the `reset_sync` bypass) are timed in no mode, the clock gates'
-  test enable is `test_mode`, so their enables are not tested in capture, and the SRAM read data is
-  unknown at capture (design review, T2, T4, T5). No pattern generation was run.
+- In releases 1.3 and 2.0 the capture paths of test mode alone (`scan_en` to the `SE` pins,
+  `test_mode` through the clock gates, the raw resets through the `reset_sync` bypass) are timed in
+  no mode, the clock gates' test enable is `test_mode`, so their enables are not tested in capture,
+  and the SRAM read data is unknown at capture (design review, T2, T4, T5). Release 2.1 changes all
+  three and is not signed off yet. No pattern generation was run.
 - Within a leaf the stitch breaks ties of distance by the order in which it reads the chain file,
   which is the placement's on a first run and the previous run's on a rerun, so a rebuilt CTS
   stage may order a few flops differently.
@@ -185,11 +192,45 @@ Open:
 - `handoff/` holds release 1.3's views and `handoff/grade_1200/` release 2.0's, so a release run
   of 1.2.1's configuration needs the views of 9c8bf20, one of 1.2's those of c0871ce, and one of
   1.1's those of 664a708.
-- CI took 23 min 26 s (`.ci/run` on a clean clone of dc27dcb with an empty HOME, CI PASS, the
-  formal checks included), over the 20 minutes aimed for. `make ci` runs the test with release
-  2.0's configuration beside the build of release 2.0's placement (the trial variant's synthesis
-  at 833.3 ps, floorplan and placement), its early check and its floorplan check. The commits
-  after dc27dcb change documents only.
+- CI took 23 min 26 s on release 2.0's placement (`.ci/run` on a clean clone of dc27dcb with an
+  empty HOME, CI PASS), over the 20 minutes aimed for. `make ci` now runs the test with release
+  2.1's configuration (with the test logic proof, about 3 minutes more) beside the build of release
+  2.1's placement, its early check and its floorplan check, and has not run on a clean clone since.
+
+## Release 2.1
+
+Release 2.1 changes the test logic alone (`eco/test_2_1/test_logic_rtl.patch` on release 1.2.1's
+sources, *Layton-EMB plan*, section Test): the clock gates follow their enables in capture, and
+with `test_mode` = 1 every SRAM wrapper returns a bypass word built from logic beside the macro.
+With `test_mode` = 0 and `scan_en` = 0 its RTL equals release 2.0's (`tests/formal/test_logic_equiv`,
+41,631 points proved, and no combinational loop). Its limits are
+`signoff/layton_emb_1200_test.limits.toml`, with the four modes `func`, `shift`, `capture` and
+`at_speed`, and its configuration `signoff/layton_emb_2_1.toml` holds the boundary against
+release 2.0's final database. The record is `runs/release-2.1.rst`, the review rows U1 to U5 are in
+the design review, and the integration notes' section Scan gives the modes and procedures.
+
+Where it stands, at the commit of this README:
+
+| Item | Target | Release 2.1 | Release 2.0 |
+|---|---|---|---|
+| Stuck-at testability, off the scan shift path | at least 95% of the sample | 94.91% +/- 0.34% on the netlist at global route (run 4), to be read on the final netlist | 92.93% +/- 0.43% |
+| Capture simulation | no unknown value captured | 0 of 10,542 `clk` flops, every chain whole, on the netlist after the tree (run 4) | 1,156 unknown captures |
+| Setup, flow's reading at global route | WNS >= 0 | -14.6 ps (run 4), detailed route running | +19.9 ps |
+| Outline check | the netlist fills at most 52% of the frozen core | 52.42% (`signoff/pending`) | 51.70% |
+| Bench | 8.00 / 1.000 / at most 6 / 8.01 | 8.00 / 1.000 / 5 / 8.01 (`signoff run --only lock,design,bench,coverage,mutants`) | the same |
+
+Open for release 2.1: the routed database, the routed repair, Vt swap and last ECO, the views of
+the four modes, the capture simulation and the testability estimate on the final netlist, the
+record and release runs of sign-off, and the layout picture. Setup at global route was 14.6 ps
+short, in the merge table's L2 state update and the retry queue's gate enables behind the lookup
+read data. The testability estimate reads 94.91% on the netlist at global route, below the 95%
+target: the spare cells (140 sampled faults) and the logic whose only loads are the macros'
+address and enable pins (147) remain, and observing the second costs area that the outline does
+not have (design review, U2 and U5). The synthesized netlist fills 52.42% of the frozen core
+against the 52% that the outline was derived from, since the bypass needs a gate on each of its
+944 bits. A new survivor of the mutant draw (19, the waiter banks' bypass select stuck at 0) shows
+only in test mode, which the bench never enters, and the bench's twelve runs are all used. CI has
+not run on release 2.1's placement yet.
 
 ## Tools and commands
 
@@ -202,13 +243,13 @@ stops with `CI FAIL` when one is missing. `make model` also needs Debian's `rumu
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: `signoff run signoff/layton_emb_2_0.toml --only lock,design,bench,coverage,mutants` (release 1.2.1's RTL and bench at 833.3 ps, which releases 1.3 and 2.0 share), then the bench of release 1.0 (`signoff/layton_emb.toml --only lock,design,bench`), then the SBY checks `tests/formal/run` on release 1.2.1's RTL (mutants 24, 99 and 103 and the row slot claim); any failed, undecided or missing check fails it |
-| `make eco_sources`, `make r121_sources` | the release 1.1 sources (`rtl/`, `tb/` and `model/` with the patches in `eco/`) in `build/eco`, and release 1.2.1's (those with the patches in `eco/response_error/`) in `build/eco121` |
+| `make test` | the test command: `signoff run signoff/layton_emb_2_1.toml --only lock,design,bench,coverage,mutants` (release 1.2.1's bench at 833.3 ps on release 2.1's RTL), then the bench of release 1.0 (`signoff/layton_emb.toml --only lock,design,bench`), then the SBY checks `tests/formal/run` on release 1.2.1's RTL (mutants 24, 99 and 103 and the row slot claim), the proof that release 2.1's test logic leaves the function as it was (`tests/formal/test_logic_equiv`), and the testability tool on its own case (`make testability_case`); any failed, undecided or missing check fails it |
+| `make eco_sources`, `make r121_sources`, `make r21_sources` | the release 1.1 sources (`rtl/`, `tb/` and `model/` with the patches in `eco/`) in `build/eco`, release 1.2.1's (those with the patches in `eco/response_error/`) in `build/eco121`, and release 2.1's (those with `eco/test_2_1/`) in `build/eco21` |
 | `make release_synth`, `make r121_synth` | release 1.1's and release 1.2.1's RTL synthesized with the flow's settings (variants `v1_1` and `v1_2_1`) |
 | `make r12_place`, `make r13_place` | release 1.2 or 1.3 to placement (variants `v1_2`, `v1_3`): that release's synthesis, floorplan, scan swap, grid, global placement with scan stitching, the spare stage, repair and legalization |
-| `make early` | `signoff run --early` on release 2.0's placed database (the trial variant's) |
-| `make check_floorplan_1_2`, `make check_floorplan_1_3`, `make check_floorplan_2_0`, `make scan_shift` | the project's floorplan check on release 1.2's, 1.3's or 2.0's placement, and the scan shift check |
-| `make ci` | what `.ci/run` runs: the test, and side by side in a make of its own release 2.0 to placement, early and the floorplan check |
+| `make early` | `signoff run --early` on release 2.1's placed database |
+| `make check_floorplan_1_2`, `make check_floorplan_1_3`, `make check_floorplan_2_0`, `make check_floorplan_2_1`, `make scan_shift` | the project's floorplan check on release 1.2's, 1.3's, 2.0's or 2.1's placement, and the scan shift check |
+| `make ci` | what `.ci/run` runs: the test, and side by side in a make of its own release 2.1 to placement, early and the floorplan check |
 | `make model` | the Murphi models (outside CI) |
 | `make release12`, `make release121` | release 1.2 to GDS, and release 1.2.1: the fix on release 1.2's final database (`flow/spare_fix.py` with `flow/response_error_fix.toml`, then `flow/fix_route.py` around release 1.1's held-wire round), the final report and the GDS |
 | `make r121_fix_timing` | setup and hold through the fix's cells in both modes at both corners |
@@ -224,7 +265,12 @@ stops with `CI FAIL` when one is missing. `make model` also needs Debian's `rumu
 | `make views20` | release 2.0's hand-off views, spare map and scan chain description in `build/views_1200/` |
 | `scripts/headroom.tcl`, `scripts/headroom`, `scripts/correlate` | setup (or hold) endpoints of a database by class with their worst paths' levels, cell delay and wire, two such tables compared by class, and the flow's endpoint slacks against a sign-off run's |
 | `make routed_image20` | the picture of release 2.0's final layout |
-| `make signoff` | release 2.0 to GDS, its views, the full sign-off run of `signoff/layton_emb_2_0.toml` and the project's own checks (scan shift with the resets released and held, scan chains, clock report, view check, utilization, spare map, four-state reset); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
+| `make release21`, `make views21`, `make routed_image21` | release 2.1 to GDS in the variant `v2_1` from synthesis (the tree's session taps the lookup macros' read clock ahead of its repair, `flow/read_clock_tap.tcl`; every repair reads `constraints/repair_1200.sdc`), its views of all four modes in `build/views_2_1/`, and the picture of its final layout |
+| `make signoff` | release 2.1 to GDS, its views, the full sign-off run of `signoff/layton_emb_2_1.toml` and the project's own checks (scan shift with the resets released and held, capture simulation with the resets released and held, scan chains, clock report, view check of the four modes, utilization, spare map, four-state reset, stuck-at testability, the outline figure); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
+| `make signoff20` | the same for release 2.0 (`signoff/layton_emb_2_0.toml`) |
+| `scripts/testability`, `make testability_case`, `make testability20` | the stuck-at testability estimate of a final netlist (python-sat from PyPI in a venv of the build folder, `make testability_env`), on its own hand-checked case, and on release 2.0's final netlist |
+| `scripts/capture_sim` | a four-state capture simulation of a final netlist: load through all 17 chains, a `clk` and a `pclk` stuck-at capture and a launch-on-capture at 833.3 ps, unload, with the SRAM arrays unknown |
+| `tests/formal/test_logic_equiv` | release 2.1's RTL with `test_mode` and `scan_en` at 0 against release 2.0's, register by register, and release 2.1's RTL for combinational loops |
 | `make signoff13` | the same for release 1.3 (`signoff/layton_emb_1_3.toml`) |
 | `make final` | release 1.0's flow to GDS (route-3) |
 | `make release` | the release 1.1 ECO on route-3's database (patch, routing rounds, repair, Vt swap, decap check, finish) |
