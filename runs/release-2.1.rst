@@ -75,8 +75,8 @@ release 2.0's), against the 52% that the outline was derived from, and ``flow/ou
 The bypass needs a gate on each of its 944 used bits, and the smallest two-input gate (0.087 um2)
 gives 83 um2 against the 79.5 um2 left, so no form of the bypass fits. The check's verdict is kept
 in the floorplan's ``outline.txt`` and listed in ``signoff/pending``, and the layout goes on in
-release 2.0's outline. After the tree the cell area is 9,701.2 um2, 13.6 um2 over release 2.0's
-trial at the same stage.
+release 2.0's outline. At global route the cell area is 9,908.5 um2, against 9,939.1 um2 for
+release 2.0 at the same stage.
 
 Layout
 ======

@@ -3,7 +3,7 @@ Layton-EMB runs
 ===============
 
 Every run of the flow or of a check that decided something, newest last. Timing is at the SS corner
-(0.63 V, 100 C) at 888.9 ps, and at 833.3 ps for release 2.0, with OCV and uncertainty in. Placement
+(0.63 V, 100 C) at 888.9 ps, and at 833.3 ps for releases 2.0 and 2.1, with OCV and uncertainty in. Placement
 figures are with ideal clocks and estimated wires. The SRAM views are typical only, so every figure
 that rests on them is an estimate.
 
@@ -385,6 +385,46 @@ that rests on them is an estimate.
        2.24% of cell area; SIGNOFF PASS (30 passed)
      - 9,794.5
      - :doc:`release-2.0`
+   * - release-2.1 run 1, tree
+     - b54e775
+     - tree stopped in its repair
+     - -295 (resets timed at 833.3 ps)
+     - not kept
+     - not kept
+     - n/a
+     - n/a
+     - not kept
+     - :doc:`release-2.1`
+   * - release-2.1 run 2, global route
+     - 3972ec1
+     - global route stopped in its repair
+     - -80.3 after the tree, -56.8 after the read clock, about -25 at global route
+     - -46,257 after the tree
+     - +10.0
+     - 0
+     - n/a
+     - 9,701.2 at the tree, before its repair
+     - :doc:`release-2.1`
+   * - release-2.1 run 3, tree
+     - 570ff9b
+     - tree stopped in its repair
+     - about -43
+     - not kept
+     - not kept
+     - n/a
+     - n/a
+     - not kept
+     - :doc:`release-2.1`
+   * - release-2.1 run 4, global route
+     - 9d62b44
+     - global route; detailed route started
+     - -25.2 after the tree, -14.6 at global route
+     - -1,071 after the tree, -298 at global route
+     - +10.1
+     - 0
+     - n/a
+     - 9,908.5 at global route (release 2.0: 9,939.1)
+     - :doc:`release-2.1`
 
 Checks that are not flow runs are recorded in :doc:`checks-1`, the release 1.1 bench gaps and
 surviving mutants in :doc:`bench-1`, the ``STATUS.response_error`` tests of release 1.2.1 in
