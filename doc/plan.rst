@@ -965,6 +965,13 @@ widen. On the final layout both read clocks arrive at 196.0 ps at SS and the ear
 190.6 ps. The tapped driver joins a tree net, not a leaf, and the macro pin keeps a driver of its own,
 so the clock slew limit of section Clock tree still holds.
 
+In release 2.1 the SRAM read bypass puts one more mux on the lookup read data, and as synthesized
+the compare and the L2 outcome behind it are slower too, so the retry queue's gate enables were
+about 70 ps later than in release 2.0. The tap is made in the tree's own session, ahead of the
+repair after the tree, so that the repair sees the moved read clock (``flow/read_clock_tap.tcl``),
+and the read clock leads the earliest flop by 25 ps. At the tree both read clocks arrive at about
+203 ps at SS against 213 ps for the earliest flop, inside the 80 ps skew limit.
+
 Power
 =====
 
