@@ -80,7 +80,8 @@ foreach group [regexp -all -inline -indices {\n    pin\("[^"]+"\) \{} $text] {
   regexp {pin\("([^"]+)"\)} $head -> to
   set next [string first "\n    pin(" $text [lindex $group 1]]
   set body [string range $text [lindex $group 1] [expr {$next < 0 ? "end" : $next - 1}]]
-  foreach {match from} [regexp -all -inline {related_pin : "([^"]+)";\s*timing_sense : \w+;\s*timing_type : combinational;} $body] {
+  # A non-unate arc (test_mode through a bypass mux, in capture) has no timing_sense line.
+  foreach {match from} [regexp -all -inline {related_pin : "([^"]+)";\s*(?:timing_sense : \w+;\s*)?timing_type : combinational;} $body] {
     lappend pairs [list $from $to]
   }
 }

@@ -369,7 +369,7 @@ def model_pairs(library):
     heads = list(re.finditer(r'\n    pin\("([^"]+)"\) \{', text))
     for index, head in enumerate(heads):
         body = text[head.end():heads[index + 1].start() if index + 1 < len(heads) else len(text)]
-        for source in re.findall(r'related_pin : "([^"]+)";\s*timing_sense : \w+;\s*timing_type : combinational;', body):
+        for source in re.findall(r'related_pin : "([^"]+)";\s*(?:timing_sense : \w+;\s*)?timing_type : combinational;', body):
             if (source, head.group(1)) not in pairs:
                 pairs.append((source, head.group(1)))
     return pairs
