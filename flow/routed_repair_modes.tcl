@@ -32,10 +32,10 @@ puts "ECO repair start: setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, 
 
 # CELLS BEFORE
 # Every cell is locked, so that only cells that the repair adds or resizes move in legalization.
-# Registers and clock cells are kept as they are, and the spares keep their own dont_touch. The
-# macros stay free: the resizer does not size them, and on release 2.0's routed database the hold
-# misses lay on the waiter macros' write data pins, where a macro under dont_touch left the hold
-# repair a driver without loads to buffer (RSZ-3009).
+# Clock cells are kept as they are, and the spares keep their own dont_touch. Registers, clock gates
+# and macros stay free for hold buffers at their pins: no scan flop or gate can change master, since
+# SDF* and ICG* are among the cells the flow does not use, and on release 2.1's routed database a
+# register under dont_touch left the hold repair of a scan input without a load to buffer (RSZ-3009).
 set before [dict create]
 set kept {}
 foreach inst [$block getInsts] {
@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
   set master [$inst getMaster]
-  if {![$inst isDoNotTouch] && ![$master isBlock] && ([$master isSequential] || [string match clk* [$inst getName]])} {
+  if {![$inst isDoNotTouch] && ![$master isBlock] && [string match clk* [$inst getName]]} {
     $inst setDoNotTouch 1
     lappend kept $inst
   }
