@@ -51,11 +51,11 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# Hold only. On release 2.1's routed database the setup repair stopped with RSZ-0074 (no tree from
+# the global routes of a retry-queue gate's enable net), so setup is left to the Vt stage and the
+# last ECO, which swap footprint twins on the routed wires.
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
   repair_timing -hold -hold_margin 3 -verbose
-}
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
-  repair_timing -setup -setup_margin 2 -verbose
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
