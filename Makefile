@@ -684,10 +684,20 @@ r21_eco: r21_route
 			ECO_ROUTE_CELLS=$(CURDIR)/$(R21_RESULTS)/5_2_repair.cells.txt && \
 		$(ORFS_R21) do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# The footprint match of the Vt swap lets an INVx1 become an INVx2, whose outline and pins differ
+# and which flow/eco_vt_apply.py refuses on the routed wires. Only Vt twins of one drive are kept
+# from a swap list, and the count of the others goes to the log.
+define vt_twins
+awk '{ a = $$2; b = $$3; sub(/_ASAP7_75t_[A-Z]+$$/, "", a); sub(/_ASAP7_75t_[A-Z]+$$/, "", b); \
+	if (a == b) print; else dropped++ } END { print "vt twins: " dropped + 0 " swaps to another drive left out" > "/dev/stderr" }' \
+	$(1) > $(1).twins && mv $(1).twins $(1)
+endef
+
 r21_vt: r21_eco
 	$(call grade_stage,$(R21),eco,$(R21_SETTINGS) flow/eco_vt.tcl flow/eco_vt_apply.py flow/eco_decap.py,vt,\
 		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_vt_extract ECO_PHASE=extract && \
 		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_vt ECO_PHASE=swap && \
+		$(call vt_twins,$(R21_RESULTS)/5_4_vt_swaps.txt) && \
 		openroad -python -exit flow/eco_vt_apply.py $(R21_RESULTS)/5_3_fillcell.odb $(R21_RESULTS)/5_4_vt_swaps.txt \
 			$(R21_RESULTS)/5_route.odb > $(R21_LOGS)/5_4_vt_apply.log 2>&1 || { tail -n 5 $(R21_LOGS)/5_4_vt_apply.log; exit 1; } && \
 		openroad -python -exit flow/eco_decap.py $(R21_RESULTS)/5_route.odb $(R21_RESULTS)/5_route.odb \
@@ -700,6 +710,7 @@ r21_close: r21_vt
 	$(call grade_stage,$(R21),vt,$(R21_SETTINGS) flow/eco_close.tcl flow/eco_vt_apply.py,close,\
 		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=5_5_close_extract ECO_PHASE=extract && \
 		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=5_5_close ECO_PHASE=swap && \
+		$(call vt_twins,$(R21_RESULTS)/5_5_close_swaps.txt) && \
 		openroad -python -exit flow/eco_vt_apply.py $(R21_RESULTS)/5_4_vt.odb $(R21_RESULTS)/5_5_close_swaps.txt \
 			$(R21_RESULTS)/5_route.odb > $(R21_LOGS)/5_5_close_apply.log 2>&1 || \
 		{ tail -n 5 $(R21_LOGS)/5_5_close_apply.log; exit 1; } && \
