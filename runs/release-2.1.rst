@@ -133,3 +133,58 @@ gate enables behind the lookup read data (-11.1 ps), so the misses are in the tw
 the lookup pipeline (``runs/excerpts/release21_grt_headroom.txt``). Detailed routing started from
 there, since no class misses by more than 14 ps and the routed repair, the Vt swap and the last
 ECO are release 2.0's means for misses of that size.
+
+Routing
+=======
+
+Detailed routing of run 4 ran 2 h 23 min at 12 threads and ended at 0 violations. On its extracted
+wires, with the repair constraints read after the parasitics, setup read -15.6 ps and hold -6.7 ps
+in the flow, about 1 ps from global route. The routed repair of release 2.0 then stopped twice:
+
+- ``RSZ-3009`` on the hold repair of a scan input (``scan_in_12_buffer`` to
+  ``u_waiter_list.free_q[1][40]``), because the stage held every register under dont_touch, which
+  left the repair no load to buffer. Registers and clock gates now stay free; their masters cannot
+  change, since every scan flop and gate is among the cells the flow does not use.
+- ``RSZ-0074`` in the setup repair, which release 2.0's routed repair never reached because its
+  setup was met: the resizer found no tree in the global routes of a retry-queue gate's enable
+  net. The routed repair now mends hold only, and setup is left to the Vt stage and the last ECO,
+  which swap footprint twins on the routed wires.
+
+With the hold repair alone the routed repair added 4 cells and took hold from -6.7 to +3.1 ps, and
+the held-wire round routed their 26 nets with 0 violations. The Vt stage then swapped 23 cells and
+read -5.5 ps, but 3 of its swaps were to another drive (an ``INVx1`` to an ``INVx2`` first), which
+the footprint match allows and which ``flow/eco_vt_apply.py`` refuses on the routed wires, since
+their outline and pins differ. Release 2.1's recipes now keep only Vt twins of one drive from a
+swap list. Without the 3, the last ECO started at -13.9 ps, swapped 3 more cells and again
+reached -4.3 ps only with 3 swaps to another drive, so its check, which reads the applied result,
+failed at -13.9 ps with hold at +2.7 ps.
+
+.. list-table:: Run 4 after routing (flow's reading, SS, extracted, repair constraints)
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Cells changed
+   * - Detailed route
+     - -15.6
+     - -6.7
+     - -
+   * - Routed repair, hold only
+     - -15.6
+     - +3.1
+     - 4 added
+   * - Vt stage, Vt twins only
+     - -13.9
+     - +2.6
+     - 20 swapped
+   * - Last ECO, Vt twins only
+     - -13.9 (check failed)
+     - +2.7
+     - 0 applied
+
+What is left is a handful of endpoints in the merge table's L2 state update and at the retry
+queue's gate enables, where the Vt stage reached -5.5 ps only by changing drive. The next step is a
+resize ECO whose changed nets are routed again in the held-wire round, as the routed repair's own
+cells are, and not a swap on the routed wires. The stages after it (fill, GDS, views, the capture
+simulation and testability on the final netlist, and sign-off) were not reached this session.
