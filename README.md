@@ -215,15 +215,20 @@ Where it stands, at the commit of this README:
 |---|---|---|---|
 | Stuck-at testability, off the scan shift path | at least 95% of the sample | 94.91% +/- 0.34% on the netlist at global route (run 4), to be read on the final netlist | 92.93% +/- 0.43% |
 | Capture simulation | no unknown value captured | 0 of 10,542 `clk` flops, every chain whole, on the netlist after the tree (run 4) | 1,156 unknown captures |
-| Setup, flow's reading at global route | WNS >= 0 | -14.6 ps (run 4), detailed route running | +19.9 ps |
+| Setup, flow's reading on the routed database | WNS >= 0 | -13.9 ps after the Vt stage (run 4: -14.6 ps at global route, -15.6 ps after detailed route) | +22.4 ps |
+| Hold, flow's reading on the routed database | >= 0 | +2.7 ps after the routed hold repair | +3.1 ps |
+| Detailed route | 0 violations | 0 (2 h 23 min at 12 threads) | 0 |
 | Outline check | the netlist fills at most 52% of the frozen core | 52.42% (`signoff/pending`) | 51.70% |
 | Bench | 8.00 / 1.000 / at most 6 / 8.01 | 8.00 / 1.000 / 5 / 8.01 (`signoff run --only lock,design,bench,coverage,mutants`) | the same |
 
-Open for release 2.1: the routed database, the routed repair, Vt swap and last ECO, the views of
-the four modes, the capture simulation and the testability estimate on the final netlist, the
-record and release runs of sign-off, and the layout picture. Setup at global route was 14.6 ps
-short, in the merge table's L2 state update and the retry queue's gate enables behind the lookup
-read data. The testability estimate reads 94.91% on the netlist at global route, below the 95%
+Open for release 2.1: setup closure on the routed database, fill and GDS, the views of the four
+modes, the capture simulation and the testability estimate on the final netlist, the record and
+release runs of sign-off, and the layout picture. The routed database reads -13.9 ps in the flow
+after the Vt stage, in the merge table's L2 state update and the retry queue's gate enables behind
+the lookup read data. The Vt stage reached -5.5 ps only by changing three cells' drive, which the
+routed wires do not allow, so the next step is a resize ECO whose nets are routed again in the
+held-wire round (`runs/release-2.1.rst`, section Routing). The last ECO's check failed at -13.9 ps,
+so `make release21` stops there. The testability estimate reads 94.91% on the netlist at global route, below the 95%
 target: the spare cells (140 sampled faults) and the logic whose only loads are the macros'
 address and enable pins (147) remain, and observing the second costs area that the outline does
 not have (design review, U2 and U5). The synthesized netlist fills 52.42% of the frozen core
