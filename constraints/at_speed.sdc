@@ -103,8 +103,6 @@ set_max_delay $crossing_bound -ignore_clock_latency \
 # Held read data and error, no hold check across the crossing.
 set_false_path -hold -from [get_cells {u_cfg_regs.cfg_read_data* u_cfg_regs.cfg_error*}] -to [get_clocks pclk]
 
-# Core reset state into the APB synchronizer.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] \
-  -to [get_pins u_apb_bridge.u_core_reset_sync.stage1*/D]
-# Core reset state into the APB synchronizer, asynchronous so no hold check.
-set_false_path -hold -from [get_clocks clk] -to [get_pins u_apb_bridge.u_core_reset_sync.stage1*/D]
+# The core reset state into the APB synchronizer has no bound here: with rst_n held released, the
+# state is a constant in this mode and no path reaches the synchronizer. The functional and capture
+# modes bound it.
