@@ -617,7 +617,7 @@ ORFS_R21 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 	FLOW_VARIANT=$(R21) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(R21_VERILOG)" NUM_CORES=$(GRADE_CORES)
 
 .PHONY: r21_sources r21_synth r21_floorplan r21_global_place r21_spares r21_place r21_cts \
-	r21_grt r21_route r21_eco r21_vt r21_close release21
+	r21_grt r21_route r21_eco r21_vt r21_hold r21_close release21
 r21_sources: r121_sources
 	@new=$(R21_SOURCES).new.$$$$ && rm -rf $$new && mkdir -p $$new $(R21_SOURCES) && \
 	cp -r $(R121_SOURCES)/rtl $(R121_SOURCES)/tb $(R121_SOURCES)/model $$new/ && \
@@ -674,11 +674,17 @@ r21_route: r21_grt
 		$(ORFS_R21) do-5_2_route && cp $(R21_RESULTS)/5_2_route.odb $(R21_RESULTS)/5_2_route_pre_eco.odb)
 
 # The routed repair with the constraints of every mode read after the parasitics
-# (flow/routed_repair_modes.tcl), then release 1.1's held-wire round and fill.
+# (flow/routed_repair_modes.tcl): setup to 8 ps in the flow's reading, first by clock delay at the
+# capturing gates and registers where the other side has room (one buffer counted as 15 ps), then by
+# sizing with the cells on hold paths within 20 ps kept; then hold; then release 1.1's held-wire
+# round and fill. The routed tree's skew was 61.5 ps at SS (scripts/clock_report), so the delayed
+# registers may end up to 10 ps past the latest arrival and the skew stays under its 80 ps.
+R21_ECO_MARGINS = ECO_SETUP_MARGIN=8 ECO_HOLD_WINDOW=20 ECO_SKEW_STEP=15 ECO_SKEW_ROOM=10
 r21_eco: r21_route
 	$(call grade_stage,$(R21),route,$(R21_SETTINGS) flow/routed_repair_modes.tcl flow/eco_route.tcl,eco,\
 		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/routed_repair_modes.tcl RUN_LOG_NAME_STEM=5_2_eco_extract ECO_PHASE=extract && \
-		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/routed_repair_modes.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_PHASE=repair && \
+		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/routed_repair_modes.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_PHASE=repair \
+			$(R21_ECO_MARGINS) && \
 		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_repair_route \
 			ECO_ROUTE_INPUT=$(CURDIR)/$(R21_RESULTS)/5_2_repair.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(R21_RESULTS)/5_2_route.odb \
 			ECO_ROUTE_CELLS=$(CURDIR)/$(R21_RESULTS)/5_2_repair.cells.txt && \
@@ -704,17 +710,33 @@ r21_vt: r21_eco
 			> $(R21_LOGS)/5_4_decap.log 2>&1 || { tail -n 5 $(R21_LOGS)/5_4_decap.log; exit 1; } && \
 		cp $(R21_RESULTS)/5_route.odb $(R21_RESULTS)/5_4_vt.odb)
 
-# The last ECO with release 2.0's margins.
+# A hold round on the routed database after the Vt stage (flow/routed_hold.tcl): the clock pins
+# that the routed repair delayed had their new wires estimated only in that repair, and once routed
+# a scan link behind one read -0.8 ps of hold. The fill is taken out for the hold buffers, their
+# nets are routed in the held-wire round, and the fill goes in again.
+r21_hold: r21_vt
+	$(call grade_stage,$(R21),vt,$(R21_SETTINGS) flow/routed_hold.tcl flow/eco_route.tcl flow/eco_decap.py,hold,\
+		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/routed_hold.tcl RUN_LOG_NAME_STEM=5_4_hold_extract ECO_PHASE=extract && \
+		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/routed_hold.tcl RUN_LOG_NAME_STEM=5_4_hold ECO_PHASE=repair && \
+		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_hold_route \
+			ECO_ROUTE_INPUT=$(CURDIR)/$(R21_RESULTS)/5_4_hold_repair.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(R21_RESULTS)/5_4_hold_route.odb \
+			ECO_ROUTE_CELLS=$(CURDIR)/$(R21_RESULTS)/5_4_hold.cells.txt && \
+		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/routed_hold.tcl RUN_LOG_NAME_STEM=5_4_hold_fill ECO_PHASE=fill && \
+		openroad -python -exit flow/eco_decap.py $(R21_RESULTS)/5_4_hold_fill.odb $(R21_RESULTS)/5_4_hold.odb \
+			> $(R21_LOGS)/5_4_hold_decap.log 2>&1 || { tail -n 5 $(R21_LOGS)/5_4_hold_decap.log; exit 1; })
+
+# The last ECO with release 2.0's margins, on the hold round's database (flow/eco_close_modes.tcl,
+# release 2.0's flow/eco_close.tcl with that input).
 ORFS_R21_CLOSE = $(ORFS_R21) ECO_CLOSE_SETUP_MARGIN=$(R20_CLOSE_MARGIN) ECO_CLOSE_HOLD_WINDOW=$(R20_CLOSE_HOLD_WINDOW)
-r21_close: r21_vt
-	$(call grade_stage,$(R21),vt,$(R21_SETTINGS) flow/eco_close.tcl flow/eco_vt_apply.py,close,\
-		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=5_5_close_extract ECO_PHASE=extract && \
-		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=5_5_close ECO_PHASE=swap && \
+r21_close: r21_hold
+	$(call grade_stage,$(R21),hold,$(R21_SETTINGS) flow/eco_close_modes.tcl flow/eco_vt_apply.py,close,\
+		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/eco_close_modes.tcl RUN_LOG_NAME_STEM=5_5_close_extract ECO_PHASE=extract && \
+		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/eco_close_modes.tcl RUN_LOG_NAME_STEM=5_5_close ECO_PHASE=swap && \
 		$(call vt_twins,$(R21_RESULTS)/5_5_close_swaps.txt) && \
-		openroad -python -exit flow/eco_vt_apply.py $(R21_RESULTS)/5_4_vt.odb $(R21_RESULTS)/5_5_close_swaps.txt \
+		openroad -python -exit flow/eco_vt_apply.py $(R21_RESULTS)/5_4_hold.odb $(R21_RESULTS)/5_5_close_swaps.txt \
 			$(R21_RESULTS)/5_route.odb > $(R21_LOGS)/5_5_close_apply.log 2>&1 || \
 		{ tail -n 5 $(R21_LOGS)/5_5_close_apply.log; exit 1; } && \
-		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=5_5_close_check ECO_PHASE=check)
+		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/eco_close_modes.tcl RUN_LOG_NAME_STEM=5_5_close_check ECO_PHASE=check)
 
 release21: r21_close
 	$(call grade_stage,$(R21),close,$(R21_SETTINGS) $(FINAL_INPUTS),final,$(ORFS_R21) do-finish do-gds)

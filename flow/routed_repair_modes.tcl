@@ -32,34 +32,240 @@ puts "ECO repair start: setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, 
 
 # CELLS BEFORE
 # Every cell is locked, so that only cells that the repair adds or resizes move in legalization.
-# Clock cells are kept as they are, and the spares keep their own dont_touch. Registers, clock gates
+# Clock cells (the tree's buffers, its delay buffers, the read clock drivers and the clock input)
+# are kept as they are, and the spares keep their own dont_touch. Registers, clock gates
 # and macros stay free for hold buffers at their pins: no scan flop or gate can change master, since
 # SDF* and ICG* are among the cells the flow does not use, and on release 2.1's routed database a
 # register under dont_touch left the hold repair of a scan input without a load to buffer (RSZ-3009).
+# Each cell's master and place, and the pins of each net, are kept, so that a net whose pins change
+# (a clock pin moved behind a skew buffer, a load moved behind a hold buffer) is found as well as an
+# added, resized or moved cell.
+proc cell_state {inst} {
+  list [[$inst getMaster] getName] [$inst getLocation]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
 set before [dict create]
 set kept {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [cell_state $inst]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
   set master [$inst getMaster]
-  if {![$inst isDoNotTouch] && ![$master isBlock] && [string match clk* [$inst getName]]} {
+  set name [$inst getName]
+  if {![$inst isDoNotTouch] && ![$master isBlock] && ([string match clk* $name] || [string match delaybuf* $name]
+      || [string match *_clock_driver $name] || $name eq "clock_input")} {
     $inst setDoNotTouch 1
     lappend kept $inst
   }
 }
 
-# REPAIR
-# Hold only. On release 2.1's routed database the setup repair stopped with RSZ-0074 (no tree from
-# the global routes of a retry-queue gate's enable net), so setup is left to the Vt stage and the
-# last ECO, which swap footprint twins on the routed wires.
+# USEFUL SKEW
+# A clock gate's enable is checked at the gate's own clock pin, which the tree reaches about 100 ps
+# ahead of the registers behind it, and on release 2.1's routed database the retry queue's gates
+# held the worst setup slack (-14.5 ps). Where a gate or a register misses ECO_SETUP_MARGIN at its
+# enable or data pin, its clock pin is moved behind one or two buffers of its own, which delay it and
+# everything it clocks. That is taken only where the other side has room for it: the paths launched
+# by the register (or by every register behind the gate) keep 20 ps of setup slack over the margin
+# beyond the delay, and the hold slack at those registers' data pins and at the gate's enable keeps
+# 20 ps beyond the delay at the fast corner. The delay of one buffer is taken as ECO_SKEW_STEP ps for
+# this test, and the hold repair below mends what the added delay takes from any hold path.
+proc pin_of {cell lib_pin} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq $lib_pin} {
+      return $pin
+    }
+  }
+  return ""
+}
+proc worst_slack {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+# Registers behind a clock gate, through the buffers of its gated tree.
+proc gated_registers {gate} {
+  set registers {}
+  set front [list [[sta::sta_to_db_inst $gate] findITerm GCLK]]
+  while {[llength $front] > 0} {
+    set front [lassign $front iterm]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$load getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend registers [get_cells [$inst getName]]
+      } else {
+        foreach out [$inst getITerms] {
+          if {[$out getIoType] eq "OUTPUT"} {
+            lappend front $out
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+# The clock's skew stays within its limit: a register's clock arrival at the slow corner, with the
+# added delay and 5 ps more, stays within ECO_SKEW_ROOM ps of the latest arrival among the registers
+# and macros that clk reaches.
+proc clock_arrival {pins} {
+  set latest 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+set latest_arrival [clock_arrival [all_registers -clock clk -clock_pins]]
+puts "ECO skew: latest clock arrival of clk [format %.1f $latest_arrival] ps"
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set skew_step $::env(ECO_SKEW_STEP)
+set skew_room $::env(ECO_SKEW_ROOM)
+set skew_cell BUFx2_ASAP7_75t_L
+set skewed 0
+set skew_buffers {}
+set candidates [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin lib_pin_name] ni {ENA D}} {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  set name [get_full_name $cell]
+  if {![dict exists $candidates $name]} {
+    dict set candidates $name [list $cell $pin [get_property $path slack]]
+  }
+}
+dict for {name entry} $candidates {
+  lassign $entry cell pin slack
+  set buffers [expr {int(ceil(($setup_margin - $slack) / double($skew_step)))}]
+  if {$buffers > 2} {
+    puts "ECO skew: $name at [format %.1f $slack] ps needs more than two buffers, left to sizing"
+    continue
+  }
+  set delay [expr {$buffers * $skew_step}]
+  if {[get_property $pin lib_pin_name] eq "ENA"} {
+    set registers [gated_registers $cell]
+    set hold_pins [list $pin]
+  } else {
+    set registers [list $cell]
+    set hold_pins {}
+  }
+  foreach register $registers {
+    set data [pin_of $register D]
+    if {$data ne ""} {
+      lappend hold_pins $data
+    }
+  }
+  set arrival [clock_arrival [lmap register $registers {pin_of $register CLK}]]
+  while {$buffers > 0 && $arrival + $buffers * $skew_step + 5 > $latest_arrival + $skew_room} {
+    incr buffers -1
+  }
+  if {$buffers == 0} {
+    puts "ECO skew: $name at [format %.1f $slack] ps left to sizing: clock arrival [format %.1f $arrival] ps"
+    continue
+  }
+  set delay [expr {$buffers * $skew_step}]
+  set launch [worst_slack -path_delay max -from $registers]
+  set hold [worst_slack -path_delay min -to $hold_pins]
+  if {$launch < $delay + $setup_margin + 20 || $hold < $delay + 20} {
+    puts "ECO skew: $name at [format %.1f $slack] ps left to sizing: launch slack [format %.1f $launch] ps,\
+      hold slack [format %.1f $hold] ps against $delay ps"
+    continue
+  }
+  set clock_pin [pin_of $cell CLK]
+  set location [[[sta::sta_to_db_inst $cell] findITerm CLK] getAvgXY]
+  set micron [$block getDbUnitsPerMicron]
+  for {set n 0} {$n < $buffers} {incr n} {
+    set buffer_name skew_buffer_$skewed
+    insert_buffer -buffer_cell $skew_cell -load_pins [list $clock_pin] -buffer_name $buffer_name \
+      -net_name skew_net_$skewed \
+      -location [list [expr {[lindex $location 1] / double($micron)}] [expr {[lindex $location 2] / double($micron)}]]
+    lappend skew_buffers $buffer_name
+    incr skewed
+  }
+  puts "ECO skew: $name at [format %.1f $slack] ps: $buffers buffers at its clock pin ([llength $registers] registers,\
+    launch slack [format %.1f $launch] ps, hold slack [format %.1f $hold] ps)"
+}
+puts "ECO skew: $skewed buffers; setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps,\
+  hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
+
+# SETUP REPAIR
+# Sizing alone: each move changes a master and leaves every net as it is, so the extracted
+# parasitics still hold for the paths that the repair reads, and the nets of a resized cell are
+# routed again in the held-wire round. Buffering, buffer removal, cloning and pin swaps would change
+# nets whose parasitics the session no longer has, and the rebuffering of the first attempt on this
+# database stopped with RSZ-0074 (no tree from the global routes). The global router's incremental
+# mode is opened first, since its callbacks follow every master swap and crash without it. Cells on
+# or beside hold paths within ECO_HOLD_WINDOW ps keep their masters for this repair, since a faster
+# cell there takes the fast corner's hold margin away. The margin (ECO_SETUP_MARGIN ps) leaves room
+# for the new routes of the resized cells' nets.
+set hold_window $::env(ECO_HOLD_WINDOW)
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
+  set hold_kept {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max $hold_window] {
+    foreach point [get_property $path points] {
+      set net [get_nets -quiet -of_objects [get_property $point pin]]
+      if {$net eq ""} {
+        continue
+      }
+      foreach pin [get_pins -quiet -of_objects $net] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {![$inst isDoNotTouch]} {
+          $inst setDoNotTouch 1
+          lappend hold_kept $inst
+        }
+      }
+    }
+  }
+  puts "ECO repair: [llength $hold_kept] cells kept on or beside hold paths within $hold_window ps"
+  global_route -start_incremental
+  set count [llength [$block getInsts]]
+  repair_timing -setup -sequence sizeup,vt_swap -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -verbose
+  foreach inst $hold_kept {
+    $inst setDoNotTouch 0
+  }
+  if {[llength [$block getInsts]] != $count} {
+    error "ECO repair: the setup repair added or removed cells"
+  }
+  puts "ECO repair after setup: setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps,\
+    hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
+}
+
+# HOLD REPAIR
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
   repair_timing -hold -hold_margin 3 -verbose
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     $inst setPlacementStatus PLACED
   }
 }
@@ -81,15 +287,16 @@ report_tns -digits 1
 puts "ECO repair end: setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
 
 # CHANGED NETS
-# The nets of each added, resized or moved cell lose their wires, and the routing round that follows
-# (flow/eco_route.tcl) routes them again while every other wire is held.
+# The nets of each added, resized or moved cell lose their wires, as does each net whose pins
+# changed, and the routing round that follows (flow/eco_route.tcl) routes them again while every
+# other wire is held. The listing names the added, resized or moved cells, around which that round
+# frees the held wires.
 set nets [dict create]
 set changed 0
 set listing [open $::env(RESULTS_DIR)/5_2_repair.cells.txt w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
     continue
   }
   incr changed
@@ -103,6 +310,17 @@ foreach inst [$block getInsts] {
   }
 }
 close $listing
+set rewired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $nets [$net getName]]} {
+    continue
+  }
+  if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]} {
+    dict set nets [$net getName] $net
+    incr rewired
+  }
+}
+puts "ECO repair: $rewired more nets whose pins changed"
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

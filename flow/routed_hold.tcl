@@ -1,0 +1,115 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+set phase $::env(ECO_PHASE)
+
+# FILL
+# The held-wire round leaves the hold buffers' sites around them empty, so the fill goes in again
+# on the routed result.
+if {$phase eq "fill"} {
+  load_design 5_4_hold_route.odb 5_1_grt.sdc
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  orfs_write_db $::env(RESULTS_DIR)/5_4_hold_fill.odb
+  exit
+}
+
+load_design 5_4_vt.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set spef $::env(OBJECTS_DIR)/5_4_hold_start.spef
+
+# PARASITICS
+# Extracted in a session of their own, since extraction drops the router's patches from the
+# database in memory.
+if {$phase eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+}
+if {$phase ne "repair"} {
+  error "ECO hold: unknown phase $phase"
+}
+read_spef $spef
+
+# PORT BUDGETS
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+puts "ECO hold start: setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
+
+# CELLS BEFORE
+# The fill comes out so that hold buffers find sites, and every other cell is locked. Clock cells
+# keep their masters.
+remove_fillers
+set before [dict create]
+set kept {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+  set name [$inst getName]
+  if {![$inst isDoNotTouch] && ![[$inst getMaster] isBlock] && ([string match clk* $name]
+      || [string match delaybuf* $name] || [string match skew_buffer* $name]
+      || [string match *_clock_driver $name] || $name eq "clock_input")} {
+    $inst setDoNotTouch 1
+    lappend kept $inst
+  }
+}
+
+# HOLD REPAIR
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+  repair_timing -hold -hold_margin 3 -verbose
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+check_placement -verbose
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+puts "ECO hold end: setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
+
+# CHANGED NETS
+# Every net of an added or moved cell loses its wire, and the held-wire round (flow/eco_route.tcl)
+# routes them again.
+set nets [dict create]
+set changed 0
+set listing [open $::env(RESULTS_DIR)/5_4_hold.cells.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  puts "ECO hold: $name [[$inst getMaster] getName]"
+  puts $listing $name
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+close $listing
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO hold: $changed cells added or moved, [dict size $nets] nets to route again"
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_4_hold_repair.odb
