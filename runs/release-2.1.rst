@@ -147,7 +147,7 @@ in the flow, about 1 ps from global route. The routed repair of release 2.0 then
   change, since every scan flop and gate is among the cells the flow does not use.
 - ``RSZ-0074`` in the setup repair, which release 2.0's routed repair never reached because its
   setup was met: the resizer found no tree in the global routes of a retry-queue gate's enable
-  net. The routed repair now mends hold only, and setup is left to the Vt stage and the last ECO,
+  net. The first attempt then mended hold only and left setup to the Vt stage and the last ECO,
   which swap footprint twins on the routed wires.
 
 With the hold repair alone the routed repair added 4 cells and took hold from -6.7 to +3.1 ps, and
@@ -159,7 +159,7 @@ swap list. Without the 3, the last ECO started at -13.9 ps, swapped 3 more cells
 reached -4.3 ps only with 3 swaps to another drive, so its check, which reads the applied result,
 failed at -13.9 ps with hold at +2.7 ps.
 
-.. list-table:: Run 4 after routing (flow's reading, SS, extracted, repair constraints)
+.. list-table:: Run 4 after routing, first attempt (flow's reading, SS, extracted, repair constraints)
    :header-rows: 1
 
    * - Stage
@@ -183,8 +183,84 @@ failed at -13.9 ps with hold at +2.7 ps.
      - +2.7
      - 0 applied
 
-What is left is a handful of endpoints in the merge table's L2 state update and at the retry
-queue's gate enables, where the Vt stage reached -5.5 ps only by changing drive. The next step is a
-resize ECO whose changed nets are routed again in the held-wire round, as the routed repair's own
-cells are, and not a swap on the routed wires. The stages after it (fill, GDS, views, the capture
-simulation and testability on the final netlist, and sign-off) were not reached this session.
+Routed ECO
+==========
+
+What was left lay in three classes of capturing point: the retry queue's gate enables behind the
+lookup read data (-14.5 ps), the merge table's L2 state (``valid_q`` and ``closed_q``, -12.0 ps),
+and the response ingress's ready values (``value_q[18]``, -15.6 ps). A sizing-only repair on the
+routed database (master changes alone, so that the extracted parasitics stay valid) took setup from
+-15.6 to -10.0 ps with 31 cells and stopped there, with the hold window at 20 ps or at 5 ps alike:
+the paths are already made of large cells and long wires. The other side of each capturing point
+has room, though. A retry gate's enable is checked at the gate's own clock pin, which the tree
+reaches about 100 ps ahead of its 19 registers, and those registers' launch paths have 224 ps of
+setup slack or more, their data pins 34 ps of hold and the gate's enable 102 ps.
+
+The routed repair (``flow/routed_repair_modes.tcl``) therefore starts with useful skew. At each gate
+or register that misses 8 ps at its enable or data pin, its clock pin is put behind one or two
+``BUFx2`` of its own (each counted as 15 ps), where the launching side keeps 20 ps over the margin
+beyond that delay, the hold at the registers' data pins and at the gate's enable keeps 20 ps
+beyond it, and the delayed registers stay within 10 ps of the latest clock arrival (the routed
+tree's skew was 61.5 ps at SS). Sizing follows, with the cells on hold paths within 20 ps kept, then
+the hold repair.
+
+.. list-table:: Routed repair of run 4 (flow's reading, SS, extracted wires of the routed database)
+   :header-rows: 1
+
+   * - Step
+     - Setup (ps)
+     - Hold (ps)
+     - Cells
+   * - Start
+     - -15.6
+     - -6.7
+     - -
+   * - Clock delay
+     - -12.4
+     - -15.8
+     - 175 buffers on 155 clock pins (65 ``valid_q``, 38 ready values, 27 retry gates, 23
+       ``closed_q``, 2 more)
+   * - Sizing
+     - +8.5
+     - -15.8
+     - 7 resized
+   * - Hold repair
+     - +8.5
+     - +3.1
+     - 24 hold buffers
+
+The held-wire round then routed the 323 nets of those cells and 1,368 held neighbours, 1,691 nets
+in 27 min and 17 router iterations, to 0 violations. The Vt stage swapped one cell, and on its
+extraction, with the constraints read after the parasitics, setup was +6.0 ps and hold -0.8 ps, at the scan link from ``closed_q[157]`` to ``valid_q[157]``: the repair
+had no parasitics for the new clock nets, and its room test read the data pins but not the scan
+inputs of a delayed register. A hold round on the routed database after the Vt stage
+(``flow/routed_hold.tcl``) takes the fill out, mends hold, routes the new nets in the held-wire
+round and puts the fill back, and the last ECO runs on its result.
+
+The hold round added 3 hold buffers and routed their 6 nets with 23 held neighbours in 9 min, to
+0 violations. The last ECO then read +6.1 ps of setup and +3.0 ps of hold, above its 2 ps margin,
+so it swapped nothing and its check passed, and the final report read +6.09 ps.
+
+.. list-table:: Run 4 after the routed ECO (flow's reading, SS and FF, extracted, repair constraints)
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Cells changed
+   * - Detailed route
+     - -15.6
+     - -6.7
+     - -
+   * - Routed repair, held-wire round and Vt stage
+     - +6.0
+     - -0.8
+     - 175 clock buffers, 7 resized, 24 hold buffers; 1 Vt swap
+   * - Hold round
+     - +6.1
+     - +3.0
+     - 3 hold buffers
+   * - Last ECO and its check
+     - +6.1
+     - +3.0
+     - none

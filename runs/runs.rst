@@ -425,6 +425,37 @@ that rests on them is an estimate.
      - n/a
      - 9,908.5 at global route (release 2.0: 9,939.1)
      - :doc:`release-2.1`
+   * - release-2.1 run 4, detailed route
+     - 9d62b44
+     - detailed route, 2 h 23 min at 12 threads; flow's reading on extracted wires
+     - -15.6
+     - not kept
+     - -6.7
+     - 0
+     - 0 router violations
+     - not kept
+     - :doc:`release-2.1`
+   * - release-2.1 run 4, first routed ECO
+     - 8d3520e
+     - routed repair for hold only, Vt stage and last ECO with Vt twins only
+     - -13.9
+     - -296.4
+     - +2.7
+     - 0
+     - 0 router violations; the last ECO's check failed
+     - not kept
+     - :doc:`release-2.1`
+   * - release-2.1 run 4, routed ECO
+     - 0bb7684
+     - clock delay at 155 capturing clock pins (175 buffers), sizing and hold repair, held-wire
+       round of 1,691 nets; Vt stage; hold round (3 buffers); last ECO and finish
+     - +6.1
+     - 0
+     - +3.0
+     - 0
+     - 0 router violations in both held-wire rounds; final report +6.09 ps
+     - see the record run
+     - :doc:`release-2.1`
 
 Checks that are not flow runs are recorded in :doc:`checks-1`, the release 1.1 bench gaps and
 surviving mutants in :doc:`bench-1`, the ``STATUS.response_error`` tests of release 1.2.1 in
