@@ -617,7 +617,7 @@ ORFS_R21 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 	FLOW_VARIANT=$(R21) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(R21_VERILOG)" NUM_CORES=$(GRADE_CORES)
 
 .PHONY: r21_sources r21_synth r21_floorplan r21_global_place r21_spares r21_place r21_cts \
-	r21_grt r21_route r21_eco r21_vt r21_hold r21_close release21
+	r21_grt r21_route r21_eco r21_vt r21_pins r21_hold r21_close release21
 r21_sources: r121_sources
 	@new=$(R21_SOURCES).new.$$$$ && rm -rf $$new && mkdir -p $$new $(R21_SOURCES) && \
 	cp -r $(R121_SOURCES)/rtl $(R121_SOURCES)/tb $(R121_SOURCES)/model $$new/ && \
@@ -710,12 +710,26 @@ r21_vt: r21_eco
 			> $(R21_LOGS)/5_4_decap.log 2>&1 || { tail -n 5 $(R21_LOGS)/5_4_decap.log; exit 1; } && \
 		cp $(R21_RESULTS)/5_route.odb $(R21_RESULTS)/5_4_vt.odb)
 
-# A hold round on the routed database after the Vt stage (flow/routed_hold.tcl): the clock pins
+# Release 2.0's pins on the routed database (flow/pins_frozen.py): the pin placer spread the index
+# stream's group and the south-west test pins by release 2.1's placement, 85 ports off release
+# 2.0's pins, so each such port takes release 2.0's pin shapes and its net is routed again in the
+# held-wire round. Release 2.0's final database is read where make release20 leaves it.
+r21_pins: r21_vt
+	$(call grade_stage,$(R21),vt,$(R21_SETTINGS) flow/pins_frozen.py flow/eco_route.tcl,pins,\
+		{ test -f $(R20_RESULTS)/6_final.odb || { echo "r21_pins: no $(R20_RESULTS)/6_final.odb (make release20)"; exit 1; }; } && \
+		openroad -python -exit flow/pins_frozen.py $(R21_RESULTS)/5_4_vt.odb $(R20_RESULTS)/6_final.odb \
+			$(R21_RESULTS)/5_4_pins_moved.odb > $(R21_LOGS)/5_4_pins.log 2>&1 || { tail -n 5 $(R21_LOGS)/5_4_pins.log; exit 1; } && \
+		: > $(R21_RESULTS)/5_4_pins.cells.txt && \
+		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_pins_route \
+			ECO_ROUTE_INPUT=$(CURDIR)/$(R21_RESULTS)/5_4_pins_moved.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(R21_RESULTS)/5_4_pins.odb \
+			ECO_ROUTE_CELLS=$(CURDIR)/$(R21_RESULTS)/5_4_pins.cells.txt)
+
+# A hold round on the routed database after the Vt stage and the pins (flow/routed_hold.tcl): the clock pins
 # that the routed repair delayed had their new wires estimated only in that repair, and once routed
 # a scan link behind one read -0.8 ps of hold. The fill is taken out for the hold buffers, their
 # nets are routed in the held-wire round, and the fill goes in again.
-r21_hold: r21_vt
-	$(call grade_stage,$(R21),vt,$(R21_SETTINGS) flow/routed_hold.tcl flow/eco_route.tcl flow/eco_decap.py,hold,\
+r21_hold: r21_pins
+	$(call grade_stage,$(R21),pins,$(R21_SETTINGS) flow/routed_hold.tcl flow/eco_route.tcl flow/eco_decap.py,hold,\
 		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/routed_hold.tcl RUN_LOG_NAME_STEM=5_4_hold_extract ECO_PHASE=extract && \
 		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/routed_hold.tcl RUN_LOG_NAME_STEM=5_4_hold ECO_PHASE=repair && \
 		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_hold_route \

@@ -12,7 +12,7 @@ if {$phase eq "fill"} {
   exit
 }
 
-load_design 5_4_vt.odb 5_1_grt.sdc
+load_design 5_4_pins.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set spef $::env(OBJECTS_DIR)/5_4_hold_start.spef
@@ -59,12 +59,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SLEW
+# The routed repair's held-wire round routed some held neighbours again around the held wires, and
+# on one of them (net11853, 112 loads) the detour took the slew to 0.376 ns against the 0.32 ns
+# limit in sign-off. The design repair splits or resizes such nets, and their nets are routed again
+# below with the hold buffers'.
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+
 # HOLD REPAIR
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
   repair_timing -hold -hold_margin 3 -verbose
 }
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     $inst setPlacementStatus PLACED
   }
 }
@@ -83,7 +93,7 @@ report_worst_slack -min -digits 1
 puts "ECO hold end: setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
 
 # CHANGED NETS
-# Every net of an added or moved cell loses its wire, and the held-wire round (flow/eco_route.tcl)
+# Every net of an added, resized or moved cell loses its wire, and the held-wire round (flow/eco_route.tcl)
 # routes them again.
 set nets [dict create]
 set changed 0
@@ -110,6 +120,6 @@ dict for {name net} $nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO hold: $changed cells added or moved, [dict size $nets] nets to route again"
+puts "ECO hold: $changed cells added, resized or moved, [dict size $nets] nets to route again"
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_4_hold_repair.odb
