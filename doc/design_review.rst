@@ -16,7 +16,8 @@ the plan, the RTL change and the constraints, while the layout was at synthesis.
 before the layout that was kept.
 
 Bench runs are named by their plusarg. The Murphi models run with ``make model``. A run marked
-"to come" has not been made yet, and the row stays open until it passes.
+"to come" has not been made yet, and the row stays open until it passes. Rows U2 and U5 stay open
+with their misses, which release 2.1's record lists.
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +248,8 @@ Bench runs are named by their plusarg. The Murphi models run with ``make model``
        the ``capture`` mode, which leaves ``scan_en`` and ``test_mode`` free at 10 ns and so times
        ``scan_en`` at every ``SE`` pin and gate, ``test_mode`` itself and the resets through the
        bypass, and the ``at_speed`` mode at 833.3 ps (plan, section Test modes).
-     - Release 2.1's sign-off timing of ``capture`` and ``at_speed`` at SS and FF (to come)
+     - Release 2.1's record and release runs of sign-off: ``slack`` and ``corners`` in all four
+       modes at SS, TT and FF (``runs/release-2.1.rst``)
    * - T3
      - The reviewer found no budget on the scan ports, so a chip-level neighbour clocked later
        could take ``scan_out`` a bit early, and proposed a lockup latch at each ``scan_out``.
@@ -262,8 +264,9 @@ Bench runs are named by their plusarg. The Murphi models run with ``make model``
      - medium
      - None in releases 1.3 and 2.0. In release 2.1 the test enable is ``scan_en``, so the gates
        follow their enables in capture.
-     - ``scripts/testability`` on release 2.0's and release 2.1's final netlists, and the capture
-       simulation of release 2.1 (to come)
+     - ``scripts/testability`` on release 2.0's and release 2.1's final netlists (no gate held
+       open, 0 faults behind open gates, against 43), and ``scripts/capture_sim`` on release 2.1's
+       final layout (``runs/release-2.1.rst``)
    * - T5
      - In shift the SRAM clock pins toggle with random inputs, so their read data is unknown at
        capture and the logic that only feeds the macros is not observed.
@@ -272,8 +275,9 @@ Bench runs are named by their plusarg. The Murphi models run with ``make model``
        generation. In release 2.1 every SRAM wrapper returns a bypass word in test mode, taken from
        the macro's write data or, for the lookup copies, from the L2 and L1 keys (plan, section
        SRAM read bypass).
-     - ``scripts/capture_sim`` on release 2.1's final netlist (no unknown capture) and
-       ``scripts/testability`` before and after (to come); ``tests/formal/test_logic_equiv``
+     - ``scripts/capture_sim`` on release 2.1's final layout (0 unknown captures of 10,542, every
+       chain whole) and ``scripts/testability`` before and after (macro read data 203 faults to 26);
+       ``tests/formal/test_logic_equiv``
    * - T6
      - The leaf order charged a step only when the next leaf was more than 3 ps later, but a step
        into another branch at equal arrival needs about 25 ps against 21 ps that a link may need
@@ -336,7 +340,8 @@ Bench runs are named by their plusarg. The Murphi models run with ``make model``
        its reason, and the raw resets are timed in ``capture``. The flow's repair constraints cut
        the resets' setup. The first tree of the layout, which repaired these paths, was stopped and
        the layout started again from synthesis.
-     - Release 2.1's sign-off timing of ``at_speed`` (to come), ``runs/release-2.1.rst``
+     - Release 2.1's record and release runs of sign-off, ``at_speed`` at SS, TT and FF
+       (``runs/release-2.1.rst``)
    * - U2
      - Release 2.1's netlist fills 52.42% of the frozen core against the 52% that the outline was
        derived from, 113 um2 over. About 944 bypass bits are used, and no gate per bit fits in the
@@ -359,7 +364,8 @@ Bench runs are named by their plusarg. The Murphi models run with ``make model``
      - low
      - The estimate follows the specification's one capture and lists these faults as a group of
        their own, and the report gives each unit's sample size beside its coverage.
-     - ``scripts/testability`` report (to come)
+     - ``scripts/testability`` report of release 2.1's final netlist
+       (``runs/excerpts/release21_testability_after.txt``)
    * - U5
      - The bypass words observe no logic whose only loads are macro address and enable pins
        (the accumulator read address, the row buffer's write slot, the waiter banks' address
@@ -369,4 +375,5 @@ Bench runs are named by their plusarg. The Murphi models run with ``make model``
        have. The faults stand in the report's group of logic that only feeds the macros, and the
        plan says that the paths to and from the arrays are covered by no manufacturing test
        inside the block.
-     - ``scripts/testability`` report (to come)
+     - ``scripts/testability`` report of release 2.1's final netlist (141 faults behind logic
+       that only feeds the macros, ``runs/excerpts/release21_testability_after.txt``)

@@ -430,7 +430,10 @@ read them (setup at SS, hold at FF, worst port of each interface).
      - 73.4 ps
 
 Inside the block the grade's ``clk`` insertion is 190.6 to 244.7 ps at SS and 125.7 to 167.7 ps at
-FF, with 54.1 and 42.1 ps of skew (the clock reports in ``handoff/grade_1200/``).
+FF, with 54.1 and 42.1 ps of skew (the clock reports in ``handoff/grade_1200/``). In release 2.1
+it is 170.0 to 247.0 ps at SS and 115.6 to 168.1 ps at FF, with 77.0 and 52.5 ps of skew
+(``handoff/grade_1200_test/``), since 155 of its retry-queue gates and merge-table and response
+registers are clocked late by buffers of their own to give their enables and data more time.
 
 Port timing
 ===========

@@ -230,16 +230,38 @@ the hold repair.
      - 24 hold buffers
 
 The held-wire round then routed the 323 nets of those cells and 1,368 held neighbours, 1,691 nets
-in 27 min and 17 router iterations, to 0 violations. The Vt stage swapped one cell, and on its
-extraction, with the constraints read after the parasitics, setup was +6.0 ps and hold -0.8 ps, at the scan link from ``closed_q[157]`` to ``valid_q[157]``: the repair
-had no parasitics for the new clock nets, and its room test read the data pins but not the scan
-inputs of a delayed register. A hold round on the routed database after the Vt stage
+in 27 min and 17 router iterations, to 0 violations. The Vt stage swapped one cell. Extracted
+again and read with the constraints after the parasitics, setup was +6.0 ps and hold -0.8 ps, at
+the scan link from ``closed_q[157]`` to ``valid_q[157]``: the repair had no parasitics for the new
+clock nets, and its room test read the data pins but not the scan inputs of a delayed register.
+For the same reason a routed skew buffer gives more than the 15 ps counted, and the clock report of
+the final layout reads 77.0 ps of skew at SS, not the 71 ps or less that the room test allowed. A hold round on the routed database after the Vt stage
 (``flow/routed_hold.tcl``) takes the fill out, mends hold, routes the new nets in the held-wire
 round and puts the fill back, and the last ECO runs on its result.
 
-The hold round added 3 hold buffers and routed their 6 nets with 23 held neighbours in 9 min, to
-0 violations. The last ECO then read +6.1 ps of setup and +3.0 ps of hold, above its 2 ps margin,
-so it swapped nothing and its check passed, and the final report read +6.09 ps.
+Pins
+====
+
+The first record run of sign-off on that layout failed ``frozen`` on 85 ports: the index stream's
+group (``idx_valid``, ``idx_ready`` and 64 ``idx_data`` bits, 6.3 um higher on the west edge) and
+``rst_n``, ``scan_en`` and the 17 ``scan_in`` on the south edge (``rst_n`` and ``scan_en`` in
+another order). The floorplan ran release 2.0's pin script, which gives each group a region and
+leaves the place within it to the pin placer, and the placer follows the cells of the new netlist.
+Release 2.0's pins should have been taken from its database at the floorplan. Placing them again
+there would have meant routing the whole die again, so a stage after the Vt stage
+(``flow/pins_frozen.py``) gives each of the 85 ports release 2.0's pin shapes and routes its net
+again in the held-wire round: 74 nets and 27 held neighbours in 8 min, 0 violations. Setup then read
++5.3 ps in the flow, 0.8 ps less than before.
+
+The same record run failed ``electrical`` on one net: ``net11853`` (112 loads, from a ``BUFx10``),
+a held neighbour that the routed repair's held-wire round had routed again around the held wires,
+reached 0.376 ns of slew against 0.32 ns at 49 pins. The hold round now runs the design repair
+first, which split it with one ``BUFx8``, then added 3 hold buffers, and routed the 8 nets with
+97 held neighbours in 10 min to 0 violations. On its extraction the flow saw no slew, capacitance
+or fanout violation. The last ECO then read +5.3 ps of setup and +3.0 ps of hold, above its 2 ps
+margin, so it swapped nothing and its check passed, and the final report read +6.04 ps. The stages
+after the Vt stage ran again for these two fixes, and the record and release runs below are of
+that layout.
 
 .. list-table:: Run 4 after the routed ECO (flow's reading, SS and FF, extracted, repair constraints)
    :header-rows: 1
@@ -256,11 +278,129 @@ so it swapped nothing and its check passed, and the final report read +6.09 ps.
      - +6.0
      - -0.8
      - 175 clock buffers, 7 resized, 24 hold buffers; 1 Vt swap
+   * - Release 2.0's pins
+     - +5.3
+     - -0.8
+     - none (101 nets routed again)
    * - Hold round
-     - +6.1
+     - +5.3
      - +3.0
-     - 3 hold buffers
+     - 1 repair buffer, 3 hold buffers
    * - Last ECO and its check
-     - +6.1
+     - +5.3
      - +3.0
      - none
+
+Testability and capture after
+=============================
+
+``scripts/testability`` with the same seed on release 2.1's final netlist
+(``runs/excerpts/release21_testability_after.txt``) reads 94.93%, below the 95% target. No gate is
+held open in capture any more, and the faults behind the macros' read data fell from 203 to 26.
+What is left is mostly the spare cells and the logic whose only loads are the macros' address,
+enable and write pins, chiefly in the row buffer, whose write slot and enables feed nothing else.
+Observing that logic costs a flop or a compactor bit on each such net, which the outline does not
+have room for (design review, U2 and U5). This is the first attempt at the target.
+
+.. list-table:: Stuck-at testability, one capture, seed 2021
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - Estimate, off the scan shift path
+     - 92.93% +/- 0.43%
+     - 94.93% +/- 0.33%
+   * - With the scan shift path counted as not detected
+     - 82.06%
+     - 84.31%
+   * - Gates held open in capture
+     - 248 of 248
+     - 0 of 249
+   * - Enable logic behind open gates
+     - 43 faults
+     - 0
+   * - Logic behind the macros' read data
+     - 203 faults
+     - 26
+   * - Logic that only feeds the macros
+     - 268 faults
+     - 141
+   * - Spare cells
+     - 141 faults
+     - 140
+   * - ``u_row_buffer``
+     - 2.2%
+     - 22.4%
+   * - ``u_pool_ctrl``
+     - 75.2%
+     - 87.0%
+
+``scripts/capture_sim`` on the final layout (``runs/excerpts/release21_capture_final.txt``) loads
+random words through all 17 chains with the SRAM arrays unknown, pulses a ``clk`` stuck-at
+capture, a ``pclk`` stuck-at capture and a launch-on-capture pair 833.3 ps apart, and unloads. No
+flop captured an unknown value in any of the three (10,542 ``clk`` flops, 84 on ``pclk``), and
+every chain unloaded whole, with the resets released and with them held (``--resets-low``). The
+read data is still unknown in some macros (86 bits of 8 macros at the at-speed capture), whose
+words the load never wrote, but the bypass keeps it from every flop. Release 2.0's final netlist
+captured 1,156 unknown values in the same simulation.
+
+Sign-off
+========
+
+The record run (``signoff run signoff/layton_emb_2_1.toml --record`` in a clean checkout at 9bb8366
+beside the lock, on the build in which the stages ran) gave ``SIGNOFF PASS layton_emb_2_1: 31
+passed`` (``runs/excerpts/release21_summary.txt``), with ``frozen`` (ports, pins, pin order and
+outline against release 2.0's final database), ``equiv``, ``crossings`` and ``rebuilt`` (the
+views in ``handoff/grade_1200_test/``) passed. The release run (``--release`` in a clean checkout at f39c698, on the same build)
+gave ``SIGNOFF FAIL layton_emb_2_1 (not signed off): 31 passed; failed: faults; not applicable: antenna, levels``, with ``lock``, ``record`` (19 of 19 figures), ``frozen`` and ``rebuilt`` passed and ``faults`` 6 of 7 (``runs/excerpts/release21_release_summary.txt``): every check but ``faults``
+passed, and the fault ``chain_flops_swapped`` failed because ``scripts/scan_chains`` already fails
+on the clean layout (below), so release 2.1 is not signed off.
+
+.. list-table:: Release 2.1's final layout, record run (extracted, 5% OCV)
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Setup at FF
+     - Hold at FF
+     - Hold at SS
+   * - ``func``
+     - +6.1 ps
+     - +134.2 ps
+     - +3.5 ps
+     - +18.5 ps
+   * - ``at_speed``
+     - +6.0 ps
+     - +134.2 ps
+     - +3.5 ps
+     - +18.5 ps
+   * - ``capture``
+     - +2,581.7 ps
+     - +3,122.0 ps
+     - +3.5 ps
+     - +18.5 ps
+   * - ``shift``
+     - +3,611.7 ps
+     - +3,757.8 ps
+     - +3.5 ps
+     - +18.5 ps
+
+Power is 172.83 mW against 181.7 mW, cell area 9,777.9 um2 against 10,144 um2, and the worst rail
+drops 1.33%. The clock reports of the final layout read 170.0 to 247.0 ps of insertion at SS (77.0 ps
+of skew, against 61.5 ps before the routed repair's clock delay) and 115.6 to 168.1 ps at FF
+(52.5 ps). Hold buffers are 1.74% of cell area (2,310, 311 of them on scan inputs only), and 9.1% of
+the cells are SLVT.
+
+The project's own checks on the same build passed except two, which stand in ``signoff/pending``:
+the testability estimate (94.93%) and the chains' leaf order. The skew buffers put some flops of
+four leaves on clock nets of their own, so ``scripts/scan_chains`` finds chains 2, 5 and 6
+entering those leaves 2 to 5 times, and the stitch was not run again after the routed repair. The
+shift mode's hold is met in sign-off (+3.5 ps at FF). The outline check's 52.42% also stays listed.
+
+Not closed: the chains' leaf order, and with it the release run, the stuck-at target (first
+attempt) and the outline figure. The leaf order needs the affected chains stitched again on the
+routed database, with each delayed flop at one end of its leaf's run, and the changed scan nets
+routed in the held-wire round. Not run: pattern generation, and ``.ci/run`` on a clean clone
+after the ``at_speed`` fix (the early check and the floorplan check passed on the same placement
+here).

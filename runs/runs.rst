@@ -453,8 +453,21 @@ that rests on them is an estimate.
      - 0
      - +3.0
      - 0
-     - 0 router violations in both held-wire rounds; final report +6.09 ps
-     - see the record run
+     - 0 router violations in both held-wire rounds; first record run: ``frozen`` (85 ports) and
+       ``electrical`` (one net's slew) failed, the rest passed
+     - 9,777.8 (sign-off)
+     - :doc:`release-2.1`
+   * - release-2.1 (final)
+     - 9bb8366 (flow)
+     - release 2.0's pins on the routed database (101 nets routed again), hold round with the
+       design repair (1 buffer) and 3 hold buffers, last ECO (no swap), finish; record run at 9bb8366
+     - +6.0
+     - 0
+     - +3.5
+     - 0
+     - 0 router violations, DRC and LVS passed; power 172.83 mW; skew 77.0 ps at SS; hold buffers
+       1.74% of cell area; SIGNOFF PASS (31 passed)
+     - 9,777.9
      - :doc:`release-2.1`
 
 Checks that are not flow runs are recorded in :doc:`checks-1`, the release 1.1 bench gaps and

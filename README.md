@@ -11,13 +11,12 @@ beats. An APB slave on its own clock holds the table bases, a cap on the reads o
 counters. The block has about 69,000 cells and 18 SRAM macros, placed flat, in a 202.5 x 135.0 um
 outline.
 
-Release 2.1 is the part that a new chip takes once it is signed off: the 1.2 GHz grade with its
-test mode closed (the clock gates' test enable on `scan_en`, a test-mode bypass of every SRAM's
-read data, and the `capture` and `at_speed` modes). It is not signed off yet: its layout is being
-built (section Release 2.1). Releases 1.3 and 2.0 are signed off and keep the clock gates' test
-enable on `test_mode`, with every gate open and the SRAM read data unknown in capture.
+Release 2.1 is the part that a new chip takes: the 1.2 GHz grade with its test mode closed (the
+clock gates' test enable on `scan_en`, a test-mode bypass of every SRAM's read data, and the
+`capture` and `at_speed` modes). Its record run gives SIGNOFF PASS in all four modes, but its release run fails `faults`, because the chain check that a planted fault must trip already fails on the clean layout, so it is not signed off (section Release 2.1). Releases 1.3 and 2.0 are signed off and keep the clock
+gates' test enable on `test_mode`, with every gate open and the SRAM read data unknown in capture.
 
-![Final layout, release 2.0](runs/routed_2_0.png)
+![Final layout, release 2.1](runs/routed_2_1.png)
 
 The specification is *Layton-EMB plan* (`doc/plan.rst`) with *Layton-EMB interface*
 (`doc/interface.rst`), the integration notes are `doc/integration.rst`, and the design review is
@@ -35,33 +34,56 @@ date by content hash). Release 1.3's figures are from its record run at 4c41f5f
 are estimates. The RTL of release 1.0 stays frozen at b372000, release 1.1's RTL (also release
 1.2's) is that RTL with `eco/read_limit_rtl.patch`, frozen at fbbd5d3, and release 1.2.1's (also
 release 1.3's and 2.0's) adds `eco/response_error/response_error_rtl.patch` (76ef31e), all applied
-to copies by `make eco_sources` and `make r121_sources`.
+to copies by `make eco_sources` and `make r121_sources`. Release 2.1's RTL adds
+`eco/test_2_1/test_logic_rtl.patch` (`make r21_sources`), and its figures are from its record run
+(`signoff run signoff/layton_emb_2_1.toml --record` in a clean checkout at 9bb8366, on the build in
+which its stages ran, `runs/release-2.1.rst`).
 
-| Target | Limit for 2.0 | Release 2.0, 833.3 ps | Release 1.3, 888.9 ps |
-|---|---|---|---|
-| Pooled rows | at most 8 cycles a row | 8.00 | 8.00 |
-| Lookups while duplicates merge | 1 a cycle | 1.000 | 1.000 |
-| Lookup latency, uncontended | at most 6 cycles | 5 | 5 |
-| Reads under `READ_LIMIT` 8 | at most 8 a round trip of R + 4 cycles | 8.01 | 8.01 |
-| Setup at SS, both modes | WNS >= 0 | +22.7 ps (`func`), +3,655 ps (`shift`) | +6.8 ps |
-| Hold at FF, both modes | >= 0 | +4.8 ps | +5.1 ps |
-| Outline | 3:2 at 52%, fixed at RTL freeze | 202.5 x 135.0 um, pins and pin order of 1.3 | 202.5 x 135.0 um |
-| SLVT share | at most 35% of cells | 8.1% | 7.3% |
-| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 190.6 to 244.7 ps at SS, 125.7 to 167.7 ps at FF | 174.0 to 230.8 ps at SS |
-| Clock skew, same points | at most 80 ps | 54.1 ps at SS, 42.1 ps at FF | 56.8 ps at SS, 43.3 ps at FF |
-| Hold buffers, share of cell area | at most 3.0% | 2.24% (2,997) | 2.17% (2,866) |
-| Hold buffers reaching only `SI` pins | at most 1,000 | 279 | 277 |
-| Cell area (`cell_area_um2`) | at most 10,144 um2 | 9,794.5 um2 | 9,661.7 um2 |
-| Power (`power_mw`, workload activity) | at most 181.7 mW | 172.59 mW | 162.26 mW |
-| IR drop | at most 3% per rail | 1.26% worst rail | 1.36% |
-| Signal layers | M1 to M7, power on M8 and M9 | M7 top, 0 router violations, DRC and LVS passed | the same |
-| Spare cells | 1 to 2% of cell area, a whole cluster within 20 um of every cell | 81 whole clusters, 121.6 um2 (1.22%), 17.82 um at most | 81 whole clusters, 1.24%, 17.85 um |
+| Target | Limit for 2.0 and 2.1 | Release 2.1, 833.3 ps | Release 2.0, 833.3 ps | Release 1.3, 888.9 ps |
+|---|---|---|---|---|
+| Pooled rows | at most 8 cycles a row | 8.00 | 8.00 | 8.00 |
+| Lookups while duplicates merge | 1 a cycle | 1.000 | 1.000 | 1.000 |
+| Lookup latency, uncontended | at most 6 cycles | 5 | 5 | 5 |
+| Reads under `READ_LIMIT` 8 | at most 8 a round trip of R + 4 cycles | 8.01 | 8.01 | 8.01 |
+| Setup at SS, every mode | WNS >= 0 | +6.1 ps (`func`), +6.0 ps (`at_speed`), +2,582 ps (`capture`), +3,612 ps (`shift`) | +22.7 ps (`func`), +3,655 ps (`shift`) | +6.8 ps |
+| Hold at FF, every mode | >= 0 | +3.5 ps in all four modes | +4.8 ps | +5.1 ps |
+| Outline | 3:2 at 52%, fixed at RTL freeze | 202.5 x 135.0 um, pins and pin order of 2.0 | 202.5 x 135.0 um, pins and pin order of 1.3 | 202.5 x 135.0 um |
+| SLVT share | at most 35% of cells | 9.1% | 8.1% | 7.3% |
+| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 170.0 to 247.0 ps at SS, 115.6 to 168.1 ps at FF | 190.6 to 244.7 ps at SS, 125.7 to 167.7 ps at FF | 174.0 to 230.8 ps at SS |
+| Clock skew, same points | at most 80 ps | 77.0 ps at SS, 52.5 ps at FF | 54.1 ps at SS, 42.1 ps at FF | 56.8 ps at SS, 43.3 ps at FF |
+| Hold buffers, share of cell area | at most 3.0% | 1.74% (2,310) | 2.24% (2,997) | 2.17% (2,866) |
+| Hold buffers reaching only `SI` pins | at most 1,000 | 311 | 279 | 277 |
+| Cell area (`cell_area_um2`) | at most 10,144 um2 | 9,777.9 um2 | 9,794.5 um2 | 9,661.7 um2 |
+| Power (`power_mw`, workload activity) | at most 181.7 mW | 172.83 mW | 172.59 mW | 162.26 mW |
+| IR drop | at most 3% per rail | 1.33% worst rail | 1.26% worst rail | 1.36% |
+| Signal layers | M1 to M7, power on M8 and M9 | M7 top, 0 router violations, DRC and LVS passed | the same | the same |
+| Spare cells | 1 to 2% of cell area, a whole cluster within 20 um of every cell | 81 whole clusters, 121.6 um2 (1.23%), 18.09 um at most | 81 whole clusters, 121.6 um2 (1.22%), 17.82 um at most | 81 whole clusters, 1.24%, 17.85 um |
+| Stuck-at testability (2.1 only) | at least 95% of the sample | 94.93% +/- 0.33% (miss) | 92.93% +/- 0.43% | not measured |
+| Capture simulation (2.1 only) | no unknown value captured | 0 | 1,156 | not run |
 
-The clock figures are the clock reports' (`handoff/grade_1200/layton_emb_clock_*.txt`), which
-count the 10,578 `clk` sinks and the 86 `pclk` sinks; the 81 spare flops have their clock pins on
-tie cells. The clock report reads release 2.0's cell area as 9,758.4 um2.
+The clock figures are the clock reports' (`handoff/grade_1200_test/` and `handoff/grade_1200/`,
+`layton_emb_clock_*.txt`), which count the 10,578 `clk` sinks and the 86 `pclk` sinks; the 81
+spare flops have their clock pins on tie cells. The clock report reads release 2.1's cell area as
+9,741.9 um2 and release 2.0's as 9,758.4 um2. Release 2.1's spare figures are `scripts/spare_map`'s
+on its final layout, and its testability and capture figures are `scripts/testability`'s and
+`scripts/capture_sim`'s (`runs/release-2.1.rst`).
 
 ## Closed and open
+
+Release 2.1 is not signed off. The record run (`signoff run signoff/layton_emb_2_1.toml --record`,
+clean checkout at 9bb8366 beside the lock, on the build in which its stages ran) gave `SIGNOFF PASS
+layton_emb_2_1: 31 passed; not applicable: antenna, levels, record`, with `frozen`, `equiv`,
+`crossings`, `slack`, `clocks`, `electrical`, `drc`, `lvs` and `goals` passed
+(`runs/excerpts/release21_summary.txt`). The release run (`--release`, clean checkout at f39c698)
+gave `SIGNOFF FAIL layton_emb_2_1 (not signed off): 31 passed; failed: faults; not applicable: antenna, levels`, with `lock`, `record` (19 of 19 figures), `frozen` and `rebuilt` passed and `faults` 6 of 7 (`runs/excerpts/release21_release_summary.txt`). The fault `chain_flops_swapped` needs
+`scripts/scan_chains` to pass on the clean layout, and it fails there on the leaf order, which the
+routed repair's clock delay buffers broke at four leaves. Three of the project's own checks stand
+in `signoff/pending`: that leaf order, the stuck-at testability (94.93% +/- 0.33% against 95%, the
+first attempt) and the outline figure (52.42% of the frozen core against 52%). In a clean checkout
+at 0bb7684 beside release 2.0's build, release 2.0's release run gave `SIGNOFF PASS layton_emb_2_0:
+32 passed; not applicable: antenna, levels` again, and `make final`, `make release`, `make
+release12`, `make release121`, `make release13` and `make release20` found every stage of theirs
+up to date by content hash (`runs/excerpts/release21_older_releases.txt`).
 
 Release 2.0 is signed off at 833.3 ps. The release run (`signoff run signoff/layton_emb_2_0.toml
 --release`, clean checkout at 0607a39 beside the lock, on the record run's build) gave `SIGNOFF
@@ -166,7 +188,7 @@ Open:
   `test_mode` through the clock gates, the raw resets through the `reset_sync` bypass) are timed in
   no mode, the clock gates' test enable is `test_mode`, so their enables are not tested in capture,
   and the SRAM read data is unknown at capture (design review, T2, T4, T5). Release 2.1 changes all
-  three and is not signed off yet. No pattern generation was run.
+  three. No pattern generation was run.
 - Within a leaf the stitch breaks ties of distance by the order in which it reads the chain file,
   which is the placement's on a first run and the previous run's on a rerun, so a rebuilt CTS
   stage may order a few flops differently.
@@ -193,9 +215,11 @@ Open:
   of 1.2.1's configuration needs the views of 9c8bf20, one of 1.2's those of c0871ce, and one of
   1.1's those of 664a708.
 - CI took 23 min 26 s on release 2.0's placement (`.ci/run` on a clean clone of dc27dcb with an
-  empty HOME, CI PASS), over the 20 minutes aimed for. `make ci` now runs the test with release
-  2.1's configuration (with the test logic proof, about 3 minutes more) beside the build of release
-  2.1's placement, its early check and its floorplan check, and has not run on a clean clone since.
+  empty HOME, CI PASS), over the 20 minutes aimed for. On release 2.1's placement it failed after
+  40 min (exit 2) in the early check or the floorplan check, and the early run of the same
+  placement in this build failed `exceptions`: `at_speed` kept the bound of the core reset state
+  into the APB synchronizer, which matches no path once `rst_n` is held released. That pair was
+  taken out (90a2ec5), and `make early check_floorplan_2_1` then passed on the same placement. `.ci/run` itself has not run on a clean clone since.
 
 ## Release 2.1
 
@@ -207,35 +231,55 @@ With `test_mode` = 0 and `scan_en` = 0 its RTL equals release 2.0's (`tests/form
 `signoff/layton_emb_1200_test.limits.toml`, with the four modes `func`, `shift`, `capture` and
 `at_speed`, and its configuration `signoff/layton_emb_2_1.toml` holds the boundary against
 release 2.0's final database. The record is `runs/release-2.1.rst`, the review rows U1 to U5 are in
-the design review, and the integration notes' section Scan gives the modes and procedures.
+the design review, and the integration notes' section Scan gives the modes and procedures. The
+views of the four modes at SS and FF are in `handoff/grade_1200_test/`.
 
-Where it stands, at the commit of this README:
+The layout was built from an empty build folder (variant `v2_1`). Its routed database missed setup
+by 15.6 ps at the retry queue's gate enables, the merge table's L2 state and the response ready
+values, where sizing alone reached -10.0 ps. The routed repair (`flow/routed_repair_modes.tcl`)
+therefore delays the clock pins of those gates and registers where the launching side has room
+(175 buffers on 155 clock pins), then sizes and mends hold, and the held-wire round routes the
+changed nets again. A later stage gives 85 ports release 2.0's pins, which the pin placer had
+moved (`flow/pins_frozen.py`), and a hold round after it mends the hold and the one slew miss that
+the rerouted nets left (`flow/routed_hold.tcl`). The flow's final report reads +6.04 ps.
 
-| Item | Target | Release 2.1 | Release 2.0 |
+| Item | Target | Release 2.1 (record run, 9bb8366) | Release 2.0 |
 |---|---|---|---|
-| Stuck-at testability, off the scan shift path | at least 95% of the sample | 94.91% +/- 0.34% on the netlist at global route (run 4), to be read on the final netlist | 92.93% +/- 0.43% |
-| Capture simulation | no unknown value captured | 0 of 10,542 `clk` flops, every chain whole, on the netlist after the tree (run 4) | 1,156 unknown captures |
-| Setup, flow's reading on the routed database | WNS >= 0 | -13.9 ps after the Vt stage (run 4: -14.6 ps at global route, -15.6 ps after detailed route) | +22.4 ps |
-| Hold, flow's reading on the routed database | >= 0 | +2.7 ps after the routed hold repair | +3.1 ps |
-| Detailed route | 0 violations | 0 (2 h 23 min at 12 threads) | 0 |
+| Setup at SS | WNS >= 0 in all four modes | +6.1 ps (`func`), +6.0 ps (`at_speed`), +2,581.7 ps (`capture`), +3,611.7 ps (`shift`) | +22.7 ps, +3,655 ps (two modes) |
+| Hold at FF | >= 0 in all four modes | +3.5 ps in each | +4.8 ps |
+| Stuck-at testability, off the scan shift path | at least 95% of the sample | 94.93% +/- 0.33% (miss, first attempt) | 92.93% +/- 0.43% |
+| Capture simulation | no unknown value captured | 0 of 10,542 `clk` and 84 `pclk` flops, every chain whole | 1,156 unknown captures |
+| Clock skew | at most 80 ps | 77.0 ps at SS, 52.5 ps at FF | 54.1 ps at SS |
 | Outline check | the netlist fills at most 52% of the frozen core | 52.42% (`signoff/pending`) | 51.70% |
-| Bench | 8.00 / 1.000 / at most 6 / 8.01 | 8.00 / 1.000 / 5 / 8.01 (`signoff run --only lock,design,bench,coverage,mutants`) | the same |
+| Chains' leaf order (`scripts/scan_chains`) | every leaf one run in its chain | 4 leaves entered 2 to 5 times (`signoff/pending`) | passed |
+| Bench | 8.00 / 1.000 / at most 6 / 8.01 | 8.00 / 1.000 / 5 / 8.01 | the same |
 
-Open for release 2.1: setup closure on the routed database, fill and GDS, the views of the four
-modes, the capture simulation and the testability estimate on the final netlist, the record and
-release runs of sign-off, and the layout picture. The routed database reads -13.9 ps in the flow
-after the Vt stage, in the merge table's L2 state update and the retry queue's gate enables behind
-the lookup read data. The Vt stage reached -5.5 ps only by changing three cells' drive, which the
-routed wires do not allow, so the next step is a resize ECO whose nets are routed again in the
-held-wire round (`runs/release-2.1.rst`, section Routing). The last ECO's check failed at -13.9 ps,
-so `make release21` stops there. The testability estimate reads 94.91% on the netlist at global route, below the 95%
-target: the spare cells (140 sampled faults) and the logic whose only loads are the macros'
-address and enable pins (147) remain, and observing the second costs area that the outline does
-not have (design review, U2 and U5). The synthesized netlist fills 52.42% of the frozen core
-against the 52% that the outline was derived from, since the bypass needs a gate on each of its
-944 bits. A new survivor of the mutant draw (19, the waiter banks' bypass select stuck at 0) shows
-only in test mode, which the bench never enters, and the bench's twelve runs are all used. CI has
-not run on release 2.1's placement yet.
+Open for release 2.1:
+
+- The chains' leaf order. The routed repair put flops of four leaves behind clock delay buffers of
+  their own, and the stitch was not run again, so chains 2, 5 and 6 enter those leaves 2 to 5
+  times. `scripts/scan_chains` fails, and with it the release run's fault `chain_flops_swapped`,
+  which needs the check to pass on the clean layout. The next step is to stitch those chains again
+  on the routed database, with the delayed flops at one end of their leaf's run, and route the
+  changed scan nets in the held-wire round. Shift hold is met in sign-off (+3.5 ps at FF).
+- The stuck-at estimate reads 94.93% on the final netlist, below the 95% target: the spare cells
+  (140 sampled faults) and the logic whose only loads are the macros' address, enable and write
+  pins (141) remain, chiefly in the row buffer. Observing that logic costs area that the outline
+  does not have (design review, U2 and U5). This was the first attempt.
+- The routed repair delays 155 capturing clock pins behind 175 buffers of their own. Skew rose from
+  61.5 to 77.0 ps at SS, 3 ps under its limit. The repair's room test read the data pins of a
+  delayed register but not its scan input, so one scan link missed hold by 0.8 ps until the hold
+  round after it mended that, and it counted 15 ps a buffer where the routed buffers give more.
+- The floorplan ran release 2.0's pin script, not release 2.0's pins, and the pin placer moved 85
+  ports. A stage on the routed database puts them back (`flow/pins_frozen.py`), which `frozen`
+  passes, but a rebuild still places them by the script first.
+- The synthesized netlist fills 52.42% of the frozen core against the 52% that the outline was
+  derived from, since the bypass needs a gate on each of its 944 bits.
+- A new survivor of the mutant draw (19, the waiter banks' bypass select stuck at 0) shows only in
+  test mode, which the bench never enters, and the bench's twelve runs are all used.
+- The logs of the routed repair's held-wire round (`5_2_eco_route_attempt1.log`) were overwritten
+  by the later rounds, which write the same name; its figures are in the stage's own log and in
+  `runs/release-2.1.rst`.
 
 ## Tools and commands
 
@@ -270,7 +314,7 @@ stops with `CI FAIL` when one is missing. `make model` also needs Debian's `rumu
 | `make views20` | release 2.0's hand-off views, spare map and scan chain description in `build/views_1200/` |
 | `scripts/headroom.tcl`, `scripts/headroom`, `scripts/correlate` | setup (or hold) endpoints of a database by class with their worst paths' levels, cell delay and wire, two such tables compared by class, and the flow's endpoint slacks against a sign-off run's |
 | `make routed_image20` | the picture of release 2.0's final layout |
-| `make release21`, `make views21`, `make routed_image21` | release 2.1 to GDS in the variant `v2_1` from synthesis (the tree's session taps the lookup macros' read clock ahead of its repair, `flow/read_clock_tap.tcl`; every repair reads `constraints/repair_1200.sdc`), its views of all four modes in `build/views_2_1/`, and the picture of its final layout |
+| `make release21`, `make views21`, `make routed_image21` | release 2.1 to GDS in the variant `v2_1` from synthesis (the tree's session taps the lookup macros' read clock ahead of its repair, `flow/read_clock_tap.tcl`; every repair reads `constraints/repair_1200.sdc`; after routing the routed repair with clock delay, sizing and hold, `flow/routed_repair_modes.tcl`, the Vt stage, release 2.0's pins, `flow/pins_frozen.py`, which needs release 2.0's final database, the hold round, `flow/routed_hold.tcl`, and the last ECO, `flow/eco_close_modes.tcl`), its views of all four modes in `build/views_2_1/`, and the picture of its final layout |
 | `make signoff` | release 2.1 to GDS, its views, the full sign-off run of `signoff/layton_emb_2_1.toml` and the project's own checks (scan shift with the resets released and held, capture simulation with the resets released and held, scan chains, clock report, view check of the four modes, utilization, spare map, four-state reset, stuck-at testability, the outline figure); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make signoff20` | the same for release 2.0 (`signoff/layton_emb_2_0.toml`) |
 | `scripts/testability`, `make testability_case`, `make testability20` | the stuck-at testability estimate of a final netlist (python-sat from PyPI in a venv of the build folder, `make testability_env`), on its own hand-checked case, and on release 2.0's final netlist |
