@@ -601,11 +601,14 @@ release20: r20_close
 
 # RELEASE 2.1
 # The 1.2 GHz grade with its test modes closed. Its RTL is release 1.2.1's with the patches in
-# eco/test_2_1/ (the clock gates' test enable on scan_en, a test-mode bypass of every SRAM's read
-# data), applied to a copy. It is laid out from synthesis with release 2.0's flow and settings in a
-# variant of its own, on constraints that leave test_mode and scan_en free for the repairs
-# (flow/config_2_1.mk). No stage reads another variant's results.
+# eco/order_2_1/ (the tag test in the cycle after beat 0, the retry order of a set, the finish
+# order of bags), in build/eco21_base, and then those in eco/test_2_1/ (the clock gates' test
+# enable on scan_en, a test-mode bypass of every SRAM's read data), applied to copies. It is laid
+# out from synthesis with release 2.0's flow and settings in a variant of its own, on constraints
+# that leave test_mode and scan_en free for the repairs (flow/config_2_1.mk), with release 2.0's
+# pins taken from its abstract. No stage reads another variant's results.
 R21 = v2_1
+R21_BASE_SOURCES = build/eco21_base
 R21_SOURCES = build/eco21
 R21_RTL = $(addprefix $(R21_SOURCES)/,$(RTL))
 R21_VERILOG = $(addprefix $(CURDIR)/,$(filter %_pkg.sv,$(R21_RTL)) $(filter-out %_pkg.sv,$(R21_RTL)))
@@ -616,11 +619,19 @@ R21_SETTINGS = $(R21_CONFIG) $(GRADE_CONFIG) flow/config.mk constraints/repair_1
 ORFS_R21 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(R21_CONFIG) \
 	FLOW_VARIANT=$(R21) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(R21_VERILOG)" NUM_CORES=$(GRADE_CORES)
 
-.PHONY: r21_sources r21_synth r21_floorplan r21_global_place r21_spares r21_place r21_cts \
-	r21_grt r21_route r21_eco r21_vt r21_pins r21_hold r21_close release21
-r21_sources: r121_sources
-	@new=$(R21_SOURCES).new.$$$$ && rm -rf $$new && mkdir -p $$new $(R21_SOURCES) && \
+.PHONY: r21_base_sources r21_sources r21_synth r21_floorplan r21_global_place r21_spares r21_place r21_cts \
+	r21_grt r21_route r21_eco r21_vt r21_hold r21_close release21
+r21_base_sources: r121_sources
+	@new=$(R21_BASE_SOURCES).new.$$$$ && rm -rf $$new && mkdir -p $$new $(R21_BASE_SOURCES) && \
 	cp -r $(R121_SOURCES)/rtl $(R121_SOURCES)/tb $(R121_SOURCES)/model $$new/ && \
+	for patch in $(sort $(wildcard eco/order_2_1/*.patch)); do \
+		echo "patch $$patch"; patch -d $$new -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done && \
+	rsync -rc --delete $$new/ $(R21_BASE_SOURCES)/ && rm -rf $$new
+
+r21_sources: r21_base_sources
+	@new=$(R21_SOURCES).new.$$$$ && rm -rf $$new && mkdir -p $$new $(R21_SOURCES) && \
+	cp -r $(R21_BASE_SOURCES)/rtl $(R21_BASE_SOURCES)/tb $(R21_BASE_SOURCES)/model $$new/ && \
 	for patch in $(sort $(wildcard eco/test_2_1/*.patch)); do \
 		echo "patch $$patch"; patch -d $$new -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
 	done && \
@@ -634,8 +645,9 @@ r21_synth: r21_sources
 # The outline check of flow/outline.tcl runs on the netlist, and its verdict is kept in
 # outline.txt, since release 2.1's test logic fills more of release 2.0's frozen core than the 52%
 # that the outline was derived from (runs/release-2.1.rst). make signoff21 reports it again.
+R21_PINS = handoff/grade_1200/layton_emb.lef
 r21_floorplan: r21_synth
-	$(call grade_stage,$(R21),synth,$(R21_SETTINGS) $(FLOORPLAN_INPUTS),floorplan,\
+	$(call grade_stage,$(R21),synth,$(R21_SETTINGS) $(FLOORPLAN_INPUTS) flow/pins_abstract.tcl $(R21_PINS),floorplan,\
 		{ $(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=2_0_outline; \
 		  grep "^Outline:" $(R21_LOGS)/2_0_outline.log > $(R21_RESULTS)/outline.txt; } && \
 		$(ORFS_R21) do-floorplan)
@@ -671,20 +683,27 @@ r21_grt: r21_cts
 
 r21_route: r21_grt
 	$(call grade_stage,$(R21),grt,$(R21_SETTINGS),route,\
-		$(ORFS_R21) do-5_2_route && cp $(R21_RESULTS)/5_2_route.odb $(R21_RESULTS)/5_2_route_pre_eco.odb)
+		$(ORFS_R21) do-5_2_route && cp $(R21_RESULTS)/5_2_route.odb $(R21_RESULTS)/5_2_route_pre_eco.odb && \
+		cp $(R21_RESULTS)/scan_chains.txt $(R21_RESULTS)/scan_chains_route.txt)
 
 # The routed repair with the constraints of every mode read after the parasitics
 # (flow/routed_repair_modes.tcl): setup to 8 ps in the flow's reading, first by clock delay at the
 # capturing gates and registers where the other side has room (one buffer counted as 15 ps), then by
 # sizing with the cells on hold paths within 20 ps kept; then hold; then release 1.1's held-wire
 # round and fill. The routed tree's skew was 61.5 ps at SS (scripts/clock_report), so the delayed
-# registers may end up to 10 ps past the latest arrival and the skew stays under its 80 ps.
+# registers may end up to 10 ps past the latest arrival and the skew stays under its 80 ps. A flop
+# behind a skew buffer sits on a clock net of its own inside its leaf's run, so the chains are
+# stitched again with such flops at the end of their leaf's run (flow/scan_restitch.py), and the
+# held-wire round routes their scan nets with the repair's.
 R21_ECO_MARGINS = ECO_SETUP_MARGIN=8 ECO_HOLD_WINDOW=20 ECO_SKEW_STEP=15 ECO_SKEW_ROOM=10
 r21_eco: r21_route
-	$(call grade_stage,$(R21),route,$(R21_SETTINGS) flow/routed_repair_modes.tcl flow/eco_route.tcl,eco,\
+	$(call grade_stage,$(R21),route,$(R21_SETTINGS) flow/routed_repair_modes.tcl flow/scan_restitch.py flow/eco_route.tcl,eco,\
 		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/routed_repair_modes.tcl RUN_LOG_NAME_STEM=5_2_eco_extract ECO_PHASE=extract && \
 		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/routed_repair_modes.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_PHASE=repair \
 			$(R21_ECO_MARGINS) && \
+		openroad -python -exit -no_init flow/scan_restitch.py $(R21_RESULTS)/5_2_repair.odb $(R21_RESULTS)/scan_chains_route.txt \
+			$(R21_RESULTS)/5_2_repair.odb $(R21_RESULTS)/scan_chains.txt > $(R21_LOGS)/5_2_restitch.log 2>&1 || \
+		{ tail -n 5 $(R21_LOGS)/5_2_restitch.log; exit 1; } && \
 		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_repair_route \
 			ECO_ROUTE_INPUT=$(CURDIR)/$(R21_RESULTS)/5_2_repair.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(R21_RESULTS)/5_2_route.odb \
 			ECO_ROUTE_CELLS=$(CURDIR)/$(R21_RESULTS)/5_2_repair.cells.txt && \
@@ -710,26 +729,12 @@ r21_vt: r21_eco
 			> $(R21_LOGS)/5_4_decap.log 2>&1 || { tail -n 5 $(R21_LOGS)/5_4_decap.log; exit 1; } && \
 		cp $(R21_RESULTS)/5_route.odb $(R21_RESULTS)/5_4_vt.odb)
 
-# Release 2.0's pins on the routed database (flow/pins_frozen.py): the pin placer spread the index
-# stream's group and the south-west test pins by release 2.1's placement, 85 ports off release
-# 2.0's pins, so each such port takes release 2.0's pin shapes and its net is routed again in the
-# held-wire round. Release 2.0's final database is read where make release20 leaves it.
-r21_pins: r21_vt
-	$(call grade_stage,$(R21),vt,$(R21_SETTINGS) flow/pins_frozen.py flow/eco_route.tcl,pins,\
-		{ test -f $(R20_RESULTS)/6_final.odb || { echo "r21_pins: no $(R20_RESULTS)/6_final.odb (make release20)"; exit 1; }; } && \
-		openroad -python -exit flow/pins_frozen.py $(R21_RESULTS)/5_4_vt.odb $(R20_RESULTS)/6_final.odb \
-			$(R21_RESULTS)/5_4_pins_moved.odb > $(R21_LOGS)/5_4_pins.log 2>&1 || { tail -n 5 $(R21_LOGS)/5_4_pins.log; exit 1; } && \
-		: > $(R21_RESULTS)/5_4_pins.cells.txt && \
-		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_pins_route \
-			ECO_ROUTE_INPUT=$(CURDIR)/$(R21_RESULTS)/5_4_pins_moved.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(R21_RESULTS)/5_4_pins.odb \
-			ECO_ROUTE_CELLS=$(CURDIR)/$(R21_RESULTS)/5_4_pins.cells.txt)
-
-# A hold round on the routed database after the Vt stage and the pins (flow/routed_hold.tcl): the clock pins
+# A hold round on the routed database after the Vt stage (flow/routed_hold.tcl): the clock pins
 # that the routed repair delayed had their new wires estimated only in that repair, and once routed
 # a scan link behind one read -0.8 ps of hold. The fill is taken out for the hold buffers, their
 # nets are routed in the held-wire round, and the fill goes in again.
-r21_hold: r21_pins
-	$(call grade_stage,$(R21),pins,$(R21_SETTINGS) flow/routed_hold.tcl flow/eco_route.tcl flow/eco_decap.py,hold,\
+r21_hold: r21_vt
+	$(call grade_stage,$(R21),vt,$(R21_SETTINGS) flow/routed_hold.tcl flow/eco_route.tcl flow/eco_decap.py,hold,\
 		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/routed_hold.tcl RUN_LOG_NAME_STEM=5_4_hold_extract ECO_PHASE=extract && \
 		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/routed_hold.tcl RUN_LOG_NAME_STEM=5_4_hold ECO_PHASE=repair && \
 		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_hold_route \
@@ -830,11 +835,13 @@ views20: release20
 	@for file in $(VIEW_FILES); do test -s $(VIEWS20)/$$file || { echo "views: $$file was not written"; exit 1; }; done
 
 # Release 2.1's views, in a folder of their own: a timing model of each of the four modes at each
-# corner, written four sessions at a time.
+# corner, written four sessions at a time, and beside each clock report its table of every clock
+# pin with its insertion.
 VIEWS21 = build/views_2_1
 VIEW21_MODELS = func_slow func_fast shift_slow shift_fast capture_slow capture_fast at_speed_slow at_speed_fast
 VIEW21_SDC = --sdc func=constraints/func_1200.sdc
-VIEW21_FILES = $(filter-out %.lib,$(VIEW_FILES)) $(foreach model,$(VIEW21_MODELS),layton_emb_$(model).lib)
+VIEW21_FILES = $(filter-out %.lib,$(VIEW_FILES)) $(foreach model,$(VIEW21_MODELS),layton_emb_$(model).lib) \
+	layton_emb_clock_pins_slow.txt layton_emb_clock_pins_fast.txt
 .PHONY: views21
 views21: release21
 	@rm -rf $(VIEWS21) && mkdir -p $(VIEWS21)/raw
@@ -855,7 +862,7 @@ views21: release21
 	@status=0; jobs=""; \
 	for corner in slow fast; do \
 		scripts/clock_report $(R21_RESULTS)/6_final.odb --corner $$corner --spef $(R21_RESULTS)/6_final.spef \
-			> $(VIEWS21)/layton_emb_clock_$$corner.txt & \
+			--table $(VIEWS21)/layton_emb_clock_pins_$$corner.txt > $(VIEWS21)/layton_emb_clock_$$corner.txt & \
 		jobs="$$jobs $$!"; \
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; \

@@ -82,7 +82,7 @@ block.
      - Minimum length
      - Effect
    * - ``rst_n``
-     - 64 ``clk`` cycles
+     - 64 ``clk`` cycles (56.9 ns at 888.9 ps, 53.3 ns at 833.3 ps)
      - all work in flight abandoned, counters, bases and enable cleared
    * - ``presetn``
      - 4 ``pclk`` cycles
@@ -92,7 +92,7 @@ block.
      - both of the above, released in either order
 
 Both clocks must run during either reset. The 64 cycles of ``clk`` assume ``pclk`` at its 10 ns
-period and cover a ``pclk`` period of up to about 27 ns. The core ports (``idx_ready``,
+period and cover a ``pclk`` period of up to about 27 ns at 888.9 ps and about 25 ns at 833.3 ps. The core ports (``idx_ready``,
 ``rsp_ready``, ``pool_valid``, ``req_valid``) are low from the second ``clk`` edge after ``rst_n``
 falls to the second edge after it rises. An APB access while the block sees its core in reset
 ends with ``apb_pslverr``.
@@ -102,8 +102,8 @@ Enable sequence
 
 After every core reset the index stream stays closed until software has set it up:
 
-#. Wait until ``rst_n`` has been high for 2 ``clk`` cycles and 3 ``pclk`` cycles. Earlier
-   accesses may end with ``apb_pslverr``.
+#. Start the first access with ``rst_n`` high for the 2 ``pclk`` cycles before its setup cycle.
+   An earlier access may end with ``apb_pslverr``.
 #. Write ``BASE_LO[t]`` and ``BASE_HI[t]`` for every table t in use. Bases are 128-byte aligned.
 #. Write ``READ_LIMIT`` with this engine's share of the fabric's reads (0 for no cap). A core
    reset clears it.

@@ -27,7 +27,7 @@ their flops ANDed with the synchronized core reset, so they are low while the co
      - 1
      -
      -
-     - core clock, 888.9 ps
+     - core clock, 833.3 ps (1.2 GHz grade) or 888.9 ps (1.125 GHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -39,7 +39,8 @@ their flops ANDed with the synchronized core reset, so they are low while the co
      - 1
      -
      -
-     - APB clock, 10 ns, asynchronous to ``clk``
+     - APB clock, 10 ns, at most about 25 ns at 833.3 ps and 27 ns at 888.9 ps (the longest that
+       the core reset's minimum length covers), asynchronous to ``clk``
    * - ``presetn``
      - in
      - 1
@@ -210,13 +211,16 @@ their flops ANDed with the synchronized core reset, so they are low while the co
      - transfer error
 
 "In reset" is the value while the domain's synchronized reset is low, which is from the second
-rising edge of the domain's clock after the pin falls to the second edge after it rises. Payload
+rising edge of the domain's clock after the pin falls to the second edge after it rises. The APB
+outputs are 0 from the third ``pclk`` edge after ``presetn`` falls until a transfer completes. Payload
 outputs are undefined while their valid is low.
 
 Streams
 =======
 
-A transfer takes place at a rising edge of ``clk`` at which valid and ready are both high. The
+A transfer takes place at a rising edge of ``clk`` at which valid and ready are both high.
+Cycles are counted in rising ``clk`` edges: an output offered n cycles after a transfer is first
+sampled high at the n-th edge after that transfer's edge. The
 design keeps an output's valid high and its payload stable until the transfer, except that a core
 reset drops the valid. It does not rely on a source keeping its valid high, so every input
 transfer counts on its own. A ready may fall in any cycle.
@@ -280,8 +284,10 @@ four transfers. On beat 0 it tests the tag.
   ``PROTOCOL_ERRORS`` counts the row once and the row is still handled as four beats under beat
   0's tag.
 
-``rsp_ready`` is low while the core is in reset and while a beat 0 waits with all 32 row slots in
-use, a dropped row included.
+The tag is tested in the cycle after beat 0 is taken, also when the beat then waits for a row
+slot. ``rsp_ready`` is low while the core is in reset. While a beat 0 waits with all 32 row slots
+in use, a dropped row included, ``rsp_ready`` falls once the next beat has been taken and stays
+low until a slot frees.
 
 Pooled output
 -------------
@@ -306,12 +312,13 @@ Where requests meet
    * - An index that hits an entry allocated by the index in the cycle before
      - The allocation is forwarded to it. It joins that entry and counts in ``MERGES``.
    * - An index for a row whose response has started
-     - If the entry is closed when the index looks it up, the index allocates a second entry and a
-       second read. Near the close either outcome may occur (order free). The sums are the same.
+     - An index taken before the edge at which beat 0 of the row is taken merges. One taken at
+       that edge or later allocates a second entry and a second read, and so may an earlier one
+       that admission holds before its lookup (plan, Lookup pipeline). The sums are the same.
    * - An index whose set has both ways pending
      - It parks in the retry queue and counts in ``RETRIES``. Later indices go on. When a way of
-       the set is freed the parked row re-enters and its read is issued, so reads may leave out of
-       index order.
+       the set is freed the row of the set that parked first re-enters and its read is issued, so
+       reads may leave out of index order.
    * - Duplicates of a parked row
      - They join the parked row's list and count in ``MERGES``. One retry entry and one read
        serve them all.
@@ -365,7 +372,8 @@ The slave follows APB with ``apb_pready`` and ``apb_pslverr``, without byte stro
 domains out of reset every transfer has a setup cycle and an access phase of five ``pclk``
 cycles, so ``apb_pready`` is low for exactly 4 wait states. Back-to-back transfers complete one
 every 6 ``pclk`` cycles. A transfer refused because the bridge sees the core in reset ends after 1
-wait state. No transfer has more than 4 wait states while ``presetn`` is high, with or without
+wait state. No transfer has more than 4 wait states while ``presetn`` is high, except that an
+access started in the first cycle after ``presetn`` rises has 5 (2 when refused), with or without
 a core reset.
 
 An access ends with ``apb_pslverr`` when:
@@ -386,12 +394,14 @@ Around the resets:
 - A transfer ends normally when ``rst_n`` is high from 2 ``pclk`` cycles before its setup cycle
   to its completion and ``presetn`` stays high.
 - A transfer that ``rst_n`` overlaps in that interval may end either way. A normal read returns
-  the register's value at one instant within the transfer. A write leaves no lasting effect,
-  because the core reset clears it. After a core reset every RW register reads its reset value
+  the register's value at one instant within the transfer. A write that ends normally takes
+  effect at one instant within the transfer, and lasts unless ``rst_n`` falls after that instant.
+  After a core reset every RW register reads its reset value
   until a write completes normally after ``rst_n`` has risen.
 - A transfer cut by ``presetn`` gets no response. A write is carried out whole or not at all, and
   a read has no effect.
-- An access started in the first cycle after ``presetn`` rises completes normally. An access
+- An access started in the first cycle after ``presetn`` rises completes normally, after 5 wait
+  states. An access
   started in the first cycle after ``rst_n`` rises ends with ``apb_pslverr``, or normally once the
   bridge sees the core out of reset (2 ``clk`` cycles plus up to 3 ``pclk`` cycles after the pin
   rises).
@@ -419,7 +429,7 @@ registers and counters are cleared by the core reset, and the APB reset changes 
      - ``STATUS``
      - RO
      - bit 2 is 0
-     - bit 0 ``idle``, bit 1 ``enable``, bit 2 ``response_error`` (release 1.2.1 and later, read
+     - bit 0 ``idle``, bit 1 ``enable`` (``CTRL.enable``), bit 2 ``response_error`` (release 1.2.1 and later, read
        as 0 before)
    * - 0x008
      - ``READ_LIMIT``
@@ -495,7 +505,9 @@ returns the counters.
 Counters
 --------
 
-Counters are 32 bits and wrap. Each counts at most one event a cycle.
+Counters are 32 bits and wrap. Each counts at most one event a cycle. A counter holds an event by
+the third ``clk`` edge after the transfer that makes it (for a row, its beat 3). ``MERGES`` and
+``RETRIES`` count at the lookup and ``ROWS_POOLED`` when the job ends.
 
 .. list-table::
    :header-rows: 1

@@ -400,8 +400,8 @@ wins. Exactly one outcome follows:
 L2 never stalls. A new index enters L1 only when the free waiters and the free retry entries
 each exceed the new indices in L1 and L2, and the free request queue places exceed all indices in
 L1 and L2. A re-entry needs only a request queue place. The counts come from registered flags in
-their owners, and frees in the same cycle are not counted. The lowest ready retry entry goes
-ahead of new indices, and no new index enters L1 in its cycle. The bag slot of a bag is taken
+their owners, and frees in the same cycle are not counted. A ready retry entry goes ahead of new
+indices, and no new index enters L1 in its cycle. The bag slot of a bag is taken
 when its first index leaves L1, and with no free slot the index waits there and ``idx_ready``
 falls.
 
@@ -417,7 +417,10 @@ a parked row join that entry's list, so duplicates never fill it.
 
 A free event from ``rsp_ingress`` makes every waiting entry of that set ready, after the L2
 update of the same cycle, so an entry that L2 sends back to waiting in that cycle is woken too.
-Ready entries re-enter at L1 one a cycle, lowest index first. The search at L2 matches waiting,
+Ready entries re-enter at L1 one a cycle, and the rows of a set in the order in which they
+parked. Each entry keeps the number of older live entries of its set, counted at L2 when it
+parks, and only an entry with none may re-enter, the lowest such entry first. When the first
+entry of a set leaves with a way, every other entry of the set moves up one place. The search at L2 matches waiting,
 ready and in-flight entries, so a duplicate can join an entry that is re-entering. At L2 a re-entry allocates a free way of its set
 with the entry's current head and count (read from the flops at L2, so a duplicate that joined in
 the meantime is included), frees the retry entry and pushes a request. It pushes no waiter. With
@@ -432,10 +435,13 @@ queue, the waiters, the request queue or the bag slots are exhausted.
 Response and drain
 ==================
 
-``rsp_ingress`` registers the response port and counts four transfers to a row. On beat 0 the tag
-is pending when its entry is valid and open. A pending row closes the entry and takes a row slot
-(``rsp_ready`` is low while no row slot is free and a beat 0 waits). The close takes effect in
-the cycle after beat 0. Each beat is written to the row buffer at ``{row_slot, beat}``. Beat 3
+``rsp_ingress`` registers the response port and counts four transfers to a row. The tag of beat 0
+is tested in the cycle after the beat is taken, and it is pending when its entry is valid and
+open. A pending row closes the entry and takes a row slot. The close takes effect in the cycle
+after beat 0, also when the beat then waits for a row slot, and the outcome of the test is kept
+until the beat gets one. While a beat 0 waits with all 32 row slots in use, a dropped row
+included, ``rsp_ready`` falls once the next beat has been taken and stays low until a slot
+frees. Each beat is written to the row buffer at ``{row_slot, beat}``. Beat 3
 comes at least 3 cycles after beat 0 and reads head and count from the drain copy, which by then
 holds every append made while the entry was open. In the next cycle the way is freed, the retry
 queue is told the set, and ``{row_slot, head, count}`` enters the 32-entry ready queue (one per
@@ -518,10 +524,11 @@ one bag are exact at any lane count. The row slot is released after the last job
 read its last beat.
 
 Accumulators are never cleared in place. ``bag_table`` keeps an empty bit per slot, set by reset
-and on allocation, and the first job of a slot adds to zero in all four beats and clears it.
+and on allocation, and the first job of a slot adds to +0 in all four beats and clears it.
 
 A bag is finished when its last index has been seen and its outstanding count is zero, after its
-last accumulator write. ``pool_egress`` reads its four beats in the cycles that pooling leaves
+last accumulator write. Finished slots queue in the order in which they finish, and ``pool_egress``
+takes them in that order. ``pool_egress`` reads its four beats in the cycles that pooling leaves
 free, rounds them to BF16 and sends them with ``pool_bag``, ``pool_last`` on beat 3. At 16 lanes
 pooling reads every cycle, so ``pool_egress`` then takes the read port whenever a finished bag
 waits (4 cycles a bag). The slot is released when beat 3 has been accepted.
@@ -577,7 +584,7 @@ reset is low for exactly the length of the pin.
      - Minimum length
      - Needed by the crossing
    * - ``rst_n``
-     - 64 ``clk`` cycles (56.9 ns)
+     - 64 ``clk`` cycles (56.9 ns at 888.9 ps, 53.3 ns at 833.3 ps)
      - 2 ``pclk`` + 3 ``clk`` cycles (22.7 ns, 26 ``clk`` cycles)
    * - ``presetn``
      - 4 ``pclk`` cycles (40 ns)
@@ -593,7 +600,7 @@ reset, at most 2 ``pclk`` cycles after the core reset asserts, and that request 
 request raised before the reset is never carried out after it. The same length lets the bridge
 see the reset at all, which needs one ``pclk`` cycle and the sampling window. Every other core
 flop needs one edge with the synchronized reset low. The 64 cycles cover a ``pclk`` period of up
-to about 27 ns. They also cover the longer case in which the bridge drops the request and the
+to about 27 ns at 888.9 ps and about 25 ns at 833.3 ps. They also cover the longer case in which the bridge drops the request and the
 core sees it drop before its reset ends (3 ``pclk`` + 3 ``clk`` cycles, about 37 ``clk`` cycles),
 so the rule in ``cfg_regs`` is a second safeguard at the specified length.
 

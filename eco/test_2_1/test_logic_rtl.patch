@@ -1,6 +1,6 @@
 Release 2.1: the clock gates' test enable on scan_en, and a test-mode bypass of every SRAM's read
 data (specification, Layton-EMB plan, section Test). Applied by make to a copy of release 1.2.1's
-sources.
+sources with the patches of eco/order_2_1/.
 
 --- a/rtl/bag_table.sv
 +++ b/rtl/bag_table.sv
@@ -13,10 +13,19 @@ sources.
  
    // ALLOCATION AND INDEX COUNT
    output logic                 slot_free_valid,
-@@ -113,7 +113,7 @@
+@@ -115,7 +115,7 @@
      clock_gate u_gate (
        .clk         (clk),
        .enable      (open_hit[s] | !core_rst_n),
+-      .test_enable (test_mode),
++      .test_enable (scan_en),
+       .gated_clk   (gated_clk)
+     );
+ 
+@@ -163,7 +163,7 @@
+     clock_gate u_gate (
+       .clk         (clk),
+       .enable      ((finish_push & (finish_write_q == SLOT_BITS'(e))) | !core_rst_n),
 -      .test_enable (test_mode),
 +      .test_enable (scan_en),
        .gated_clk   (gated_clk)
@@ -102,7 +111,7 @@ sources.
    input  logic                   test_mode,
  
    // LOOKUP STAGE L1
-@@ -199,13 +200,15 @@
+@@ -211,13 +212,15 @@
    for (genvar w = 0; w < 2; w++) begin : g_lookup
      sram_2p_128x64 u_lookup (
        .clk           (clk),
@@ -119,7 +128,7 @@ sources.
      );
    end
  
-@@ -316,13 +319,15 @@
+@@ -328,13 +331,15 @@
    for (genvar w = 0; w < 2; w++) begin : g_drain
      sram_2p_128x64 u_drain (
        .clk           (clk),
@@ -136,7 +145,7 @@ sources.
      );
    end
  
-@@ -397,14 +402,14 @@
+@@ -409,14 +414,14 @@
      clock_gate u_key_gate (
        .clk         (clk),
        .enable      (park_hit[e] | !core_rst_n),
@@ -258,7 +267,7 @@ sources.
  
    // FABRIC RESPONSE PORT
    input  logic                   rsp_valid,
-@@ -224,7 +224,7 @@
+@@ -249,7 +249,7 @@
      clock_gate u_gate (
        .clk         (clk),
        .enable      ((ready_push & (ready_write_q == SLOT_BITS'(e))) | !core_rst_n),
