@@ -6,6 +6,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config_1200.mk
 export SDC_FILE = $(PROJECT_DIR)/constraints/repair_1200.sdc
 export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/repair_1200.sdc
 
+# PINS
+# Release 2.0's pins, from its abstract, in place of the pin placer (flow/pins_abstract.tcl).
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins_abstract.tcl
+export PINS_ABSTRACT = $(PROJECT_DIR)/handoff/grade_1200/layton_emb.lef
+
 # CLOCK TREE
 # Chains stitched again by clock leaf, then the repair on the constraints above.
 export POST_CTS_TCL = $(FLOW_DIR)/cts_stitch_modes.tcl

@@ -12,7 +12,7 @@ if {$phase eq "fill"} {
   exit
 }
 
-load_design 5_4_pins.odb 5_1_grt.sdc
+load_design 5_4_vt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set spef $::env(OBJECTS_DIR)/5_4_hold_start.spef

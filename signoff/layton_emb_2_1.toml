@@ -6,21 +6,15 @@ patience = 4
 final = "6_final"
 results = "build/flow/results/asap7/layton_emb/v2_1"
 views = "build/views_2_1"
-release20 = "build/flow/results/asap7/layton_emb/v2_0"
 
-# Release 2.1 is the 1.2 GHz grade with its test modes closed: release 1.2.1's RTL with the test
-# logic of eco/test_2_1/, synthesized at 833.3 ps and laid out with release 2.0's flow.
+# Release 2.1 is the 1.2 GHz grade with its test modes closed: release 1.2.1's RTL with the mends
+# of eco/order_2_1/ and the test logic of eco/test_2_1/, synthesized at 833.3 ps and laid out with
+# release 2.0's flow.
 # files.synth is its own synthesized netlist.
 [files]
 synth = "$results/1_2_yosys.v"
 odb = "$results/$final.odb"
 gds = "$results/6_final.gds"
-
-# The release keeps release 2.0's slot in the chip, so its boundary is held against release 2.0's
-# final database.
-[frozen]
-start = "$release20/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline"]
 
 # RELEASE TARGETS
 # As release 2.0's: cell area at most 5% over release 1.3's, and power at most release 1.3's scaled
@@ -115,6 +109,13 @@ reason = "test_mode is static through a test session; the capture mode leaves it
 # HAND-OFF VIEWS
 # The abstract, the timing models and the clock reports of the release are committed, and each
 # release run compares them with the ones that make views21 has just built.
+# The release keeps release 2.0's slot in the chip, so its abstract must also equal release 2.0's
+# committed one byte for byte: ports, directions, pin shapes, pin order and outline. The abstract's
+# obstructions cover the whole die on every layer, so nothing else in it follows the layout.
+[[rebuilt]]
+committed = "handoff/grade_1200/layton_emb.lef"
+built = "$views/layton_emb.lef"
+
 [[rebuilt]]
 committed = "handoff/grade_1200_test/layton_emb.lef"
 built = "$views/layton_emb.lef"
@@ -185,6 +186,62 @@ build = "patch -d build/eco21 -p1 -s < tests/faults/test_logic_loop.patch"
 command = "tests/formal/test_logic_equiv --loops --work build/formal/test_logic_fault_loops"
 says = "TEST LOGIC LOOPS FAIL"
 release = true
+
+# READ LIMIT FAULTS
+# Each plants one change in the READ_LIMIT patch under eco/, and make r21_sources applies it again
+# with release 2.1's other patches.
+[[fault]]
+patch = "tests/faults/read_limit_off_by_one.patch"    # the compare admits a request with limit reads outstanding
+build = "make r21_sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/read_limit_zero_bypass.patch"   # a limit of 0 holds every request and any other limit caps nothing
+build = "make r21_sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/read_limit_free_lost.patch"     # a freed entry is not subtracted, so the count only grows
+build = "make r21_sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/read_limit_transfer_lost.patch" # a request transfer is not counted
+build = "make r21_sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/read_limit_decode.patch"        # READ_LIMIT decoded at 0x00C
+build = "make r21_sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/read_limit_reset.patch"         # the core reset sets the limit to 511
+build = "make r21_sources"
+fails = "bench"
+
+# RESPONSE ERROR FAULTS
+# Each plants one change in the STATUS.response_error patch under eco/response_error/, and make
+# r21_sources applies it with release 2.1's other patches.
+[[fault]]
+patch = "tests/faults/response_error_not_sticky.patch" # the bit follows the count pulses, 1 only in the cycle after a row is counted
+build = "make r21_sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/response_error_one_event.patch"  # only a dropped row sets the bit, a framing error alone does not
+build = "make r21_sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/response_error_apb_reset.patch"  # the synchronized APB reset, wired into cfg_regs, clears the bit
+build = "make r21_sources"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/response_error_wrong_bit.patch"  # STATUS reads the bit at bit 3 and 0 at bit 2
+build = "make r21_sources"
+fails = "bench"
 
 # CAPTURE SIMULATION
 # A scan flop whose D is taken from an SRAM's read data ahead of its bypass must capture an unknown

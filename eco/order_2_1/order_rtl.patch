@@ -142,26 +142,11 @@ and Pooled output). Applied by make to a copy of release 1.2.1's sources.
    logic [RETRY_BITS-1:0]    reentry_index_q;
  
    // STAGE L2
-@@ -83,6 +84,7 @@
-   logic [SET_BITS-1:0]      l2_set_q;
-   logic [SLOT_BITS-1:0]     l2_bag_slot_q;
-   logic [RETRY_ENTRIES-1:0] l2_search_q;
-+  logic [RETRY_ENTRIES-1:0] l2_same_set_q;
-   logic                     l2_key_same_q;
-   logic                     l2_forward_q;
- 
-@@ -107,6 +109,7 @@
-   logic                     new_go;
-   logic [KEY_BITS-1:0]      new_key;
-   logic [RETRY_ENTRIES-1:0] search;
-+  logic [RETRY_ENTRIES-1:0] same_set;
- 
-   // L2 LOOKUP
-   logic [63:0]              lookup_word [2];
-@@ -155,6 +158,13 @@
+@@ -155,6 +156,14 @@
    logic [RETRY_BITS-1:0]    free_pick_parked;
    logic [RETRY_BITS-1:0]    free_pick_released;
    logic [5:0]               ready_pick;
++  logic [RETRY_ENTRIES-1:0] same_set;
 +  logic [RETRY_ENTRIES-1:0] set_older;
 +  logic [2:0]               older_quad [8];
 +  logic [4:0]               older_half [2];
@@ -172,49 +157,36 @@ and Pooled output). Applied by make to a copy of release 1.2.1's sources.
  
    // ADMISSION
    // Resources are counted from flops, with the index now in L2 held as a reservation, so L2 never stalls.
-@@ -173,6 +183,7 @@
-   always_comb begin
-     for (int e = 0; e < RETRY_ENTRIES; e++) begin
-       search[e] = (retry_state_q[e] != RETRY_FREE) & (retry_key_q[e] == new_key);
-+      same_set[e] = retry_set_q[e] == lookup_set;
-     end
-   end
- 
-@@ -191,6 +202,7 @@
-     l2_set_q <= reentry_go ? retry_set_q[reentry_index_q] : lookup_set;
-     l2_bag_slot_q <= lookup_bag_slot;
-     l2_search_q <= search;
-+    l2_same_set_q <= same_set;
-     l2_key_same_q <= new_key == l2_key_q;
-     l2_forward_q <= l2_valid_q & (lookup_set == l2_set_q);
-   end
-@@ -424,6 +436,43 @@
+@@ -424,6 +433,46 @@
      assign retry_count_q[e] = count_q;
    end
  
 +  // RETRY ORDER
 +  // The rows of a set re-enter in the order in which they parked. Each entry keeps the number of
-+  // older live entries of its set, counted when it parks, and only an entry with none is picked.
-+  // Every entry of the set moves up one place when its first entry leaves with a way. The entry
-+  // that parked in the previous cycle is counted from the L2 set compare, since its set flops were
-+  // written after the L1 compare.
-+  // The count is summed in a tree of four-entry groups. A park leaves at least one entry free, so
++  // older live entries of its set, counted at L2 when it parks, and only an entry with none is
++  // picked. Every entry of the set moves up one place when its first entry leaves with a way. The
++  // count is summed in a tree of four-entry groups, and a park leaves at least one entry free, so
 +  // at most 31 are counted.
 +  always_comb begin
-+    set_older = l2_same_set_q & retry_live & ~(decode_32(parked_index_q) & {RETRY_ENTRIES{parked_q}});
++    for (int e = 0; e < RETRY_ENTRIES; e++) begin
++      same_set[e] = retry_set_q[e] == l2_set_q;
++    end
++    set_older = same_set & retry_live;
 +    for (int q = 0; q < 8; q++) begin
-+      older_quad[q] = 3'(set_older[4*q]) + 3'(set_older[4*q+1]) + 3'(set_older[4*q+2]) + 3'(set_older[4*q+3]);
++      older_quad[q] = (3'(set_older[4*q]) + 3'(set_older[4*q+1]))
++                    + (3'(set_older[4*q+2]) + 3'(set_older[4*q+3]));
 +    end
 +    for (int h = 0; h < 2; h++) begin
-+      older_half[h] = (5'(older_quad[4*h]) + 5'(older_quad[4*h+1])) + (5'(older_quad[4*h+2]) + 5'(older_quad[4*h+3]));
++      older_half[h] = (5'(older_quad[4*h]) + 5'(older_quad[4*h+1]))
++                    + (5'(older_quad[4*h+2]) + 5'(older_quad[4*h+3]));
 +    end
-+    park_place = older_half[0] + older_half[1] + RETRY_BITS'(parked_q & l2_forward_q);
++    park_place = older_half[0] + older_half[1];
 +  end
 +
 +  always_comb begin
 +    for (int e = 0; e < RETRY_ENTRIES; e++) begin
 +      place_load[e] = l2_new & retry_free_now[e] & (park_index_q == RETRY_BITS'(e));
-+      place_step[e] = reentry_done & retry_live[e] & (retry_set_q[e] == l2_set_q) & !l2_entry_hit[e];
++      place_step[e] = reentry_done & set_older[e] & !l2_entry_hit[e];
 +      set_first[e] = retry_place_q[e] == '0;
 +    end
 +  end

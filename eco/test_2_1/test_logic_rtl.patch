@@ -111,7 +111,7 @@ sources with the patches of eco/order_2_1/.
    input  logic                   test_mode,
  
    // LOOKUP STAGE L1
-@@ -211,13 +212,15 @@
+@@ -208,13 +209,15 @@
    for (genvar w = 0; w < 2; w++) begin : g_lookup
      sram_2p_128x64 u_lookup (
        .clk           (clk),
@@ -128,7 +128,7 @@ sources with the patches of eco/order_2_1/.
      );
    end
  
-@@ -328,13 +331,15 @@
+@@ -325,13 +328,15 @@
    for (genvar w = 0; w < 2; w++) begin : g_drain
      sram_2p_128x64 u_drain (
        .clk           (clk),
@@ -145,7 +145,7 @@ sources with the patches of eco/order_2_1/.
      );
    end
  
-@@ -409,14 +414,14 @@
+@@ -406,14 +411,14 @@
      clock_gate u_key_gate (
        .clk         (clk),
        .enable      (park_hit[e] | !core_rst_n),
