@@ -652,9 +652,13 @@ r21_floorplan: r21_synth
 		  grep "^Outline:" $(R21_LOGS)/2_0_outline.log > $(R21_RESULTS)/outline.txt; } && \
 		$(ORFS_R21) do-floorplan)
 
+# Every pin is fixed at the floorplan (flow/pins_abstract.tcl), so the pin placer's step is
+# skipped, as the flow itself does for a footprint.
 r21_global_place: r21_floorplan
 	$(call grade_stage,$(R21),floorplan,$(R21_SETTINGS) $(PLACE_INPUTS),global_place,\
-		$(ORFS_R21) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+		$(ORFS_R21) do-3_1_place_gp_skip_io && \
+		cp $(R21_RESULTS)/3_1_place_gp_skip_io.odb $(R21_RESULTS)/3_2_place_iop.odb && \
+		$(ORFS_R21) do-3_3_place_gp && \
 		cp $(R21_RESULTS)/3_3_place_gp.odb $(R21_RESULTS)/3_3_place_gp_nospares.odb)
 
 r21_spares: r21_global_place
@@ -876,6 +880,18 @@ views21: release21
 	@scripts/scan_chains $(R21_RESULTS)/6_final.odb --procedures --out $(VIEWS21)/layton_emb_scan_chains.txt > $(VIEWS21)/raw/scan_chains.log 2>&1; \
 		test -s $(VIEWS21)/layton_emb_scan_chains.txt || { tail -n 5 $(VIEWS21)/raw/scan_chains.log; echo "views: the scan chain description failed"; exit 1; }
 	@for file in $(VIEW21_FILES); do test -s $(VIEWS21)/$$file || { echo "views: $$file was not written"; exit 1; }; done
+
+# SUPPORTED RANGE
+# The testbench's range test at each edge of the plan's supported range (tests/range/run) on
+# release 2.1's RTL, 16 runs an edge, outside CI. The bench is built as sign-off builds it.
+RANGE21 = build/range21
+.PHONY: range21
+range21: r21_sources
+	@rm -rf $(RANGE21) && mkdir -p $(RANGE21)
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j 4 --top-module layton_emb_tb \
+		-Mdir $(RANGE21)/obj $(R21_VERILOG) sim/fakeregfile_128x64.sv sim/fakeram7_256x32.sv sim/cells/*.sv \
+		$(R21_SOURCES)/tb/layton_emb_tb.sv > $(RANGE21)/build.log 2>&1 || { tail -n 20 $(RANGE21)/build.log; exit 1; }
+	tests/range/run $(RANGE21)/obj/Vlayton_emb_tb $(RANGE21)/logs 16
 
 clean_flow:
 	rm -rf $(BUILD)/results/asap7/layton_emb/$(FLOW_VARIANT) $(BUILD)/logs/asap7/layton_emb/$(FLOW_VARIANT) \

@@ -13,7 +13,11 @@ had only the requirements and that section, and the section was then fixed as li
 it adds no rows. Rows U1 to U5 review release 2.1's test logic, the constraints of its four modes
 and the testability method (plan, section Test), read by a reviewer who had only the requirements,
 the plan, the RTL change and the constraints, while the layout was at synthesis. U1 was fixed
-before the layout that was kept.
+before the layout that was kept. Rows V1 to V3 are three faults of every release's RTL, each shown
+at the ports, and release 2.1 mends them (plan, sections Retry queue, Response and drain, Pooling
+and output). A reviewer who had only the plan, the interface and the RTL change then worked the
+mends through cycle by cycle, in simulation with a checker of the new retry places, tag test and
+finish queue on every run of the bench, and found no fault (row V4).
 
 Bench runs are named by their plusarg. The Murphi models run with ``make model``. A run marked
 "to come" has not been made yet, and the row stays open until it passes. Rows U2 and U5 stay open
@@ -377,3 +381,38 @@ with their misses, which release 2.1's record lists.
        inside the block.
      - ``scripts/testability`` report of release 2.1's final netlist (141 faults behind logic
        that only feeds the macros, ``runs/excerpts/release21_testability_after.txt``)
+   * - V1
+     - ``rsp_ingress`` tested a row's tag only when beat 0 got a row slot. With all 32 slots held,
+       a stray row's beat 0 waited, the free way of its set was allocated again on the stray
+       row's tag, and the stray row was then pooled into the new key's bag while the key's own row
+       was dropped. A pending row's entry also stayed open to merges while its beat 0 waited.
+     - high
+     - The tag is tested in the cycle after beat 0 is taken, and the outcome is kept until the
+       beat gets a slot. The close and the ``DROPPED`` count follow the test.
+     - ``stray_tag_taken_late`` and ``close_at_first_beat`` in ``+test=stray_responses``
+   * - V2
+     - Ready retry entries re-entered lowest index first, and a park took the lowest free entry,
+       so a row parked later in a lower entry won every free of its set. A parked row could wait
+       without bound, and at the range's three outer edges 4 of 12 runs of the range test missed
+       8.00.
+     - medium
+     - Each entry keeps its place among the live entries of its set, and only the first may
+       re-enter. At 1,000 cycles with bags of 10 rows one run in 16 still misses (8.03), so the
+       range ends at 950 cycles (plan, section Supported range).
+     - ``retry_set_order`` in ``+test=set_full``, ``make range21``
+   * - V3
+     - ``bag_table`` offered the lowest finished slot, so with the consumer stalled, bags finished
+       5 4 3 2 1 0 left 5 4 0 1 2 3, and a bag could wait without bound behind lower slots.
+     - medium
+     - Finished slots queue in finish order, one entry per slot.
+     - ``finish_order`` in ``+test=backpressure``
+   * - V4
+     - None found. The cases worked included a park in the cycle after a re-entry of its set, a
+       failed re-entry, a free while the first entry is ready or in flight, two frees of one set
+       close together, a full queue, a core reset in traffic, a stray row whose tag becomes
+       pending while its beat 0 waits, protocol errors, and the finish queue against the old
+       finish rule with the consumer stalled.
+     - -
+     - None needed. Without contention every port event falls in the same cycle as before.
+     - A checker on every run of the bench, seeds 1 to 5, and a random bench of ``bag_table``
+       alone (four seeds of 200,000 cycles), neither kept in the project

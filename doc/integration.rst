@@ -131,7 +131,7 @@ Fabric port
   port, pin or timing budget of release 1.0.
 - Full rate (one pooled row every 8 cycles) holds within the range of round trips and bag sizes
   in the plan, section Supported range. At a round trip of 500 cycles it needs bags of 3 rows or
-  more, and at 1,000 cycles bags of 10 rows or more. Outside that range the block stays correct
+  more, and at 950 cycles bags of 10 rows or more. Outside that range the block stays correct
   and runs slower.
 
 Dispatcher and consumer
@@ -201,8 +201,8 @@ Keep-outs
 Scan
 ====
 
-There are 17 chains, 16 on ``clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``, 658 or 659 flops
-each) and one on ``pclk`` (``scan_in[16]`` to ``scan_out[16]``, 84 flops). Chains shift at 100 MHz
+There are 17 chains, 16 on ``clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``, 678 flops each in
+release 2.1, 658 or 659 in earlier releases) and one on ``pclk`` (``scan_in[16]`` to ``scan_out[16]``, 84 flops). Chains shift at 100 MHz
 with ``test_mode`` and ``scan_en`` at 1, and invert because ASAP7 scan flops have QN only. The four
 reset synchronizer flops are the only flops not on a chain. ``rst_n`` and ``presetn`` may be at
 either level during shift. A capture pulses one clock only, never ``clk`` and ``pclk`` together,
@@ -506,8 +506,8 @@ Views delivered
 ===============
 
 The Makefile builds every view from the routed block (``make views``). The abstract, the four
-timing models, the two clock reports, the spare map and the scan chain description are also
-committed in ``handoff/``, and the release run
+timing models, the two clock reports (with release 2.1 their two clock pin tables), the spare map
+and the scan chain description are also committed in ``handoff/``, and the release run
 compares them with a new build. The GDS, netlist and SPEF are built only, because of their size.
 Release 1.1's views came from its ECO layout, release 1.2's and 1.2.1's from their layouts, and
 release 1.3's, now in ``handoff/``, from its new layout. The port figures
@@ -542,8 +542,11 @@ in this document are route-3's, and release 1.1's are in its record (``runs/rele
      - the constraints of each mode
    * - Clock report
      - ``layton_emb_clock_slow.txt``, ``layton_emb_clock_fast.txt``
-     - insertion at every flop and SRAM clock pin at SS and at FF, skew, and hold buffer area
-       against cell area
+     - insertion range and skew of each clock at SS and at FF, each SRAM clock pin, and hold buffer
+       area against cell area
+   * - Clock pin table (release 2.1)
+     - ``layton_emb_clock_pins_slow.txt``, ``layton_emb_clock_pins_fast.txt``
+     - every flop and SRAM clock pin with its clock and insertion at SS and at FF
    * - Spare map
      - ``layton_emb_spares.txt``
      - every spare cell with its place, state and tie, and the spare figures

@@ -233,7 +233,18 @@ The supported range for full rate with unique rows is therefore:
 - bags of 3 rows or more up to 500 cycles,
 - bags of 6 rows or more up to 800 cycles,
 - bags of 8 rows or more up to 900 cycles,
-- bags of 10 rows or more up to 1,000 cycles.
+- bags of 10 rows or more up to 950 cycles.
+
+The calculation gives 8.00 at 1,000 cycles with bags of 10 rows, but the design does not. The
+stream runs ahead, so rows wait at the response port for row slots while their ways stay pending,
+and the retry queue and the bag slots are then both exhausted about half the time. A cluster of
+parks can hold the reads under one every 8 cycles for longer than the 32 row slots of backlog
+cover. At 1,000 cycles the range test measured 8.00 in 15 of 16 runs with bags of 10 rows (8.03
+in the other) and in 13 of 16 with bags of 12 (up to 8.02), so the range ends at 950 cycles, where
+16 of 16 runs measured 8.00 with bags of 10, 12 and 16 rows. The testbench's range test
+(``make range21``) runs each edge of the range above 16 times: a fixed round trip, bags of exactly
+that many unique rows, the index stream always offered and the consumer always ready, with the
+rate taken from two ``ROWS_POOLED`` reads 60,000 cycles apart.
 
 Duplicates merge into entries already in flight, so they lower the entry and retry load but not
 the bag slot load. Outside the range the design stays correct and runs slower. The workload runs
@@ -1097,12 +1108,12 @@ reach only ``SI`` pins, and all 2,866 hold buffers take 2.17% of the cell area
 Test
 ====
 
-The design is fully scanned, with 16 chains on ``clk`` (658 or 659 flops each, ``scan_in[15:0]``
-to ``scan_out[15:0]``) and one chain on ``pclk`` (84 flops, ``scan_in[16]`` to ``scan_out[16]``).
+The design is fully scanned, with 16 chains on ``clk`` (678 flops each in release 2.1, 658 or 659
+before it, ``scan_in[15:0]`` to ``scan_out[15:0]``) and one chain on ``pclk`` (84 flops, ``scan_in[16]`` to ``scan_out[16]``).
 No chain mixes clocks and no chain ends on a synchronizer's first stage. The four ``reset_sync``
 flops are the only unscanned flops, and the spare flops stay off the chains and the clock tree.
 ASAP7 scan flops have QN only, so every flop inverts and a chain inverts when its length is odd.
-``scan_out`` is tied to 0 in the RTL until the stitch. A chain load takes about 6.6 us at 100 MHz.
+``scan_out`` is tied to 0 in the RTL until the stitch. A chain load takes about 6.8 us at 100 MHz.
 
 Test modes
 ----------

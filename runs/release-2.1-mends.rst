@@ -1,0 +1,135 @@
+===========================================================================
+release-2.1-mends: the tag test, the retry order and the finish order
+===========================================================================
+
+Release 2.1's RTL, like every earlier release's, had three faults at its ports (design review,
+rows V1 to V3). A row's tag was tested when its beat 0 got a row slot, not when the port took it,
+so with every slot held a stray row could be pooled into a bag whose key had just taken the
+stray's tag. Parked rows re-entered lowest retry entry first, so a row parked later in a lower
+entry won every free of its set. Finished bags left lowest bag slot first. Release 2.1 mends all
+three in ``eco/order_2_1/order_rtl.patch`` on release 1.2.1's sources, ahead of its test logic,
+and is laid out again from synthesis. Figures are at SS unless said otherwise, and the SRAM views
+are typical only, so every figure that rests on them is an estimate.
+
+Mends
+=====
+
+- ``rsp_ingress`` tests the tag in the cycle after beat 0 is taken, which is always the beat's
+  first cycle in the main register, since only beat 1 can wait in the skid register. The outcome
+  is kept in ``tested_pending_q`` until the beat gets a slot, and the close and the ``DROPPED``
+  count follow the test. With a slot free the test and the slot fall in the same cycle as before.
+- The retry queue keeps ``retry_place_q``, the number of live entries of the same set that are
+  older, counted at L2 when an entry parks (a tree over the L2 set compare of the 32 entries).
+  Only an entry in place 0 may be picked, and when the first entry of a set leaves with a way,
+  every other entry of the set moves up one place. A free still wakes every waiting entry of its
+  set, so no wake is lost.
+- ``bag_table`` queues finished slots, one entry per slot, in the order in which a job takes a
+  bag's outstanding count from 1 to 0 after its last index, and the output register takes the
+  queue's head. At most one slot finishes a cycle, since one job ends a cycle.
+
+The first form of the retry order also compared the sets at L1 and registered the result, which
+cost 32 flops and 32 compares more. Synthesized, the netlist filled 54.16% of the frozen core, and
+the final cell area would then have passed the 10,144 um2 goal, so the L1 compare went and the L2
+compare serves both the count and the move. The netlist now fills 53.42% (9,212.4 um2 of cells,
+269.2 um2 more than the first layout's), against 52.42% before the mends.
+
+With ``test_mode`` and ``scan_en`` at 0 the RTL with the test logic equals the RTL with the mends
+alone (``tests/formal/test_logic_equiv``, 42,497 points proved in 110 s).
+
+Tests
+=====
+
+Each case of the three faults is a task of the bench, in a run whose theme it shares, since the
+bench has twelve runs and all are used. Each failed on the RTL before the mends and passes after
+them (seeds 1 to 12 of the twelve runs, and 21 to 26 of the three changed runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task (run)
+     - Before the mends
+   * - ``close_at_first_beat`` (``stray_responses``)
+     - an index taken 6 cycles after a held beat 0 joined the entry: 1 read of the row, expected 2
+   * - ``stray_tag_taken_late`` (``stray_responses``)
+     - ``DROPPED`` read 0 after a row on a tag not pending at its beat 0, expected 1; with that
+       check off, the new key's bag left with the stray row's elements
+   * - ``retry_set_order`` (``set_full``)
+     - free 1 of the set went to a row parked after the first parked row, which had no read
+   * - ``finish_order`` (``backpressure``)
+     - bags left 5 4 0 1 2 3, finished 5 4 3 2 1 0
+
+The sign-off's function checks on the mended RTL (``signoff run signoff/layton_emb_2_1.toml --only
+design,bench,coverage,mutants``) passed: bench 16 of 16, coverage 3 of 3, mutants 2 of 2. The
+twelve runs took 23.8 to 33.2 s of CPU together, against 40 s. The draw has four survivors. 19,
+24 and 103 are the earlier ones, and 95 is new: the leaving entry's own term in the place move
+(``!l2_entry_hit[e]`` stuck at 0). The leaving entry becomes free at the same edge, and a free
+entry's place is loaded again before it is read, so no output can tell the mutant apart. No proof
+of that was run.
+
+Supported range
+===============
+
+The range test (``+test=range``, ``eco/order_2_1/range_tests.patch``) holds the round trip fixed
+from the request transfer to the transfer of beat 0, sends bags of exactly n unique rows with the
+index stream always offered, returns beats back to back and keeps ``pool_ready`` high. It takes
+the rate from two ``ROWS_POOLED`` reads 60,000 cycles apart, as a lower and an upper bound over the
+two reads' windows, and fails when the lower bound is above 8.005.
+
+.. list-table:: Lower bounds, cycles a pooled row (worst of the runs)
+   :header-rows: 1
+
+   * - Round trip, bag rows
+     - Before the mends, 4 runs
+     - After, 16 runs
+   * - 800, 6
+     - 8.004 (0 of 4 missed)
+     - 7.996 (0 of 16)
+   * - 900, 8
+     - 8.015 (2 of 4)
+     - 8.000 (0 of 16)
+   * - 1,000, 10
+     - 8.013 (2 of 4)
+     - 8.028 (1 of 16)
+   * - 1,000, 12
+     - not run
+     - 8.018 (3 of 16)
+   * - 950, 10, 12 and 16
+     - not run
+     - 7.998 (0 of 16 each)
+
+At 1,000 cycles the mended design still loses rows in a few runs. In the run that missed (seed 14)
+pooling stood idle for 0.46% of the window, in two stretches where the row slots in use fell from
+32 to about 8. One round trip earlier only 474 reads were issued where 512 were needed, and a new
+index was held by the retry admission in 86% of those cycles with 31.7 of the 32 retry entries
+live. Over the whole window the retry admission held a new index in 48 to 58% of cycles and all 32
+bag slots were in use in 48 to 61%. The stream runs ahead, so rows wait at the response port for
+row slots while their ways stay pending, and a cluster of parks then keeps the reads under one
+every 8 cycles for longer than the 32 row slots of backlog cover. Two trial changes did not help:
+sending an entry that moves up to place 0 back to waiting unless its set was freed in that cycle
+took the re-entries that find the set full from about 1,100 to 10 a window, with the rate
+unchanged. Letting an index whose set has a free way pass a full retry queue removed the miss in
+16 runs but slowed other points and would raise ``idx_ready`` with the retry queue exhausted,
+which the interface forbids. The plan's range
+therefore ends at 950 cycles for bags of 10 rows or more, and ``make range21`` runs each edge 16
+times:
+
+::
+
+   point           runs  miss      best     worst
+   L=200 n=1         16     0    7.9932    8.0007
+   L=500 n=3         16     0    7.9900    7.9901
+   L=800 n=6         16     0    7.9900    7.9964
+   L=900 n=8         16     0    7.9900    7.9997
+   L=950 n=10        16     0    7.9900    7.9901
+   RANGE PASS
+
+The figures before the mends and at 1,000 cycles come from the same test on copies of the two
+RTLs outside the build, four seeds before and 16 after.
+
+Not checked
+===========
+
+- The bench's ``fp_pairs`` run fails at seed 3, on the RTL before and after the mends alike ("read
+  of address cc7a1c3fb080 outside the fixed rows"). Sign-off runs it at seed 8, where it passes.
+  The address lies in the range that the bench keeps for its fixed rows, which a random table base
+  can reach. This was not looked into further.
