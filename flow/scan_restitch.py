@@ -21,6 +21,8 @@ db = odb.dbDatabase.create()
 odb.read_db(db, source)
 block = db.getChip().getBlock()
 SKEW_BUFFER = re.compile(r"^skew_buffer_\d+$")
+FIRST_STAGE = re.compile(r"sync\.stage1\b")
+SECOND_STAGE = re.compile(r"sync\.data_out\b")
 
 
 def fail(message):
@@ -101,11 +103,19 @@ for chain, names in sorted(chains.items()):
     link_end = {flops[position].getName(): feeds[position + 1] for position in range(len(flops))}
 
     # NEW ORDER
-    groups = {}
+    # A synchronizer's first stage shifts into its own second stage, so the pair moves as one, in
+    # the first stage's leaf.
+    units = []
     for inst in flops:
-        own, above = leaf(inst)
-        groups.setdefault(above.getName(), ([], []))[0 if own.getId() == above.getId() else 1].append(inst)
-    order = [inst for plain, skewed in groups.values() for inst in plain + skewed]
+        if units and FIRST_STAGE.search(units[-1][-1].getName()) and SECOND_STAGE.search(inst.getName()):
+            units[-1].append(inst)
+        else:
+            units.append([inst])
+    groups = {}
+    for unit in units:
+        own, above = leaf(unit[0])
+        groups.setdefault(above.getName(), ([], []))[0 if own.getId() == above.getId() else 1].append(unit)
+    order = [inst for plain, skewed in groups.values() for unit in plain + skewed for inst in unit]
     if re.search(r"sync\.stage1\b", order[-1].getName()):
         fail(f"chain {chain} would end on the synchronizer stage {order[-1].getName()}")
     orders[chain] = order
@@ -128,6 +138,9 @@ for chain, names in sorted(chains.items()):
 # LEAF ORDER
 for chain, order in orders.items():
     keys = [leaf(inst)[0].getName() for inst in order]
+    for position in range(1, len(keys)):
+        if FIRST_STAGE.search(order[position - 1].getName()) and SECOND_STAGE.search(order[position].getName()):
+            keys[position] = keys[position - 1]
     runs = [key for position, key in enumerate(keys) if position == 0 or key != keys[position - 1]]
     split = sorted({key for key in runs if runs.count(key) > 1})
     if split:
