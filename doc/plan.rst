@@ -1438,7 +1438,7 @@ error.
    * - ``lookup_pipeline`` (cycle by cycle)
      - the same, with 3 request places and 4-beat rows
      - 579,695
-     - 157 s
+     - 196 s
 
 Both check that a key has at most one live entry (open way or retry entry), that an open entry
 has one read outstanding and its tag is not reused meanwhile, that every waiter in use is on
@@ -1447,7 +1447,9 @@ it, that a bag leaves only when all its rows are pooled, and that the block drai
 every state. The pipeline model adds that L2 never uses a word read in the cycle it was written,
 that the drain-copy read is never corrupted by an L2 write, that a waiter bank is never read and
 written in one cycle, that L2 always finds what admission reserved, that allocation never lands
-on a valid way, and that a re-entry never hits.
+on a valid way, and that a re-entry never hits. It also checks the retry order: at most one live
+entry is first, each entry's place counts the live entries that parked before it, and a re-entry
+that takes a way has no older live entry.
 
 Each counterexample of a seeded fault is a directed case in the testbench:
 
@@ -1467,4 +1469,9 @@ joining a retry entry while it re-enters, or a duplicate reaching L2 with a free
 is parked. These two cases were run at 4 waiters. Each wrong order fails there (a key with both
 an open way and a retry entry in cycle 9, and a lost waiter in cycle 12), while the search of the
 design's own order stopped without an error after 4.03 million states at the five-minute limit.
-That search is partial, so ``make model`` runs the 3-waiter size, which finishes.
+That search is partial, so ``make model`` runs the 3-waiter size, which finishes. Three waiters
+never hold two parked rows either, so the retry order's checks are reached only at 4 waiters.
+With one bag the search of that size ended without an error after 1.36 million states, its
+drain-to-idle check unfinished at the five-minute limit, and each wrong rule failed: the lowest
+ready entry picked whatever its place (cycle 19), the place loaded as 0 (cycle 8) and the move
+left out (cycle 14).

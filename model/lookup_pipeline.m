@@ -15,6 +15,7 @@ type
   waiter_t: 0..WAITERS-1;
   bag_t: 0..BAGS-1;
   retry_t: 0..RETRIES-1;
+  place_t: 0..RETRIES-1;
   slot_t: 0..SLOTS-1;
   count_t: 0..WAITERS;
   bag_count_t: 0..WAITERS+1;   -- waiters in use and the index in L0
@@ -57,6 +58,8 @@ type
     key: key_t;
     head: waiter_t;
     count: count_t;
+    place: place_t;      -- older live entries of the set
+    sequence: place_t;   -- park order among live entries, not stored in hardware
   end;
 
   node_t: record
@@ -113,6 +116,7 @@ var
   write_2: table_write_t;      -- L2 write two cycles ago
 
   retries: array [retry_t] of retry_entry_t;
+  park_sequence: 0..RETRIES;   -- next park sequence number, not stored in hardware
   nodes: array [waiter_t] of node_t;
 
   -- request side
@@ -160,6 +164,20 @@ begin
   undefine retries[r].key;
   undefine retries[r].head;
   undefine retries[r].count;
+  undefine retries[r].place;
+  undefine retries[r].sequence;
+end;
+
+-- A leaving entry closes the gap in the park order behind it.
+procedure release_retry(r: retry_t);
+begin
+  for s: retry_t do
+    if s != r & retries[s].state != RETRY_FREE & retries[s].sequence > retries[r].sequence then
+      retries[s].sequence := retries[s].sequence - 1;
+    endif;
+  endfor;
+  park_sequence := park_sequence - 1;
+  free_retry(r);
 end;
 
 function uses_waiter(stage: stage_t): 0..1;
@@ -204,6 +222,7 @@ var
   drain_read_way: way_t;
   drain_read_slot: slot_t;
   ready_at_start: array [retry_t] of boolean;
+  first_at_start: array [retry_t] of boolean;
   valid_at_start: array [way_t] of boolean;
   row_tag: way_t;
   new_slot: slot_t;
@@ -220,6 +239,7 @@ var
   alloc_way: way_t;
   retry_found: boolean;
   new_retry: retry_t;
+  park_place: place_t;
   table_write: table_write_t;
   request_push: boolean;
   request: request_t;
@@ -259,6 +279,7 @@ begin
   endfor;
   for r: retry_t do
     ready_at_start[r] := retries[r].state = RETRY_READY;
+    first_at_start[r] := retries[r].state != RETRY_FREE & retries[r].place = 0;
   endfor;
 
   -- FINISHED BAGS
@@ -368,13 +389,24 @@ begin
       assert hits = 0 "re-entry hits an open entry";
       assert !retry_match "two retry entries hold one key";
       if way_found then
+        assert !exists r: retry_t do
+                  r != stage2.retry & retries[r].state != RETRY_FREE &
+                  retries[r].sequence < retries[stage2.retry].sequence
+                endexists "re-entry takes a way ahead of an older retry entry";
         table_write.valid := true;
         table_write.way := alloc_way;
         table_write.word.key := stage2.key;
         table_write.word.head := retries[stage2.retry].head;
         table_write.word.count := retries[stage2.retry].count;
         request_push := true;
-        free_retry(stage2.retry);
+
+        -- move up one place
+        for r: retry_t do
+          if r != stage2.retry & retries[r].state != RETRY_FREE then
+            retries[r].place := retries[r].place - 1;
+          endif;
+        endfor;
+        release_retry(stage2.retry);
       else
         retries[stage2.retry].state := RETRY_WAITING;
       endif;
@@ -434,10 +466,17 @@ begin
           endif;
         endfor;
         assert retry_found "no free retry entry at L2";
+        park_place := 0;
+        for r: retry_t do
+          if retries[r].state != RETRY_FREE then park_place := park_place + 1; endif;
+        endfor;
         retries[new_retry].state := RETRY_WAITING;
         retries[new_retry].key := stage2.key;
         retries[new_retry].head := new_waiter;
         retries[new_retry].count := 1;
+        retries[new_retry].place := park_place;
+        retries[new_retry].sequence := park_sequence;
+        park_sequence := park_sequence + 1;
       endif;
     endif;
 
@@ -554,10 +593,11 @@ begin
   write_1 := table_write;
 
   -- L1 ADMISSION
+  -- Only the first entry of the set may re-enter, by its place at the start of the cycle.
   admit_reentry := false;
   admit_new := false;
   for r: retry_t do
-    if !admit_reentry & ready_at_start[r] & free_requests > reserved_requests then
+    if !admit_reentry & ready_at_start[r] & first_at_start[r] & free_requests > reserved_requests then
       admit_reentry := true;
       admit_retry := r;
     endif;
@@ -708,6 +748,7 @@ begin
   undefine write_1.word;
   write_2 := write_1;
   for r: retry_t do free_retry(r); endfor;
+  park_sequence := 0;
   for w: waiter_t do
     nodes[w].used := false;
     undefine nodes[w].next;
@@ -780,6 +821,38 @@ invariant "lookup and drain copies agree"
   forall w: way_t do
     valid[w] -> (drain_memory[w].head = lookup_memory[w].head &
                  drain_memory[w].count = lookup_memory[w].count)
+  endforall;
+
+-- RETRY ORDER
+
+function first_retries(): 0..RETRIES;
+var n: 0..RETRIES;
+begin
+  n := 0;
+  for r: retry_t do
+    if retries[r].state != RETRY_FREE & retries[r].place = 0 then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+invariant "at most one first retry entry"
+  first_retries() <= 1;
+
+function parked_before(r: retry_t): 0..RETRIES;
+var n: 0..RETRIES;
+begin
+  n := 0;
+  for s: retry_t do
+    if s != r & retries[s].state != RETRY_FREE & retries[s].sequence < retries[r].sequence then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+invariant "retry place counts the entries parked before it"
+  forall r: retry_t do
+    retries[r].state != RETRY_FREE -> retries[r].place = parked_before(r)
   endforall;
 
 -- DATA
