@@ -126,6 +126,39 @@ times:
 The figures before the mends and at 1,000 cycles come from the same test on copies of the two
 RTLs outside the build, four seeds before and 16 after.
 
+Layout
+======
+
+The mended RTL is laid out from synthesis in the variant ``v2_1`` of an empty build folder, with
+the first layout's flow and its settings, at 12 threads. The floorplan now fixes every signal port
+on the layer and rectangle of release 2.0's committed abstract (``flow/pins_abstract.tcl``, 787
+ports, every shape equal to the abstract's), so global placement without pins and the pin placer
+are skipped. The early check and the floorplan check passed on the placement (``make early
+check_floorplan_2_1``: ``constrained``, ``exceptions`` and ``sdc`` passed, utilization 53.1% before
+repair and 54.7% with it, 787 signal pins on their sides, 17 chains of 678 flops and 84).
+
+.. list-table:: Flow's reading, SS, repair constraints
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - What is left
+   * - Tree and its repair
+     - -33.3
+     - the response ready values (``g_ready[21].value_q``) and the retry queue's gate enables
+   * - Global route and its repair
+     - -16.2 (TNS -86.6)
+     - 12 retry queue gate enables behind the lookup read data (-16.2 ps), one counter (-3.8 ps)
+
+The tree's repair ended 8 ps below the first layout's run 4 (-25.2 ps), at the same two classes.
+At global route the merge table's L2 state, which held 47 of the first layout's 57 endpoints below
+0 ps there, no longer misses, and what is left is the class that the routed repair's clock delay
+served before: the retry gates, whose registers launch with room
+(``runs/excerpts/release21_mends_grt_headroom.txt``). Global route used 26.84% of the resources
+with no overflow on any layer. The repair aims 20 ps above the limit and stalled at -15.4 ps after
+1,900 iterations (31 min), with 150 hold buffers. Detailed routing started from there, since the
+first layout closed a miss of the same size and class after routing.
+
 Not checked
 ===========
 

@@ -469,6 +469,27 @@ that rests on them is an estimate.
        1.74% of cell area; SIGNOFF PASS (31 passed)
      - 9,777.9
      - :doc:`release-2.1`
+   * - release-2.1-mends, tree
+     - ba332b4 (flow), release 2.1's mended RTL
+     - synthesis (53.42% of the frozen core), floorplan with release 2.0's pins from its abstract,
+       placement, tree with the read clock tap and repair
+     - -33.3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not kept
+     - :doc:`release-2.1-mends`
+   * - release-2.1-mends, global route
+     - ba332b4 (flow)
+     - global route and its repair (aim +20 ps, stalled at -15.4 ps)
+     - -16.2
+     - -86.6
+     - +10.0 (flow's repair)
+     - 0
+     - n/a
+     - 10,208 (design area less the macros)
+     - :doc:`release-2.1-mends`
 
 Checks that are not flow runs are recorded in :doc:`checks-1`, the release 1.1 bench gaps and
 surviving mutants in :doc:`bench-1`, the ``STATUS.response_error`` tests of release 1.2.1 in
