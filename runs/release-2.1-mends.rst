@@ -66,6 +66,16 @@ twelve runs took 23.8 to 33.2 s of CPU together, against 40 s. The draw has four
 entry's place is loaded again before it is read, so no output can tell the mutant apart. No proof
 of that was run.
 
+Planted RTL faults
+==================
+
+Release 2.1's configuration plants the ten faults of the ``READ_LIMIT`` and
+``STATUS.response_error`` patches that releases 1.3 and 2.0 plant, each built on release 2.1's own
+sources by ``make r21_sources``. ``signoff run signoff/layton_emb_2_1.toml --only faults`` at
+e5047d8 caught all ten with the bench (``faults`` 11 of 11 with the testability tool's own fault;
+the six that need the final layout are planted only at a release,
+``runs/excerpts/release21_mends_faults.txt``).
+
 Supported range
 ===============
 
