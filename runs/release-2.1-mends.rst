@@ -174,5 +174,6 @@ Not checked
 
 - The bench's ``fp_pairs`` run fails at seed 3, on the RTL before and after the mends alike ("read
   of address cc7a1c3fb080 outside the fixed rows"). Sign-off runs it at seed 8, where it passes.
-  The address lies in the range that the bench keeps for its fixed rows, which a random table base
-  can reach. This was not looked into further.
+  The read is table 15's (base cc2a049daa80), row 167,965,740: the random bag of one to four rows
+  that ``start_up`` queues drew table 15, and ``test_fp_pairs`` then sets that table's base to its
+  fixed rows, which end at row 511. The bench is at fault, not the design, and it is not mended.

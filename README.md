@@ -282,9 +282,9 @@ Open for release 2.1:
   move) changes no output, since a freed entry's place is loaded again before it is read; no proof
   of 95 was run.
 - The bench's `fp_pairs` run fails at seed 3 before and after the mends alike ("read of address
-  ... outside the fixed rows"); sign-off runs it at seed 8. The address lies in the range that the
-  bench keeps for its fixed rows, which a random table base can reach. It was not looked into
-  further.
+  ... outside the fixed rows"); sign-off runs it at seed 8. The read is table 15's, row 167,965,740:
+  the random bag that `start_up` queues drew table 15, whose base `test_fp_pairs` then sets to the
+  fixed rows, so the bench, not the design, is at fault. It is not mended.
 
 ## Tools and commands
 
