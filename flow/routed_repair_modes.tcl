@@ -77,15 +77,16 @@ foreach inst [$block getInsts] {
 
 # USEFUL SKEW
 # A clock gate's enable is checked at the gate's own clock pin, which the tree reaches about 100 ps
-# ahead of the registers behind it, and on release 2.1's first routed database the retry queue's gates
-# held the worst setup slack (-14.5 ps). Where a gate or a register misses ECO_SETUP_MARGIN at its
-# enable or data pin, its clock pin is moved behind one or two buffers of its own, which delay it and
-# everything it clocks. That is taken only where the other side has room for it: the paths launched
-# by the register (or by every register behind the gate) keep 20 ps of setup slack over the margin
-# beyond the delay, and the hold slack at those registers' data and scan inputs and at the gate's
-# enable keeps 20 ps beyond the delay at the fast corner. The delay of one buffer is taken as
-# ECO_SKEW_STEP ps for this test, and the hold repair below mends what the added delay takes from
-# any hold path.
+# ahead of the registers behind it, and on release 2.1's first routed database the retry queue's
+# gates held the worst setup slack (-14.5 ps). Where a gate or a register misses ECO_SETUP_MARGIN at
+# its enable or data pin, its clock pin is moved behind up to ECO_SKEW_BUFFERS buffers of its own,
+# which delay it and everything it clocks. That is taken only where the other side has room for
+# it: the paths launched by the register (or by every register behind the gate) keep 20 ps of setup
+# slack over the margin beyond the delay, and the hold slack at those registers' data pins and at
+# the gate's enable keeps 20 ps beyond the delay at the fast corner. The delay of one buffer is
+# taken as ECO_SKEW_STEP ps for this test. Scan inputs are left out of it, since a scan link keeps
+# only 10 to 17 ps of hold and would bar every register, and the hold repair below and the hold
+# round after the Vt stage mend what the added delay takes from them.
 proc pin_of {cell lib_pin} {
   foreach pin [get_pins -of_objects $cell] {
     if {[get_property $pin lib_pin_name] eq $lib_pin} {
@@ -165,8 +166,8 @@ foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint
 dict for {name entry} $candidates {
   lassign $entry cell pin slack
   set buffers [expr {int(ceil(($setup_margin - $slack) / double($skew_step)))}]
-  if {$buffers > 2} {
-    puts "ECO skew: $name at [format %.1f $slack] ps needs more than two buffers, left to sizing"
+  if {$buffers > $::env(ECO_SKEW_BUFFERS)} {
+    puts "ECO skew: $name at [format %.1f $slack] ps needs more than $::env(ECO_SKEW_BUFFERS) buffers, left to sizing"
     continue
   }
   set delay [expr {$buffers * $skew_step}]
@@ -178,11 +179,9 @@ dict for {name entry} $candidates {
     set hold_pins {}
   }
   foreach register $registers {
-    foreach name {D SI} {
-      set data [pin_of $register $name]
-      if {$data ne ""} {
-        lappend hold_pins $data
-      }
+    set data [pin_of $register D]
+    if {$data ne ""} {
+      lappend hold_pins $data
     }
   }
   set arrival [clock_arrival [lmap register $registers {pin_of $register CLK}]]
