@@ -169,6 +169,50 @@ with no overflow on any layer. The repair aims 20 ps above the limit and stalled
 1,900 iterations (31 min), with 150 hold buffers. Detailed routing started from there, since the
 first layout closed a miss of the same size and class after routing.
 
+Routing and the routed repair
+=============================
+
+Detailed routing ran 2 h 38 min at 12 threads and ended at 0 violations (21,424 after the first
+pass, 2,126, 1,423, 19, then 0). On its extracted wires, with the repair constraints read after
+the parasitics, setup read -36.4 ps and hold -2.6 ps in the flow, 20 ps worse than at global
+route, again at the retry queue's gate enables (``g_retry[10].u_list_gate`` -36.4 ps,
+``g_retry[7].u_key_gate`` -35.2 ps) and then the response ready values (``g_ready[21].value_q``
+-22.1 ps). That needs three delay buffers at a gate's clock pin, where the first layout's repair
+put two at most. Its first attempt here also read the delayed registers' scan inputs in the room
+test, as planned after the first layout, and that left every register to sizing, since a scan link
+keeps only 10 to 17 ps of hold against the 35 ps or more that the test asks. That attempt was
+stopped, and the repair now allows three buffers a pin and reads data pins and gate enables only,
+so the hold repair and the hold round after the Vt stage mend the scan links.
+
+.. list-table:: Routed repair (flow's reading, SS, extracted, repair constraints)
+   :header-rows: 1
+
+   * - Step
+     - Setup (ps)
+     - Hold (ps)
+     - Cells
+   * - Detailed route
+     - -36.4
+     - -2.6
+     - -
+   * - Clock delay
+     - -20.7
+     - -11.6
+     - 260 buffers on 194 clock pins (65 gates, 129 registers; 130 pins with one, 62 with two,
+       2 with three)
+   * - Sizing
+     - -2.1
+     - -11.6
+     -
+   * - Hold
+     - -2.1
+     - +3.3
+     - 351 cells added, resized or moved in all
+
+The skew room held the worst gate to one buffer, since its registers already arrive late. After
+the repair the chains were stitched again (``flow/scan_restitch.py``): 9 chains changed, and 178
+scan nets joined the 532 nets of the repair in the held-wire round.
+
 Not checked
 ===========
 

@@ -490,6 +490,27 @@ that rests on them is an estimate.
      - n/a
      - 10,208 (design area less the macros)
      - :doc:`release-2.1-mends`
+   * - release-2.1-mends, detailed route
+     - ba332b4 (flow)
+     - detailed route, 2 h 38 min at 12 threads; extracted, repair constraints after the parasitics
+     - -36.4
+     - n/a
+     - -2.6
+     - 0
+     - 0 router violations
+     - not kept
+     - :doc:`release-2.1-mends`
+   * - release-2.1-mends, routed repair
+     - b55056f (flow)
+     - clock delay with up to three buffers a pin (260 buffers on 194 clock pins), sizing, hold;
+       chains stitched again (9 chains, 178 scan nets); held-wire round
+     - -2.1 (before the held-wire round)
+     - n/a
+     - +3.3
+     - 0
+     - to come
+     - not kept
+     - :doc:`release-2.1-mends`
 
 Checks that are not flow runs are recorded in :doc:`checks-1`, the release 1.1 bench gaps and
 surviving mutants in :doc:`bench-1`, the ``STATUS.response_error`` tests of release 1.2.1 in
