@@ -211,7 +211,9 @@ so the hold repair and the hold round after the Vt stage mend the scan links.
 
 The skew room held the worst gate to one buffer, since its registers already arrive late. After
 the repair the chains were stitched again (``flow/scan_restitch.py``): 9 chains changed, and 178
-scan nets joined the 532 nets of the repair in the held-wire round.
+scan nets joined the 532 nets of the repair in the held-wire round. That round routed 2,512 nets,
+1,811 of them held neighbours, in 32 min to 0 violations, and read setup -1.0 ps and hold +2.6 ps.
+The Vt stage then swapped one cell, to setup +7.0 ps with hold +2.6 ps.
 
 Not checked
 ===========

@@ -271,9 +271,10 @@ Open for release 2.1:
   constraints its tree ended at -33.3 ps and global route at -16.2 ps, and detailed routing (0
   violations) read -36.4 ps at the retry queue's gate enables. The routed repair, with up to three
   delay buffers a clock pin (260 on 194 pins), sizing and hold, reached -2.1 ps and +3.3 ps of hold
-  before its held-wire round; the chains were stitched again in 9 chains. The held-wire round, the
-  Vt stage, the hold round, the last ECO, the views and the sign-off runs had not ended when this
-  was written (`runs/release-2.1-mends.rst`).
+  before its held-wire round; the chains were stitched again in 9 chains. The held-wire round routed
+  2,512 nets to 0 violations (setup -1.0 ps, hold +2.6 ps), and the Vt stage swapped one cell
+  (setup +7.0 ps, hold +2.6 ps). The hold round, the last ECO, the final stage, the views and the
+  sign-off runs had not ended when this was written (`runs/release-2.1-mends.rst`).
 - The views in `handoff/grade_1200_test/` are still the first layout's and do not carry the clock
   pin tables, so a release run needs the new layout's views.
 - The stuck-at testability (94.93% +/- 0.33% on the first layout against 95%, design review U2
