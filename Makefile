@@ -620,7 +620,7 @@ ORFS_R21 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 	FLOW_VARIANT=$(R21) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(R21_VERILOG)" NUM_CORES=$(GRADE_CORES)
 
 .PHONY: r21_base_sources r21_sources r21_synth r21_floorplan r21_global_place r21_spares r21_place r21_cts \
-	r21_grt r21_route r21_eco r21_vt r21_hold r21_close release21
+	r21_grt r21_route r21_eco r21_vt r21_hold r21_swap r21_close release21
 r21_base_sources: r121_sources
 	@new=$(R21_BASE_SOURCES).new.$$$$ && rm -rf $$new && mkdir -p $$new $(R21_BASE_SOURCES) && \
 	cp -r $(R121_SOURCES)/rtl $(R121_SOURCES)/tb $(R121_SOURCES)/model $$new/ && \
@@ -752,12 +752,25 @@ r21_hold: r21_vt
 # The last ECO with release 2.0's margins, on the hold round's database (flow/eco_close_modes.tcl,
 # release 2.0's flow/eco_close.tcl with that input).
 ORFS_R21_CLOSE = $(ORFS_R21) ECO_CLOSE_SETUP_MARGIN=$(R20_CLOSE_MARGIN) ECO_CLOSE_HOLD_WINDOW=$(R20_CLOSE_HOLD_WINDOW)
-r21_close: r21_hold
-	$(call grade_stage,$(R21),hold,$(R21_SETTINGS) flow/eco_close_modes.tcl flow/eco_vt_apply.py,close,\
+
+# Pin swaps on the routed database (flow/routed_pin_swap.tcl), with the last ECO's margins and
+# kept cells: the mended RTL's hold round left one retry gate enable at -1.0 ps on a path of SLVT
+# cells, which the last ECO's Vt swaps cannot reach, and a swap of commutative inputs takes it to
+# +3.5 ps. The swapped cells' nets are routed in the held-wire round.
+r21_swap: r21_hold
+	$(call grade_stage,$(R21),hold,$(R21_SETTINGS) flow/routed_pin_swap.tcl flow/eco_route.tcl,swap,\
+		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/routed_pin_swap.tcl RUN_LOG_NAME_STEM=5_4_swap_extract ECO_PHASE=extract && \
+		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/routed_pin_swap.tcl RUN_LOG_NAME_STEM=5_4_swap ECO_PHASE=swap && \
+		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_swap_route \
+			ECO_ROUTE_INPUT=$(CURDIR)/$(R21_RESULTS)/5_4_swap_moved.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(R21_RESULTS)/5_4_swap.odb \
+			ECO_ROUTE_CELLS=$(CURDIR)/$(R21_RESULTS)/5_4_swap.cells.txt)
+
+r21_close: r21_swap
+	$(call grade_stage,$(R21),swap,$(R21_SETTINGS) flow/eco_close_modes.tcl flow/eco_vt_apply.py,close,\
 		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/eco_close_modes.tcl RUN_LOG_NAME_STEM=5_5_close_extract ECO_PHASE=extract && \
 		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/eco_close_modes.tcl RUN_LOG_NAME_STEM=5_5_close ECO_PHASE=swap && \
 		$(call vt_twins,$(R21_RESULTS)/5_5_close_swaps.txt) && \
-		openroad -python -exit flow/eco_vt_apply.py $(R21_RESULTS)/5_4_hold.odb $(R21_RESULTS)/5_5_close_swaps.txt \
+		openroad -python -exit flow/eco_vt_apply.py $(R21_RESULTS)/5_4_swap.odb $(R21_RESULTS)/5_5_close_swaps.txt \
 			$(R21_RESULTS)/5_route.odb > $(R21_LOGS)/5_5_close_apply.log 2>&1 || \
 		{ tail -n 5 $(R21_LOGS)/5_5_close_apply.log; exit 1; } && \
 		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/eco_close_modes.tcl RUN_LOG_NAME_STEM=5_5_close_check ECO_PHASE=check)

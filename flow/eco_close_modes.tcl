@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set phase $::env(ECO_PHASE)
-set spef $::env(OBJECTS_DIR)/5_4_hold.spef
+set spef $::env(OBJECTS_DIR)/5_4_swap.spef
 # Margins in the flow's own reading (ps), set in the Makefile from the correlation of the flow's
 # slacks with sign-off's on the routed database.
 set margin $::env(ECO_CLOSE_SETUP_MARGIN)
@@ -9,7 +9,7 @@ set hold_window $::env(ECO_CLOSE_HOLD_WINDOW)
 if {$phase eq "check"} {
   load_design 5_route.odb 5_1_grt.sdc
 } else {
-  load_design 5_4_hold.odb 5_1_grt.sdc
+  load_design 5_4_swap.odb 5_1_grt.sdc
 }
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
