@@ -213,7 +213,14 @@ The skew room held the worst gate to one buffer, since its registers already arr
 the repair the chains were stitched again (``flow/scan_restitch.py``): 9 chains changed, and 178
 scan nets joined the 532 nets of the repair in the held-wire round. That round routed 2,512 nets,
 1,811 of them held neighbours, in 32 min to 0 violations, and read setup -1.0 ps and hold +2.6 ps.
-The Vt stage then swapped one cell, to setup +7.0 ps with hold +2.6 ps.
+The Vt stage then swapped one cell and read +7.0 ps, but that stage is release 1.3's and reads the
+constraints before the parasitics. The hold round, which reads them after, found -1.0 ps at
+``g_retry[10].u_list_gate`` and +2.6 ps of hold, and added 3 cells for slew and hold. The last ECO
+found no Vt swap for that path, whose cells are all SLVT already, and its check stopped at -1.0 ps
+against its 2 ps margin. Its repair had moved the late input of an ``AND3x1`` on the path to the
+faster pin, which its Vt list does not carry, so a stage before it now makes such pin swaps on the
+routed database with the same kept cells (``flow/routed_pin_swap.tcl``): one cell, +3.5 ps in the
+flow's reading, and its four nets routed again in the held-wire round.
 
 Not checked
 ===========

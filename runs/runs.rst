@@ -504,7 +504,7 @@ that rests on them is an estimate.
      - b55056f (flow)
      - clock delay with up to three buffers a pin (260 buffers on 194 clock pins), sizing, hold;
        chains stitched again (9 chains, 178 scan nets); held-wire round
-     - -1.0 after the held-wire round (-2.1 before it); +7.0 after the Vt stage (one cell)
+     - -1.0 after the held-wire round (-2.1 before it), -1.0 after the Vt stage and the hold round
      - n/a
      - +2.6
      - 0

@@ -272,9 +272,12 @@ Open for release 2.1:
   violations) read -36.4 ps at the retry queue's gate enables. The routed repair, with up to three
   delay buffers a clock pin (260 on 194 pins), sizing and hold, reached -2.1 ps and +3.3 ps of hold
   before its held-wire round; the chains were stitched again in 9 chains. The held-wire round routed
-  2,512 nets to 0 violations (setup -1.0 ps, hold +2.6 ps), and the Vt stage swapped one cell
-  (setup +7.0 ps, hold +2.6 ps). The hold round, the last ECO, the final stage, the views and the
-  sign-off runs had not ended when this was written (`runs/release-2.1-mends.rst`).
+  2,512 nets to 0 violations (setup -1.0 ps, hold +2.6 ps). After the Vt stage and the hold round
+  one retry gate enable still read -1.0 ps on SLVT cells, which the last ECO's Vt swaps cannot
+  reach, so a pin swap stage (`flow/routed_pin_swap.tcl`) moves the late input of one `AND3x1` to
+  its faster pin (+3.5 ps in the flow's reading) and routes its four nets again. The last ECO, the
+  final stage, the views and the sign-off runs had not ended when this was written
+  (`runs/release-2.1-mends.rst`).
 - The views in `handoff/grade_1200_test/` are still the first layout's and do not carry the clock
   pin tables, so a release run needs the new layout's views.
 - The stuck-at testability (94.93% +/- 0.33% on the first layout against 95%, design review U2
