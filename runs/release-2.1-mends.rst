@@ -222,6 +222,37 @@ faster pin, which its Vt list does not carry, so a stage before it now makes suc
 routed database with the same kept cells (``flow/routed_pin_swap.tcl``): one cell, +3.5 ps in the
 flow's reading, and its four nets routed again in the held-wire round.
 
+Final layout and its checks
+===========================
+
+The pin swap's held-wire round routed 14 nets to 0 violations, and the last ECO then found setup
++2.58 ps and hold +2.57 ps with nothing to swap, so its check passed. The final report reads +2.58
+ps and TNS 0. The abstract that ``make views21`` writes is release 2.0's byte for byte.
+
+The project's checks on the final layout:
+
+- ``scripts/scan_chains``: SCAN CHAINS PASS, every leaf one run in its chain (960 steps between
+  leaves), 17 chains of 678 flops and 84. The stitch after the routed repair mends the first
+  layout's release blocker.
+- ``scripts/scan_shift_sim`` with the resets released and held, ``scripts/utilization`` (57.2%,
+  10,232.3 um2 of cells with taps and ties), ``scripts/spare_map`` (a whole cluster within
+  17.55 um of every cell) and ``scripts/reset_x_check`` on the RTL and the netlist: passed.
+- ``scripts/clock_report``: CLOCK REPORT FAIL at SS, skew 91.1 ps against 80 ps (172.5 to 263.6
+  ps); at FF 55.6 ps (117.9 to 173.5 ps) passes (``runs/excerpts/release21_mends_clock.txt``). 721
+  sinks lie more than 80 ps after the earliest, the lookup macros' read clock at 172.5 ps: 539
+  retry entry registers and 176 request queue registers behind gates that the routed repair
+  delayed by two or three buffers. Its room test bounded a delayed register by the latest arrival
+  that it read (273.8 ps) plus 10 ps, not by the earliest sink plus the 80 ps limit, and in the
+  first layout the spread had happened to leave room. The views stage stops at this failure, so
+  the spare map and the chain description were written by hand into the views folder with the
+  stage's own commands, and the views are not committed in ``handoff/``.
+
+The next step is to bound the delay by the earliest sink (arrival plus delay plus 5 ps within the
+earliest arrival plus 80 ps, less a margin) and to run the layout again from the routed repair.
+The retry gates that need 30 to 45 ps will then get less or none, so the miss at the retry gates
+must be found elsewhere, for instance by moving the lookup macros' read clock tap, which now sets
+the earliest arrival.
+
 Not checked
 ===========
 

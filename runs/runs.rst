@@ -511,6 +511,18 @@ that rests on them is an estimate.
      - 0 router violations in the held-wire round (2,512 nets)
      - not kept
      - :doc:`release-2.1-mends`
+   * - release-2.1-mends (final)
+     - 9243731 (flow)
+     - hold round (3 cells), pin swap of one ``AND3x1`` and its held-wire round (14 nets), last ECO
+       (no swap), finish
+     - +2.6
+     - 0
+     - +2.6
+     - 0
+     - 0 router violations; chain check passed; clock report failed, skew 91.1 ps at SS against
+       80 ps; the sign-off run is in :doc:`release-2.1-mends`
+     - 10,232.3 (with taps and ties)
+     - :doc:`release-2.1-mends`
 
 Checks that are not flow runs are recorded in :doc:`checks-1`, the release 1.1 bench gaps and
 surviving mutants in :doc:`bench-1`, the ``STATUS.response_error`` tests of release 1.2.1 in

@@ -267,23 +267,23 @@ part of the build; it ran at 9bb8366.
 
 Open for release 2.1:
 
-- The layout of the mended RTL and its sign-off. In the flow's reading with the repair
-  constraints its tree ended at -33.3 ps and global route at -16.2 ps, and detailed routing (0
-  violations) read -36.4 ps at the retry queue's gate enables. The routed repair, with up to three
-  delay buffers a clock pin (260 on 194 pins), sizing and hold, reached -2.1 ps and +3.3 ps of hold
-  before its held-wire round; the chains were stitched again in 9 chains. The held-wire round routed
-  2,512 nets to 0 violations (setup -1.0 ps, hold +2.6 ps). After the Vt stage and the hold round
-  one retry gate enable still read -1.0 ps on SLVT cells, which the last ECO's Vt swaps cannot
-  reach, so a pin swap stage (`flow/routed_pin_swap.tcl`) moves the late input of one `AND3x1` to
-  its faster pin (+3.5 ps in the flow's reading) and routes its four nets again. The last ECO, the
-  final stage, the views and the sign-off runs had not ended when this was written
-  (`runs/release-2.1-mends.rst`).
+- The layout of the mended RTL misses the clock skew limit. It was built from synthesis at
+  ba332b4 with the flow inputs of 9243731: detailed routing (0 violations) read -36.4 ps at the retry queue's gate
+  enables, the routed repair with up to three delay buffers a clock pin (260 on 194 pins), sizing
+  and hold, the chains stitched again, the Vt stage, the hold round, a pin swap stage for the last
+  -1.0 ps (`flow/routed_pin_swap.tcl`) and the last ECO reached +2.58 ps of setup and +2.57 ps of
+  hold in the flow's reading. The chain check passes on it (every leaf one run), and its abstract
+  equals release 2.0's byte for byte. But the clock report reads 91.1 ps of skew at SS against 80
+  ps (55.6 ps at FF): 721 registers behind the delayed retry and request gates arrive more than
+  80 ps after the lookup macros' read clock, since the repair's room test bounded a delay by the
+  latest arrival it read plus 10 ps and not by the earliest sink plus the limit. The next step is
+  that bound and a run from the routed repair again (`runs/release-2.1-mends.rst`).
 - The views in `handoff/grade_1200_test/` are still the first layout's and do not carry the clock
-  pin tables, so a release run needs the new layout's views.
+  pin tables. The new layout's views stage stops at the clock report's skew failure, so they were
+  not committed, and a release run needs the views of a layout that meets the skew limit.
 - The stuck-at testability (94.93% +/- 0.33% on the first layout against 95%, design review U2
   and U5) and the outline figure (53.42% of the frozen core against 52%) stand in
-  `signoff/pending`. The chains' leaf order of the first layout also stands there until the new
-  layout's chain check has run.
+  `signoff/pending`.
 - Survivors of the mutant draw: 19 (the waiter banks' bypass select stuck at 0) shows only in test
   mode, which the bench never enters, and 95 (the leaving entry's own term in the retry place
   move) changes no output, since a freed entry's place is loaded again before it is read; no proof
