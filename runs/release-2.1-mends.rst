@@ -237,6 +237,12 @@ The project's checks on the final layout:
 - ``scripts/scan_shift_sim`` with the resets released and held, ``scripts/utilization`` (57.2%,
   10,232.3 um2 of cells with taps and ties), ``scripts/spare_map`` (a whole cluster within
   17.55 um of every cell) and ``scripts/reset_x_check`` on the RTL and the netlist: passed.
+- ``scripts/capture_sim`` with the resets released and held: CAPTURE SIM PASS, 0 unknown captures
+  of 10,848 ``clk`` and 84 ``pclk`` flops, every chain whole.
+- ``scripts/testability`` (seed 2021, 10,008 sampled faults): 95.08% +/- 0.33% off the scan shift
+  path, TESTABILITY PASS against 95% (the first layout read 94.93%). The point estimate meets the
+  target and the lower end of its 95% interval does not. 142 faults behind logic that only feeds
+  the macros remain (``runs/excerpts/release21_mends_testability.txt``).
 - ``scripts/clock_report``: CLOCK REPORT FAIL at SS, skew 91.1 ps against 80 ps (172.5 to 263.6
   ps); at FF 55.6 ps (117.9 to 173.5 ps) passes (``runs/excerpts/release21_mends_clock.txt``). 721
   sinks lie more than 80 ps after the earliest, the lookup macros' read clock at 172.5 ps: 539

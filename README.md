@@ -281,9 +281,11 @@ Open for release 2.1:
 - The views in `handoff/grade_1200_test/` are still the first layout's and do not carry the clock
   pin tables. The new layout's views stage stops at the clock report's skew failure, so they were
   not committed, and a release run needs the views of a layout that meets the skew limit.
-- The stuck-at testability (94.93% +/- 0.33% on the first layout against 95%, design review U2
-  and U5) and the outline figure (53.42% of the frozen core against 52%) stand in
-  `signoff/pending`.
+- The outline figure (53.42% of the frozen core against 52%) stands in `signoff/pending`. On the
+  new layout the stuck-at testability reads 95.08% +/- 0.33% (TESTABILITY PASS; the first layout
+  read 94.93%), so its pending row went, though the lower end of the interval lies under 95%. The
+  capture simulation (0 unknown captures), the shift simulations, the chain check and the spare
+  map pass on the new layout.
 - Survivors of the mutant draw: 19 (the waiter banks' bypass select stuck at 0) shows only in test
   mode, which the bench never enters, and 95 (the leaving entry's own term in the retry place
   move) changes no output, since a freed entry's place is loaded again before it is read; no proof
