@@ -253,8 +253,22 @@ The project's checks on the final layout:
   the spare map and the chain description were written by hand into the views folder with the
   stage's own commands, and the views are not committed in ``handoff/``.
 
+A whole sign-off run on that build, not a record run (``signoff run signoff/layton_emb_2_1.toml -j
+10`` from the working tree at 4480e9f's flow inputs), gave ``SIGNOFF FAIL layton_emb_2_1 (not signed
+off): 28 passed; failed: electrical, rebuilt, record``
+(``runs/excerpts/release21_mends_signoff.txt``). ``slack`` (72 of 72: setup +2.6 ps, hold +3.7 ps
+over the four modes), ``clocks``, ``equiv``, ``rtl``, ``gatesim``, ``drc``, ``lvs``, ``ir``,
+``power`` (173.88 mW), ``goals`` (cell area 10,086 um2 against 10,144 um2), ``bench``,
+``coverage``, ``mutants`` and ``faults`` (11 of 11) passed. ``electrical`` failed on slew: 33
+``SE`` pins of the scan enable tree, in ``g_lane[0]`` and ``u_bag_table``, reach up to 327 ps
+against 320 ps at SS. ``rebuilt`` failed because the committed views are the first layout's, and
+``record`` because ``runs/signoff.csv`` holds the first layout's figures. The signoff's ``clocks``
+check passed while the project's clock report fails, since the report holds every flop and SRAM
+clock pin to the 80 ps of the requirements.
+
 The next step is to bound the delay by the earliest sink (arrival plus delay plus 5 ps within the
-earliest arrival plus 80 ps, less a margin) and to run the layout again from the routed repair.
+earliest arrival plus 80 ps, less a margin) and to run the layout again from the routed repair, and to repair the slew of the scan enable
+tree after the last held-wire round.
 The retry gates that need 30 to 45 ps will then get less or none, so the miss at the retry gates
 must be found elsewhere, for instance by moving the lookup macros' read clock tap, which now sets
 the earliest arrival.

@@ -276,8 +276,15 @@ Open for release 2.1:
   equals release 2.0's byte for byte. But the clock report reads 91.1 ps of skew at SS against 80
   ps (55.6 ps at FF): 721 registers behind the delayed retry and request gates arrive more than
   80 ps after the lookup macros' read clock, since the repair's room test bounded a delay by the
-  latest arrival it read plus 10 ps and not by the earliest sink plus the limit. The next step is
-  that bound and a run from the routed repair again (`runs/release-2.1-mends.rst`).
+  latest arrival it read plus 10 ps and not by the earliest sink plus the limit. A whole sign-off
+  run on that build (not a record run) gave `SIGNOFF FAIL layton_emb_2_1: 28 passed; failed:
+  electrical, rebuilt, record`: `slack` (setup +2.6 ps, hold +3.7 ps in all four modes), `clocks`,
+  `equiv`, `drc`, `lvs`, `ir`, `power` (173.88 mW), `goals` (10,086 um2) and `faults` passed;
+  `electrical` failed on 33 `SE` pins of the scan enable tree at up to 327 ps against 320 ps,
+  `rebuilt` and `record` on the first layout's committed views and figures
+  (`runs/excerpts/release21_mends_signoff.txt`). The next step is that bound, a run from the
+  routed repair again, and a slew repair of the scan enable tree after the last routing round
+  (`runs/release-2.1-mends.rst`).
 - The views in `handoff/grade_1200_test/` are still the first layout's and do not carry the clock
   pin tables. The new layout's views stage stops at the clock report's skew failure, so they were
   not committed, and a release run needs the views of a layout that meets the skew limit.
