@@ -254,7 +254,7 @@ The project's checks on the final layout:
   stage's own commands, and the views are not committed in ``handoff/``.
 
 A whole sign-off run on that build, not a record run (``signoff run signoff/layton_emb_2_1.toml -j
-10`` from the working tree at 4480e9f's flow inputs), gave ``SIGNOFF FAIL layton_emb_2_1 (not signed
+10`` on the build made with the flow inputs of 9243731), gave ``SIGNOFF FAIL layton_emb_2_1 (not signed
 off): 28 passed; failed: electrical, rebuilt, record``
 (``runs/excerpts/release21_mends_signoff.txt``). ``slack`` (72 of 72: setup +2.6 ps, hold +3.7 ps
 over the four modes), ``clocks``, ``equiv``, ``rtl``, ``gatesim``, ``drc``, ``lvs``, ``ir``,

@@ -16,8 +16,8 @@ clock gates' test enable on `scan_en`, a test-mode bypass of every SRAM's read d
 `capture` and `at_speed` modes), and with three RTL faults of every earlier release mended (a
 response row's tag tested in the cycle after its beat 0, parked rows of a set re-entering in the
 order in which they parked, finished bags leaving in the order in which they finish). It is not
-signed off: the mended RTL is laid out again from synthesis, and its sign-off has not run yet
-(section Release 2.1). Releases 1.3 and 2.0 are signed off and keep the clock gates' test enable
+signed off: the mended RTL's layout misses the clock skew and scan enable slew limits (section
+Release 2.1). Releases 1.3 and 2.0 are signed off and keep the clock gates' test enable
 on `test_mode`, with every gate open and the SRAM read data unknown in capture.
 
 ![Final layout, release 2.1](runs/routed_2_1.png)
@@ -76,7 +76,9 @@ on its final layout, and its testability and capture figures are `scripts/testab
 ## Closed and open
 
 Release 2.1 is not signed off. Its RTL now carries the three mends of section Release 2.1, and
-the mended RTL is being laid out again from synthesis; its sign-off has not run. The first layout,
+the mended RTL's layout meets setup and hold in all four modes but misses the clock skew limit of
+the requirements (91.1 ps at SS) and the scan enable tree's slew limit (section Release 2.1). The
+first layout,
 before the mends, gave `SIGNOFF PASS layton_emb_2_1: 31 passed` in its record run (clean checkout
 at 9bb8366, `runs/excerpts/release21_summary.txt`), and its release run (clean checkout at
 f39c698) failed `faults` alone, since the fault `chain_flops_swapped` needs `scripts/scan_chains`
