@@ -132,22 +132,26 @@ proc gated_registers {gate} {
 }
 # The clock's skew stays within its limit: a register's clock arrival at the slow corner, with the
 # added delay and 5 ps more, stays within ECO_SKEW_ROOM ps of the latest arrival among the registers
-# and macros that clk reaches.
-proc clock_arrival {pins} {
-  set latest 0
+# and macros that clk reaches, and within ECO_SKEW_LIMIT ps of the earliest. The second bound came
+# after the mended RTL's layout, where the first alone let 721 registers end up to 91.1 ps after
+# the lookup macros' read clock.
+proc clock_arrival {pins {pick max}} {
+  set found ""
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival > $latest} {
-      set latest $arrival
+    if {$arrival ne "" && ($found eq "" || ($pick eq "max" ? $arrival > $found : $arrival < $found))} {
+      set found $arrival
     }
   }
-  return $latest
+  return [expr {$found eq "" ? 0 : $found}]
 }
 set latest_arrival [clock_arrival [all_registers -clock clk -clock_pins]]
-puts "ECO skew: latest clock arrival of clk [format %.1f $latest_arrival] ps"
+set earliest_arrival [clock_arrival [all_registers -clock clk -clock_pins] min]
+puts "ECO skew: clock arrivals of clk [format %.1f $earliest_arrival] to [format %.1f $latest_arrival] ps"
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set skew_step $::env(ECO_SKEW_STEP)
 set skew_room $::env(ECO_SKEW_ROOM)
+set skew_limit $::env(ECO_SKEW_LIMIT)
 set skew_cell BUFx2_ASAP7_75t_L
 set skewed 0
 set skew_buffers {}
@@ -185,7 +189,8 @@ dict for {name entry} $candidates {
     }
   }
   set arrival [clock_arrival [lmap register $registers {pin_of $register CLK}]]
-  while {$buffers > 0 && $arrival + $buffers * $skew_step + 5 > $latest_arrival + $skew_room} {
+  while {$buffers > 0 && ($arrival + $buffers * $skew_step + 5 > $latest_arrival + $skew_room
+                          || $arrival + $buffers * $skew_step + 5 > $earliest_arrival + $skew_limit)} {
     incr buffers -1
   }
   if {$buffers == 0} {

@@ -267,7 +267,8 @@ check passed while the project's clock report fails, since the report holds ever
 clock pin to the 80 ps of the requirements.
 
 The next step is to bound the delay by the earliest sink (arrival plus delay plus 5 ps within the
-earliest arrival plus 80 ps, less a margin) and to run the layout again from the routed repair, and to repair the slew of the scan enable
+earliest arrival plus 80 ps, less a margin; written after this run as ``ECO_SKEW_LIMIT`` = 72 ps in
+``flow/routed_repair_modes.tcl`` and not run yet) and to run the layout again from the routed repair, and to repair the slew of the scan enable
 tree after the last held-wire round.
 The retry gates that need 30 to 45 ps will then get less or none, so the miss at the retry gates
 must be found elsewhere, for instance by moving the lookup macros' read clock tap, which now sets

@@ -284,8 +284,10 @@ Open for release 2.1:
   `equiv`, `drc`, `lvs`, `ir`, `power` (173.88 mW), `goals` (10,086 um2) and `faults` passed;
   `electrical` failed on 33 `SE` pins of the scan enable tree at up to 327 ps against 320 ps,
   `rebuilt` and `record` on the first layout's committed views and figures
-  (`runs/excerpts/release21_mends_signoff.txt`). The next step is that bound, a run from the
-  routed repair again, and a slew repair of the scan enable tree after the last routing round
+  (`runs/excerpts/release21_mends_signoff.txt`). The bound is now in the routed repair (a delayed
+  register within 72 ps of the earliest arrival, `ECO_SKEW_LIMIT`), written after that run and not
+  run yet, so the next `make release21` runs the layout again from the routed repair. The slew
+  repair of the scan enable tree after the last routing round is still to be written
   (`runs/release-2.1-mends.rst`).
 - The views in `handoff/grade_1200_test/` are still the first layout's and do not carry the clock
   pin tables. The new layout's views stage stops at the clock report's skew failure, so they were
