@@ -39,32 +39,35 @@ are estimates. The RTL of release 1.0 stays frozen at b372000, release 1.1's RTL
 1.2's) is that RTL with `eco/read_limit_rtl.patch`, frozen at fbbd5d3, and release 1.2.1's (also
 release 1.3's and 2.0's) adds `eco/response_error/response_error_rtl.patch` (76ef31e), all applied
 to copies by `make eco_sources` and `make r121_sources`. Release 2.1's RTL adds the mends of
-`eco/order_2_1/` and the test logic of `eco/test_2_1/` (`make r21_sources`). Its column below is
-still its first layout's, before the mends, from that layout's record run (`signoff run
+`eco/order_2_1/` and the test logic of `eco/test_2_1/` (`make r21_sources`). Its mended RTL's
+column is from a whole sign-off run (not a record run) on the build made with the flow inputs of
+9243731, with the clock figures from `scripts/clock_report` and the spare, testability and capture
+figures from the project's scripts on the same layout (`runs/release-2.1-mends.rst`). Its first
+layout's column, before the mends, is from that layout's record run (`signoff run
 signoff/layton_emb_2_1.toml --record` in a clean checkout at 9bb8366, `runs/release-2.1.rst`),
 except the bench's figures, which are the mended RTL's (e5047d8).
 
-| Target | Limit for 2.0 and 2.1 | Release 2.1, first layout, 833.3 ps | Release 2.0, 833.3 ps | Release 1.3, 888.9 ps |
-|---|---|---|---|---|
-| Pooled rows | at most 8 cycles a row | 8.00 | 8.00 | 8.00 |
-| Lookups while duplicates merge | 1 a cycle | 1.000 | 1.000 | 1.000 |
-| Lookup latency, uncontended | at most 6 cycles | 5 | 5 | 5 |
-| Reads under `READ_LIMIT` 8 | at most 8 a round trip of R + 4 cycles | 8.01 | 8.01 | 8.01 |
-| Setup at SS, every mode | WNS >= 0 | +6.1 ps (`func`), +6.0 ps (`at_speed`), +2,582 ps (`capture`), +3,612 ps (`shift`) | +22.7 ps (`func`), +3,655 ps (`shift`) | +6.8 ps |
-| Hold at FF, every mode | >= 0 | +3.5 ps in all four modes | +4.8 ps | +5.1 ps |
-| Outline | 3:2 at 52%, fixed at RTL freeze | 202.5 x 135.0 um, pins and pin order of 2.0 | 202.5 x 135.0 um, pins and pin order of 1.3 | 202.5 x 135.0 um |
-| SLVT share | at most 35% of cells | 9.1% | 8.1% | 7.3% |
-| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 170.0 to 247.0 ps at SS, 115.6 to 168.1 ps at FF | 190.6 to 244.7 ps at SS, 125.7 to 167.7 ps at FF | 174.0 to 230.8 ps at SS |
-| Clock skew, same points | at most 80 ps | 77.0 ps at SS, 52.5 ps at FF | 54.1 ps at SS, 42.1 ps at FF | 56.8 ps at SS, 43.3 ps at FF |
-| Hold buffers, share of cell area | at most 3.0% | 1.74% (2,310) | 2.24% (2,997) | 2.17% (2,866) |
-| Hold buffers reaching only `SI` pins | at most 1,000 | 311 | 279 | 277 |
-| Cell area (`cell_area_um2`) | at most 10,144 um2 | 9,777.9 um2 | 9,794.5 um2 | 9,661.7 um2 |
-| Power (`power_mw`, workload activity) | at most 181.7 mW | 172.83 mW | 172.59 mW | 162.26 mW |
-| IR drop | at most 3% per rail | 1.33% worst rail | 1.26% worst rail | 1.36% |
-| Signal layers | M1 to M7, power on M8 and M9 | M7 top, 0 router violations, DRC and LVS passed | the same | the same |
-| Spare cells | 1 to 2% of cell area, a whole cluster within 20 um of every cell | 81 whole clusters, 121.6 um2 (1.23%), 18.09 um at most | 81 whole clusters, 121.6 um2 (1.22%), 17.82 um at most | 81 whole clusters, 1.24%, 17.85 um |
-| Stuck-at testability (2.1 only) | at least 95% of the sample | 94.93% +/- 0.33% (miss) | 92.93% +/- 0.43% | not measured |
-| Capture simulation (2.1 only) | no unknown value captured | 0 | 1,156 | not run |
+| Target | Limit for 2.0 and 2.1 | Release 2.1, mended RTL (not signed off), 833.3 ps | Release 2.1, first layout, 833.3 ps | Release 2.0, 833.3 ps | Release 1.3, 888.9 ps |
+|---|---|---|---|---|---|
+| Pooled rows | at most 8 cycles a row | 8.00 | 8.00 | 8.00 | 8.00 |
+| Lookups while duplicates merge | 1 a cycle | 1.000 | 1.000 | 1.000 | 1.000 |
+| Lookup latency, uncontended | at most 6 cycles | 5 | 5 | 5 | 5 |
+| Reads under `READ_LIMIT` 8 | at most 8 a round trip of R + 4 cycles | 8.01 | 8.01 | 8.01 | 8.01 |
+| Setup at SS, every mode | WNS >= 0 | +2.6 ps, worst of four modes | +6.1 ps (`func`), +6.0 ps (`at_speed`), +2,582 ps (`capture`), +3,612 ps (`shift`) | +22.7 ps (`func`), +3,655 ps (`shift`) | +6.8 ps |
+| Hold at FF, every mode | >= 0 | +3.7 ps, worst of four modes | +3.5 ps in all four modes | +4.8 ps | +5.1 ps |
+| Outline | 3:2 at 52%, fixed at RTL freeze | 202.5 x 135.0 um, abstract equal to 2.0's | 202.5 x 135.0 um, pins and pin order of 2.0 | 202.5 x 135.0 um, pins and pin order of 1.3 | 202.5 x 135.0 um |
+| SLVT share | at most 35% of cells | 11.1% | 9.1% | 8.1% | 7.3% |
+| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 172.5 to 263.6 ps at SS, 117.9 to 173.5 ps at FF | 170.0 to 247.0 ps at SS, 115.6 to 168.1 ps at FF | 190.6 to 244.7 ps at SS, 125.7 to 167.7 ps at FF | 174.0 to 230.8 ps at SS |
+| Clock skew, same points | at most 80 ps | 91.1 ps at SS (miss), 55.6 ps at FF | 77.0 ps at SS, 52.5 ps at FF | 54.1 ps at SS, 42.1 ps at FF | 56.8 ps at SS, 43.3 ps at FF |
+| Hold buffers, share of cell area | at most 3.0% | 1.88% (2,577) | 1.74% (2,310) | 2.24% (2,997) | 2.17% (2,866) |
+| Hold buffers reaching only `SI` pins | at most 1,000 | 302 | 311 | 279 | 277 |
+| Cell area (`cell_area_um2`) | at most 10,144 um2 | 10,086 um2 | 9,777.9 um2 | 9,794.5 um2 | 9,661.7 um2 |
+| Power (`power_mw`, workload activity) | at most 181.7 mW | 173.88 mW | 172.83 mW | 172.59 mW | 162.26 mW |
+| IR drop | at most 3% per rail | 1.30% worst rail | 1.33% worst rail | 1.26% worst rail | 1.36% |
+| Signal layers | M1 to M7, power on M8 and M9 | M7 top, 0 router violations, DRC and LVS passed | M7 top, 0 router violations, DRC and LVS passed | the same | the same |
+| Spare cells | 1 to 2% of cell area, a whole cluster within 20 um of every cell | 81 whole clusters, 121.6 um2 (1.19%), 17.55 um at most | 81 whole clusters, 121.6 um2 (1.23%), 18.09 um at most | 81 whole clusters, 121.6 um2 (1.22%), 17.82 um at most | 81 whole clusters, 1.24%, 17.85 um |
+| Stuck-at testability (2.1 only) | at least 95% of the sample | 95.08% +/- 0.33% | 94.93% +/- 0.33% (miss) | 92.93% +/- 0.43% | not measured |
+| Capture simulation (2.1 only) | no unknown value captured | 0 | 0 | 1,156 | not run |
 
 The clock figures are the clock reports' (`handoff/grade_1200_test/` and `handoff/grade_1200/`,
 `layton_emb_clock_*.txt`), which count the 10,578 `clk` sinks and the 86 `pclk` sinks; the 81
@@ -340,7 +343,7 @@ stops with `CI FAIL` when one is missing. `make model` also needs Debian's `rumu
 | `make views20` | release 2.0's hand-off views, spare map and scan chain description in `build/views_1200/` |
 | `scripts/headroom.tcl`, `scripts/headroom`, `scripts/correlate` | setup (or hold) endpoints of a database by class with their worst paths' levels, cell delay and wire, two such tables compared by class, and the flow's endpoint slacks against a sign-off run's |
 | `make routed_image20` | the picture of release 2.0's final layout |
-| `make release21`, `make views21`, `make routed_image21` | release 2.1 to GDS in the variant `v2_1` from synthesis (the floorplan fixes the ports on release 2.0's pins from its abstract, `flow/pins_abstract.tcl`; the tree's session taps the lookup macros' read clock ahead of its repair, `flow/read_clock_tap.tcl`; every repair reads `constraints/repair_1200.sdc`; after routing the routed repair with clock delay, sizing and hold, `flow/routed_repair_modes.tcl`, the chains stitched again behind skew buffers, `flow/scan_restitch.py`, the Vt stage, the hold round, `flow/routed_hold.tcl`, and the last ECO, `flow/eco_close_modes.tcl`), its views of all four modes with the clock pin tables in `build/views_2_1/`, and the picture of its final layout |
+| `make release21`, `make views21`, `make routed_image21` | release 2.1 to GDS in the variant `v2_1` from synthesis (the floorplan fixes the ports on release 2.0's pins from its abstract, `flow/pins_abstract.tcl`; the tree's session taps the lookup macros' read clock ahead of its repair, `flow/read_clock_tap.tcl`; every repair reads `constraints/repair_1200.sdc`; after routing the routed repair with clock delay, sizing and hold, `flow/routed_repair_modes.tcl`, the chains stitched again behind skew buffers, `flow/scan_restitch.py`, the Vt stage, the hold round, `flow/routed_hold.tcl`, the pin swap stage, `flow/routed_pin_swap.tcl`, and the last ECO, `flow/eco_close_modes.tcl`), its views of all four modes with the clock pin tables in `build/views_2_1/`, and the picture of its final layout |
 | `make signoff` | release 2.1 to GDS, its views, the full sign-off run of `signoff/layton_emb_2_1.toml` and the project's own checks (scan shift with the resets released and held, capture simulation with the resets released and held, scan chains, clock report, view check of the four modes, utilization, spare map, four-state reset, stuck-at testability, the outline figure); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make signoff20` | the same for release 2.0 (`signoff/layton_emb_2_0.toml`) |
 | `scripts/testability`, `make testability_case`, `make testability20` | the stuck-at testability estimate of a final netlist (python-sat from PyPI in a venv of the build folder, `make testability_env`), on its own hand-checked case, and on release 2.0's final netlist |
