@@ -87,9 +87,9 @@ at 9bb8366, `runs/excerpts/release21_summary.txt`), and its release run (clean c
 f39c698) failed `faults` alone, since the fault `chain_flops_swapped` needs `scripts/scan_chains`
 to pass on the clean layout and the routed repair's clock delay buffers had broken the chains'
 leaf order at four leaves (`runs/excerpts/release21_release_summary.txt`). The new layout's flow
-stitches those chains again (`flow/scan_restitch.py`). Three of the project's own checks stand in
-`signoff/pending`: that leaf order, the stuck-at testability (94.93% +/- 0.33% against 95%, the
-first attempt) and the outline figure (53.42% of the frozen core against 52%). In a clean checkout
+stitches those chains again (`flow/scan_restitch.py`), and on its layout the chain check and the
+stuck-at testability (95.08% +/- 0.33%) pass. One of the project's own checks stands in
+`signoff/pending`: the outline figure (53.42% of the frozen core against 52%). In a clean checkout
 at 0bb7684 beside release 2.0's build, release 2.0's release run gave `SIGNOFF PASS layton_emb_2_0:
 32 passed; not applicable: antenna, levels` again, and `make final`, `make release`, `make
 release12`, `make release121`, `make release13` and `make release20` found every stage of theirs
