@@ -696,12 +696,13 @@ r21_route: r21_grt
 # most three on a pin, since the mended RTL's retry gates read -36.4 ps once routed), then by
 # sizing with the cells on hold paths within 20 ps kept; then hold; then release 1.1's held-wire
 # round and fill. A delayed register may end up to 10 ps past the latest arrival, and within 72 ps
-# of the earliest, 8 ps under the skew limit of 80 ps (scripts/clock_report). A flop
+# of the earliest, 8 ps under the skew limit of 80 ps (scripts/clock_report), with each buffer
+# counted as 22 ps for these two bounds. A flop
 # behind a skew buffer sits on a clock net of its own inside its leaf's run, so the chains are
 # stitched again with such flops at the end of their leaf's run (flow/scan_restitch.py), and the
 # held-wire round routes their scan nets with the repair's.
 R21_ECO_MARGINS = ECO_SETUP_MARGIN=8 ECO_HOLD_WINDOW=20 ECO_SKEW_STEP=15 ECO_SKEW_ROOM=10 ECO_SKEW_BUFFERS=3 \
-	ECO_SKEW_LIMIT=72
+	ECO_SKEW_LIMIT=72 ECO_SKEW_DELAY=22
 r21_eco: r21_route
 	$(call grade_stage,$(R21),route,$(R21_SETTINGS) flow/routed_repair_modes.tcl flow/scan_restitch.py flow/eco_route.tcl,eco,\
 		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/routed_repair_modes.tcl RUN_LOG_NAME_STEM=5_2_eco_extract ECO_PHASE=extract && \

@@ -84,7 +84,7 @@ foreach inst [$block getInsts] {
 # it: the paths launched by the register (or by every register behind the gate) keep 20 ps of setup
 # slack over the margin beyond the delay, and the hold slack at those registers' data pins and at
 # the gate's enable keeps 20 ps beyond the delay at the fast corner. The delay of one buffer is
-# taken as ECO_SKEW_STEP ps for this test. Scan inputs are left out of it, since a scan link keeps
+# taken as ECO_SKEW_STEP ps for the count of buffers and for this test. Scan inputs are left out of it, since a scan link keeps
 # only 10 to 17 ps of hold and would bar every register, and the hold repair below and the hold
 # round after the Vt stage mend what the added delay takes from them.
 proc pin_of {cell lib_pin} {
@@ -134,7 +134,11 @@ proc gated_registers {gate} {
 # added delay and 5 ps more, stays within ECO_SKEW_ROOM ps of the latest arrival among the registers
 # and macros that clk reaches, and within ECO_SKEW_LIMIT ps of the earliest. The second bound came
 # after the mended RTL's layout, where the first alone let 721 registers end up to 91.1 ps after
-# the lookup macros' read clock.
+# the lookup macros' read clock. For these bounds the added delay is ECO_SKEW_DELAY ps a buffer:
+# on that layout one buffer with its wires added 19 to 26 ps at the slow corner in the clock
+# report's reading, which has no derate, and this session reads 5% more on the late side. These
+# arrivals carry the constraints' derate, so the span that this session reads is a little wider
+# than the clock report's for the same pins (80.7 ps against 76.9 ps on that routed database).
 proc clock_arrival {pins {pick max}} {
   set found ""
   foreach pin $pins {
@@ -152,6 +156,7 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set skew_step $::env(ECO_SKEW_STEP)
 set skew_room $::env(ECO_SKEW_ROOM)
 set skew_limit $::env(ECO_SKEW_LIMIT)
+set skew_delay $::env(ECO_SKEW_DELAY)
 set skew_cell BUFx2_ASAP7_75t_L
 set skewed 0
 set skew_buffers {}
@@ -189,8 +194,8 @@ dict for {name entry} $candidates {
     }
   }
   set arrival [clock_arrival [lmap register $registers {pin_of $register CLK}]]
-  while {$buffers > 0 && ($arrival + $buffers * $skew_step + 5 > $latest_arrival + $skew_room
-                          || $arrival + $buffers * $skew_step + 5 > $earliest_arrival + $skew_limit)} {
+  while {$buffers > 0 && ($arrival + $buffers * $skew_delay + 5 > $latest_arrival + $skew_room
+                          || $arrival + $buffers * $skew_delay + 5 > $earliest_arrival + $skew_limit)} {
     incr buffers -1
   }
   if {$buffers == 0} {
