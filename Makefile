@@ -620,7 +620,7 @@ ORFS_R21 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 	FLOW_VARIANT=$(R21) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(R21_VERILOG)" NUM_CORES=$(GRADE_CORES)
 
 .PHONY: r21_base_sources r21_sources r21_synth r21_floorplan r21_global_place r21_spares r21_place r21_cts \
-	r21_grt r21_route r21_eco r21_vt r21_hold r21_swap r21_close release21
+	r21_grt r21_route r21_tap r21_eco r21_vt r21_hold r21_swap r21_close release21
 r21_base_sources: r121_sources
 	@new=$(R21_BASE_SOURCES).new.$$$$ && rm -rf $$new && mkdir -p $$new $(R21_BASE_SOURCES) && \
 	cp -r $(R121_SOURCES)/rtl $(R121_SOURCES)/tb $(R121_SOURCES)/model $$new/ && \
@@ -703,8 +703,23 @@ r21_route: r21_grt
 # held-wire round routes their scan nets with the repair's.
 R21_ECO_MARGINS = ECO_SETUP_MARGIN=8 ECO_HOLD_WINDOW=20 ECO_SKEW_STEP=15 ECO_SKEW_ROOM=10 ECO_SKEW_BUFFERS=3 \
 	ECO_SKEW_LIMIT=72 ECO_SKEW_DELAY=22
-r21_eco: r21_route
-	$(call grade_stage,$(R21),route,$(R21_SETTINGS) flow/routed_repair_modes.tcl flow/scan_restitch.py flow/eco_route.tcl,eco,\
+# The leaf retap (flow/clock_retap.tcl): a leaf of the register tree whose flops launch a path
+# under the routed repair's margin is moved up one level of the tree, about 40 ps earlier at the
+# slow corner, where the setup slack at its own flops leaves room, and a launching flop on a leaf
+# that cannot move joins a moved leaf within 20 um. On the mended RTL's routed database the index
+# ingress register launched 127 of the 130 setup misses, down to -36.4 ps, from leaves at about
+# 249 ps, and the routed repair alone ended at -19.1 ps within the skew limit. The changed tree
+# nets are routed in the held-wire round.
+r21_tap: r21_route
+	$(call grade_stage,$(R21),route,$(R21_SETTINGS) flow/clock_retap.tcl flow/eco_route.tcl,tap,\
+		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/clock_retap.tcl RUN_LOG_NAME_STEM=5_2_tap_extract ECO_PHASE=extract && \
+		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/clock_retap.tcl RUN_LOG_NAME_STEM=5_2_tap ECO_PHASE=tap $(R21_ECO_MARGINS) && \
+		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_tap_route \
+			ECO_ROUTE_INPUT=$(CURDIR)/$(R21_RESULTS)/5_2_tap_moved.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(R21_RESULTS)/5_2_tap.odb \
+			ECO_ROUTE_CELLS=$(CURDIR)/$(R21_RESULTS)/5_2_tap.cells.txt)
+
+r21_eco: r21_tap
+	$(call grade_stage,$(R21),tap,$(R21_SETTINGS) flow/routed_repair_modes.tcl flow/scan_restitch.py flow/eco_route.tcl,eco,\
 		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/routed_repair_modes.tcl RUN_LOG_NAME_STEM=5_2_eco_extract ECO_PHASE=extract && \
 		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/routed_repair_modes.tcl RUN_LOG_NAME_STEM=5_2_eco ECO_PHASE=repair \
 			$(R21_ECO_MARGINS) && \

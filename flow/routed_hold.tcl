@@ -68,6 +68,70 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 
+# SPLIT NETS
+# The design repair estimates each wire for itself (EST-0027: wire load models on this database) and
+# does not read the extracted slews, and on the mended RTL's layout it left 33 scan enable pins at
+# up to 327 ps against the 320 ps limit at the slow corner. Those nets are driven by BUFx24 at 50 to
+# 80 ps, with 60 to 90 loads on long resistive wires, and the far loads see the slew. On every
+# signal net of 16 loads or more whose worst load reads over 300 ps in this reading (20 ps under
+# the limit, for the new routes), the loads over 250 ps go behind a buffer of their own, placed at
+# their centre, and the held-wire round routes both nets again. A new net has no extracted parasitics in
+# this session, so the slews that it reports afterwards for the split nets are estimates; the last
+# ECO's extraction and sign-off read them routed.
+set slew_target 300
+set slew_split 250
+set split_fanout 16
+set split_cell BUFx12f_ASAP7_75t_L
+set split 0
+set micron [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < $split_fanout} {
+    continue
+  }
+  set worst 0
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+      continue
+    }
+    if {$slew > $worst} {
+      set worst $slew
+    }
+    if {$slew > $slew_split} {
+      lappend far $pin $iterm
+    }
+  }
+  if {$worst <= $slew_target} {
+    continue
+  }
+  set pins {}
+  set x 0.0
+  set y 0.0
+  foreach {pin iterm} $far {
+    lappend pins $pin
+    lassign [$iterm getAvgXY] found ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
+  set count [llength $pins]
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  set x [expr {$x / $count / $micron}]
+  set y [expr {$y / $count / $micron}]
+  insert_buffer -buffer_cell $split_cell -load_pins $pins -buffer_name split_buffer_$split \
+    -net_name split_net_$split -location [list $x $y]
+  puts "ECO split: [$net getName] worst load [format %.1f $worst] ps, $count of $loads loads\
+    over $slew_split ps behind split_buffer_$split\
+    at ([format %.2f $x], [format %.2f $y])"
+  incr split
+}
+puts "ECO split: $split nets split"
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+
 # HOLD REPAIR
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
   repair_timing -hold -hold_margin 3 -verbose

@@ -1,8 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
+load_design 5_2_tap.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set spef $::env(OBJECTS_DIR)/5_2_route_pre_eco.spef
+set spef $::env(OBJECTS_DIR)/5_2_tap.spef
 
 # PARASITICS
 # Extraction drops the router's patches from the database in memory, so the routed database is
@@ -74,6 +74,72 @@ foreach inst [$block getInsts] {
     lappend kept $inst
   }
 }
+
+# SERIES BUFFERS
+# On the mended RTL's routed database, after the leaf retap, every path under the margin ran from
+# a lookup macro's read data through one compare cone, whose fanout the earlier repairs had built
+# with two buffers in series that each drive a single buffer (rebuffer15737 and rebuffer13133,
+# about 34 ps at the slow corner, with 157 ps of hold slack behind them). Such a buffer on a path
+# under ECO_SETUP_MARGIN ps comes out, and its driver drives its load, where its only load is a
+# buffer or an inverter, the hold slack through it is over 30 ps, and its driver and its load lie
+# within 10 um of each other. The joined net has no parasitics in this session: the held-wire
+# round routes it and the Vt stage reads it extracted.
+# The path points are read first and kept as pin names with their path's slack, since a pin's hold
+# slack is asked afterwards and that search frees the paths found before it.
+set series {}
+set micron [$block getDbUnitsPerMicron]
+set outputs [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SETUP_MARGIN)] {
+  set slack [get_property $path slack]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && ![dict exists $outputs [get_full_name $pin]]} {
+      dict set outputs [get_full_name $pin] $slack
+    }
+  }
+}
+dict for {pin_name slack} $outputs {
+  set pin [sta::find_pin $pin_name]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]] || [$inst getName] in $series} {
+    continue
+  }
+  set out [[$inst findITerm Y] getNet]
+  set in [[$inst findITerm A] getNet]
+  set loads {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [llength [$out getBTerms]] > 0} {
+    continue
+  }
+  set load [lindex $loads 0]
+  if {![regexp {^(BUF|INV)} [[[$load getInst] getMaster] getName]]} {
+    continue
+  }
+  set driver [$in getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set hold [get_property $pin slack_min]
+  lassign [$driver getAvgXY] found dx dy
+  lassign [$load getAvgXY] found lx ly
+  set distance [expr {(abs($dx - $lx) + abs($dy - $ly)) / double($micron)}]
+  if {$hold eq "" || $hold < 30 || $distance > 10} {
+    continue
+  }
+  lappend series [$inst getName]
+  puts "ECO series: [$inst getName] [[$inst getMaster] getName] on a path at [format %.1f $slack] ps,\
+    driving [[$load getInst] getName], hold slack through it [format %.1f $hold] ps, [format %.1f $distance] um"
+}
+if {[llength $series] > 0} {
+  remove_buffers {*}[get_cells $series]
+}
+puts "ECO series: [llength $series] buffers taken out; setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps,\
+  hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
 
 # USEFUL SKEW
 # A clock gate's enable is checked at the gate's own clock pin, which the tree reaches about 100 ps
