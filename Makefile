@@ -774,13 +774,22 @@ ORFS_R21_CLOSE = $(ORFS_R21) ECO_CLOSE_SETUP_MARGIN=$(R20_CLOSE_MARGIN) ECO_CLOS
 # kept cells: the mended RTL's hold round left one retry gate enable at -1.0 ps on a path of SLVT
 # cells, which the last ECO's Vt swaps cannot reach, and a swap of commutative inputs takes it to
 # +3.5 ps. The swapped cells' nets are routed in the held-wire round.
+define swap_round
+$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/routed_pin_swap.tcl RUN_LOG_NAME_STEM=5_4_swap$(1)_extract ECO_PHASE=extract \
+	ECO_SWAP_ROUND=$(1) ECO_SWAP_INPUT=$(2) && \
+$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/routed_pin_swap.tcl RUN_LOG_NAME_STEM=5_4_swap$(1) ECO_PHASE=swap \
+	ECO_SWAP_ROUND=$(1) ECO_SWAP_INPUT=$(2) && \
+$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_swap$(1)_route \
+	ECO_ROUTE_INPUT=$(CURDIR)/$(R21_RESULTS)/5_4_swap$(1)_moved.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(R21_RESULTS)/$(3) \
+	ECO_ROUTE_CELLS=$(CURDIR)/$(R21_RESULTS)/5_4_swap$(1).cells.txt
+endef
+
+# Two rounds, since on the layout with the leaf retap the last ECO's repair found one more pin swap
+# (+4.4 ps in its reading) on the first round's routed result, which its Vt list cannot carry, and
+# its check stopped at -1.1 ps.
 r21_swap: r21_hold
 	$(call grade_stage,$(R21),hold,$(R21_SETTINGS) flow/routed_pin_swap.tcl flow/eco_route.tcl,swap,\
-		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/routed_pin_swap.tcl RUN_LOG_NAME_STEM=5_4_swap_extract ECO_PHASE=extract && \
-		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/routed_pin_swap.tcl RUN_LOG_NAME_STEM=5_4_swap ECO_PHASE=swap && \
-		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_swap_route \
-			ECO_ROUTE_INPUT=$(CURDIR)/$(R21_RESULTS)/5_4_swap_moved.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(R21_RESULTS)/5_4_swap.odb \
-			ECO_ROUTE_CELLS=$(CURDIR)/$(R21_RESULTS)/5_4_swap.cells.txt)
+		$(call swap_round,1,5_4_hold.odb,5_4_swap1.odb) && $(call swap_round,2,5_4_swap1.odb,5_4_swap.odb))
 
 r21_close: r21_swap
 	$(call grade_stage,$(R21),swap,$(R21_SETTINGS) flow/eco_close_modes.tcl flow/eco_vt_apply.py,close,\
