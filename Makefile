@@ -620,7 +620,7 @@ ORFS_R21 = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 	FLOW_VARIANT=$(R21) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(R21_VERILOG)" NUM_CORES=$(GRADE_CORES)
 
 .PHONY: r21_base_sources r21_sources r21_synth r21_floorplan r21_global_place r21_spares r21_place r21_cts \
-	r21_grt r21_route r21_tap r21_eco r21_vt r21_hold r21_swap r21_close release21
+	r21_grt r21_route r21_tap r21_eco r21_vt r21_hold r21_swap r21_size r21_close release21
 r21_base_sources: r121_sources
 	@new=$(R21_BASE_SOURCES).new.$$$$ && rm -rf $$new && mkdir -p $$new $(R21_BASE_SOURCES) && \
 	cp -r $(R121_SOURCES)/rtl $(R121_SOURCES)/tb $(R121_SOURCES)/model $$new/ && \
@@ -766,40 +766,50 @@ r21_hold: r21_vt
 		openroad -python -exit flow/eco_decap.py $(R21_RESULTS)/5_4_hold_fill.odb $(R21_RESULTS)/5_4_hold.odb \
 			> $(R21_LOGS)/5_4_hold_decap.log 2>&1 || { tail -n 5 $(R21_LOGS)/5_4_hold_decap.log; exit 1; })
 
-# The last ECO with release 2.0's margins, on the hold round's database (flow/eco_close_modes.tcl,
-# release 2.0's flow/eco_close.tcl with that input).
+# The last ECO with release 2.0's margins, on the sizing round's database (flow/eco_close_modes.tcl,
+# release 2.0's flow/eco_close.tcl with that input). Its repair aims 2 ps above the limit, and its
+# check asks for 0 ps in the flow's reading, which met sign-off's within 0.1 ps over the worst
+# 1,000 endpoints on release 2.0's layout and within 0.1 ps at the worst path on the mended RTL's
+# first layout (+2.58 ps against +2.6 ps); sign-off's slack check decides.
 ORFS_R21_CLOSE = $(ORFS_R21) ECO_CLOSE_SETUP_MARGIN=$(R20_CLOSE_MARGIN) ECO_CLOSE_HOLD_WINDOW=$(R20_CLOSE_HOLD_WINDOW)
 
 # Pin swaps on the routed database (flow/routed_pin_swap.tcl), with the last ECO's margins and
 # kept cells: the mended RTL's hold round left one retry gate enable at -1.0 ps on a path of SLVT
 # cells, which the last ECO's Vt swaps cannot reach, and a swap of commutative inputs takes it to
 # +3.5 ps. The swapped cells' nets are routed in the held-wire round.
-define swap_round
-$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/routed_pin_swap.tcl RUN_LOG_NAME_STEM=5_4_swap$(1)_extract ECO_PHASE=extract \
-	ECO_SWAP_ROUND=$(1) ECO_SWAP_INPUT=$(2) && \
-$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/routed_pin_swap.tcl RUN_LOG_NAME_STEM=5_4_swap$(1) ECO_PHASE=swap \
-	ECO_SWAP_ROUND=$(1) ECO_SWAP_INPUT=$(2) && \
-$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_swap$(1)_route \
-	ECO_ROUTE_INPUT=$(CURDIR)/$(R21_RESULTS)/5_4_swap$(1)_moved.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(R21_RESULTS)/$(3) \
-	ECO_ROUTE_CELLS=$(CURDIR)/$(R21_RESULTS)/5_4_swap$(1).cells.txt
-endef
-
-# Two rounds, since on the layout with the leaf retap the last ECO's repair found one more pin swap
-# (+4.4 ps in its reading) on the first round's routed result, which its Vt list cannot carry, and
-# its check stopped at -1.1 ps.
 r21_swap: r21_hold
 	$(call grade_stage,$(R21),hold,$(R21_SETTINGS) flow/routed_pin_swap.tcl flow/eco_route.tcl,swap,\
-		$(call swap_round,1,5_4_hold.odb,5_4_swap1.odb) && $(call swap_round,2,5_4_swap1.odb,5_4_swap.odb))
+		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/routed_pin_swap.tcl RUN_LOG_NAME_STEM=5_4_swap_extract ECO_PHASE=extract && \
+		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/routed_pin_swap.tcl RUN_LOG_NAME_STEM=5_4_swap ECO_PHASE=swap && \
+		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_swap_route \
+			ECO_ROUTE_INPUT=$(CURDIR)/$(R21_RESULTS)/5_4_swap_moved.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(R21_RESULTS)/5_4_swap.odb \
+			ECO_ROUTE_CELLS=$(CURDIR)/$(R21_RESULTS)/5_4_swap.cells.txt)
 
-r21_close: r21_swap
-	$(call grade_stage,$(R21),swap,$(R21_SETTINGS) flow/eco_close_modes.tcl flow/eco_vt_apply.py,close,\
+# A sizing round on the routed database (flow/routed_size.tcl), with the last ECO's margins and
+# kept cells: the fill comes out, the resized cells are legalized, their nets are routed in the
+# held-wire round, and the fill and the decaps go in again. On the layout with the leaf retap the
+# last ECO read -1.1 ps on a path of SLVT cells that its Vt swaps cannot speed up.
+r21_size: r21_swap
+	$(call grade_stage,$(R21),swap,$(R21_SETTINGS) flow/routed_size.tcl flow/eco_route.tcl flow/eco_decap.py,size,\
+		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/routed_size.tcl RUN_LOG_NAME_STEM=5_4_size_extract ECO_PHASE=extract && \
+		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/routed_size.tcl RUN_LOG_NAME_STEM=5_4_size ECO_PHASE=size && \
+		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_size_route \
+			ECO_ROUTE_INPUT=$(CURDIR)/$(R21_RESULTS)/5_4_size_repair.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(R21_RESULTS)/5_4_size_route.odb \
+			ECO_ROUTE_CELLS=$(CURDIR)/$(R21_RESULTS)/5_4_size.cells.txt && \
+		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/routed_size.tcl RUN_LOG_NAME_STEM=5_4_size_fill ECO_PHASE=fill && \
+		openroad -python -exit flow/eco_decap.py $(R21_RESULTS)/5_4_size_fill.odb $(R21_RESULTS)/5_4_size.odb \
+			> $(R21_LOGS)/5_4_size_decap.log 2>&1 || { tail -n 5 $(R21_LOGS)/5_4_size_decap.log; exit 1; })
+
+r21_close: r21_size
+	$(call grade_stage,$(R21),size,$(R21_SETTINGS) flow/eco_close_modes.tcl flow/eco_vt_apply.py,close,\
 		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/eco_close_modes.tcl RUN_LOG_NAME_STEM=5_5_close_extract ECO_PHASE=extract && \
 		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/eco_close_modes.tcl RUN_LOG_NAME_STEM=5_5_close ECO_PHASE=swap && \
 		$(call vt_twins,$(R21_RESULTS)/5_5_close_swaps.txt) && \
-		openroad -python -exit flow/eco_vt_apply.py $(R21_RESULTS)/5_4_swap.odb $(R21_RESULTS)/5_5_close_swaps.txt \
+		openroad -python -exit flow/eco_vt_apply.py $(R21_RESULTS)/5_4_size.odb $(R21_RESULTS)/5_5_close_swaps.txt \
 			$(R21_RESULTS)/5_route.odb > $(R21_LOGS)/5_5_close_apply.log 2>&1 || \
 		{ tail -n 5 $(R21_LOGS)/5_5_close_apply.log; exit 1; } && \
-		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/eco_close_modes.tcl RUN_LOG_NAME_STEM=5_5_close_check ECO_PHASE=check)
+		$(ORFS_R21) ECO_CLOSE_SETUP_MARGIN=0 ECO_CLOSE_HOLD_WINDOW=$(R20_CLOSE_HOLD_WINDOW) \
+			run RUN_SCRIPT=$(CURDIR)/flow/eco_close_modes.tcl RUN_LOG_NAME_STEM=5_5_close_check ECO_PHASE=check)
 
 release21: r21_close
 	$(call grade_stage,$(R21),close,$(R21_SETTINGS) $(FINAL_INPUTS),final,$(ORFS_R21) do-finish do-gds)

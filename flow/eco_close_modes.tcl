@@ -9,7 +9,7 @@ set hold_window $::env(ECO_CLOSE_HOLD_WINDOW)
 if {$phase eq "check"} {
   load_design 5_route.odb 5_1_grt.sdc
 } else {
-  load_design 5_4_swap.odb 5_1_grt.sdc
+  load_design 5_4_size.odb 5_1_grt.sdc
 }
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]

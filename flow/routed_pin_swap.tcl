@@ -1,13 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set phase $::env(ECO_PHASE)
-# Each round reads the routed result of the round before it (ECO_SWAP_INPUT) and writes its own
-# moved database and cell list (ECO_SWAP_ROUND).
-set round $::env(ECO_SWAP_ROUND)
-set spef $::env(OBJECTS_DIR)/5_4_swap${round}_start.spef
+set spef $::env(OBJECTS_DIR)/5_4_swap_start.spef
 set margin $::env(ECO_CLOSE_SETUP_MARGIN)
 set hold_window $::env(ECO_CLOSE_HOLD_WINDOW)
 
-load_design $::env(ECO_SWAP_INPUT) 5_1_grt.sdc
+load_design 5_4_hold.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -29,7 +26,7 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-puts "ECO pin swap round $round start: setup $setup ps, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
+puts "ECO pin swap start: setup $setup ps, hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
 
 # KEPT CELLS
 # As in the last ECO: registers, macros, gates and the tree keep their pins, and so does every cell
@@ -67,7 +64,7 @@ global_route -start_incremental
 if {$setup < $margin} {
   repair_timing -setup -sequence swap -setup_margin $margin -verbose
 }
-set listing [open $::env(RESULTS_DIR)/5_4_swap${round}.cells.txt w]
+set listing [open $::env(RESULTS_DIR)/5_4_swap.cells.txt w]
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -92,6 +89,6 @@ close $listing
 if {[llength [$block getInsts]] != [dict size $before]} {
   error "ECO pin swap: the repair added or removed cells"
 }
-puts "ECO pin swap round $round end: $swapped cells, setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps,\
+puts "ECO pin swap end: $swapped cells, setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps,\
   hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
-orfs_write_db $::env(RESULTS_DIR)/5_4_swap${round}_moved.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_swap_moved.odb
