@@ -546,7 +546,8 @@ in this document are route-3's, and release 1.1's are in its record (``runs/rele
        area against cell area
    * - Clock pin table (release 2.1)
      - ``layton_emb_clock_pins_slow.txt``, ``layton_emb_clock_pins_fast.txt``
-     - every flop and SRAM clock pin with its clock and insertion at SS and at FF
+     - every flop and SRAM clock pin with its clock and insertion at SS and at FF, tab-separated
+       under one line that names the database and parasitics it was read from
    * - Spare map
      - ``layton_emb_spares.txt``
      - every spare cell with its place, state and tie, and the spare figures
