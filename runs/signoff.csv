@@ -104,16 +104,16 @@ layton_emb_2_1,bench_cycles_per_lookup,1
 layton_emb_2_1,bench_cycles_per_row,8
 layton_emb_2_1,bench_lookup_latency,5
 layton_emb_2_1,bench_read_limit_rate,8.01
-layton_emb_2_1,cell_area_um2,9777.95
+layton_emb_2_1,cell_area_um2,10069.2
 layton_emb_2_1,core_area_um2,26974.2
 layton_emb_2_1,die_area_um2,27337.5
 layton_emb_2_1,excepted_endpoints,5878
 layton_emb_2_1,exceptions,45
-layton_emb_2_1,hold_slack_ns,0.003538
+layton_emb_2_1,hold_slack_ns,0.002344
 layton_emb_2_1,max_delays_ns,10.8333
 layton_emb_2_1,period_ns,0.8333
-layton_emb_2_1,power_mw,172.826
-layton_emb_2_1,setup_slack_ns,0.006035
-layton_emb_2_1,synth_cells,64646
-layton_emb_2_1,timed_endpoints,105328
-layton_emb_2_1,wire_length_um,429225
+layton_emb_2_1,power_mw,173.692
+layton_emb_2_1,setup_slack_ns,0.000383
+layton_emb_2_1,synth_cells,66519
+layton_emb_2_1,timed_endpoints,108292
+layton_emb_2_1,wire_length_um,440820
