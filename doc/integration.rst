@@ -431,9 +431,11 @@ read them (setup at SS, hold at FF, worst port of each interface).
 
 Inside the block the grade's ``clk`` insertion is 190.6 to 244.7 ps at SS and 125.7 to 167.7 ps at
 FF, with 54.1 and 42.1 ps of skew (the clock reports in ``handoff/grade_1200/``). In release 2.1
-it is 170.0 to 247.0 ps at SS and 115.6 to 168.1 ps at FF, with 77.0 and 52.5 ps of skew
-(``handoff/grade_1200_test/``), since 155 of its retry-queue gates and merge-table and response
-registers are clocked late by buffers of their own to give their enables and data more time.
+it is 172.7 to 249.9 ps at SS and 117.9 to 176.4 ps at FF, with 77.1 and 58.4 ps of skew
+(``handoff/grade_1200_test/``): three leaves of the register tree that clock the index ingress
+register are tapped one level higher, about 20 ps earlier at SS, and 21 retry-queue gates and
+registers are clocked late by a buffer of their own, to give their enables and data more time.
+Every flop and SRAM clock pin with its insertion is in the clock pin tables.
 
 Port timing
 ===========

@@ -266,13 +266,141 @@ against 320 ps at SS. ``rebuilt`` failed because the committed views are the fir
 check passed while the project's clock report fails, since the report holds every flop and SRAM
 clock pin to the 80 ps of the requirements.
 
-The next step is to bound the delay by the earliest sink (arrival plus delay plus 5 ps within the
-earliest arrival plus 80 ps, less a margin; written after this run as ``ECO_SKEW_LIMIT`` = 72 ps in
-``flow/routed_repair_modes.tcl`` and not run yet) and to run the layout again from the routed repair, and to repair the slew of the scan enable
-tree after the last held-wire round.
-The retry gates that need 30 to 45 ps will then get less or none, so the miss at the retry gates
-must be found elsewhere, for instance by moving the lookup macros' read clock tap, which now sets
-the earliest arrival.
+The layout was then run again from the routed database with the skew bound and three more stages
+(section Second pass from the routed database).
+
+Second pass from the routed database
+====================================
+
+The routed repair now bounds a delayed register by the earliest arrival as well: its clock arrival
+with the added delay and 5 ps stays within 72 ps of the earliest sink (``ECO_SKEW_LIMIT``), with
+each buffer counted as 22 ps (``ECO_SKEW_DELAY``; one buffer with its wires had added 19 to 26 ps
+at SS in the clock report's reading, and the flow's reading carries the 5% late derate). The
+earliest sink in the flow's reading is the lookup macros' read clock, at 193.1 ps (172.5 ps in the
+clock report). Run from the routed repair on the same routed database, the bound allowed 119
+buffers and the repair ended at -19.1 ps (153 endpoints below 0 ps), since the gates of the retry
+queue whose registers already arrive late got none. The later stages took that to -5.5 ps, where
+the last ECO's check stopped. Sizing is not the lever: on a copy of the routed database, the
+repair with the sizing's hold window cut from 20 ps to 5 ps (291 cells kept instead of 15,383)
+ended at -17.6 ps.
+
+The paths on the routed database (``runs/excerpts/release21_mends_second_pass.txt``): 127 of the
+130 endpoints below 0 ps started at ``u_idx_ingress.main_q``, the index ingress register, whose
+key bits reach the retry gates' enables, the response ready values and the closed bits. Those bits
+were clocked at about 249 ps in the flow's reading, behind leaves of the register tree, while the
+retry gates see the edge at about 160 ps, and their own data pins had 206 ps or more of setup
+slack. The worst of those paths also began with ``main_q``'s weak ``QN`` (``SDFHx1``, 108.8 ps into
+8.3 fF), which no repair may resize.
+
+So three stages were added, each judged first on a copy of the routed database:
+
+- **Leaf retap** before the routed repair (``flow/clock_retap.tcl``, ``make r21_tap``): a leaf of
+  the register tree whose flops launch a path under the repair's 8 ps margin moves up one level,
+  its input taken from its parent's net to the net that feeds the parent, where every register on
+  it is a flop and the setup slack at its flops, less the gain, stays above the margin less three
+  delay buffers' worth (45 ps), which the routed repair can give back. A launching flop on a leaf
+  that cannot move joins a moved leaf within 20 um. Leaves 56, 58 and 66 moved up to
+  ``clkbuf_2_1_0_clock_root_regs``'s net (gains of 39 to 42 ps read before the move), leaf 59
+  stayed (one of its flops is at -9.1 ps itself), and ``main_q[14]`` and ``main_q[5]`` joined
+  leaf 58. The five changed tree nets were routed again in 450 s with 0 violations, and the clock
+  report then put ``main_q[1]`` at 204.9 ps instead of 225.9 ps at SS, with the sinks spread over
+  172.5 to 249.9 ps (77.4 ps).
+- **Series buffers** in the routed repair (``flow/routed_repair_modes.tcl``): after the retap every
+  path below 0 ps started at a lookup macro's read data, and the compare cone behind it ran
+  through two buffers in series that each drove only a buffer (``rebuffer15737`` and
+  ``rebuffer13133``, about 34 ps, 146 ps of hold slack behind them). A buffer on a path under the
+  margin whose only load is a buffer or an inverter, with over 30 ps of hold slack through it and
+  its driver within 10 um of its load, is taken out. Four were.
+- **Split nets** in the hold round (``flow/routed_hold.tcl``): the design repair there estimates
+  its own wires and does not read the extracted slews, so a signal net of 16 loads or more whose
+  worst load reads over 300 ps gets a ``BUFx12f`` at the centre of its loads over 250 ps. On the
+  scan enable tree that took the worst slew from 327 ps to 98 ps (read on the extraction of the
+  first attempt's hold round).
+
+.. list-table:: Second pass (flow's reading, SS, extracted, repair constraints)
+   :header-rows: 1
+
+   * - Step
+     - Setup (ps)
+     - Hold (ps)
+     - Cells
+   * - Detailed route
+     - -36.4
+     - -2.6
+     - -
+   * - Leaf retap and its held-wire round
+     - -16.3
+     - -14.3
+     - 3 leaves moved, 2 flops joined
+   * - Series buffers
+     - -14.9
+     - -14.3
+     - 4 buffers out
+   * - Clock delay
+     - -5.9
+     - -14.3
+     - 21 buffers
+   * - Sizing, then hold
+     - -4.4
+     - +3.1
+     - 20 cells resized, then 52 hold buffers
+
+After the repair the chains were stitched again (79 positions in chains 12 and 15, 30 nets), and
+the held-wire round routed 1,014 nets in 1,230 s to 0 violations. The Vt stage swapped 7 cells.
+The hold round read -5.5 ps and +2.5 ps, split two scan enable nets (``net12835``, 327.3 ps, 44
+of 84 loads; ``net12940``, 304.4 ps, 51 of 69), added 2 buffers for slew, and routed 422 nets in
+617 s. The pin swap stage swapped 2 cells (+3.9 ps in its reading before routing) and routed 29 nets;
+on its routed result the last ECO read -1.1 ps (at ``g_retry[26].u_key_gate``, behind the lookup
+read data, on SLVT cells) and its check stopped. Its repair had found one more pin swap, which its
+Vt list cannot carry. A second pin swap round, tried next, swapped the same ``AND3x1`` back and
+read -3.3 ps once its nets were routed: a swap is judged on the parasitics of the nets before the
+swap, so it was dropped. Instead a routed sizing stage (``flow/routed_size.tcl``, ``make
+r21_size``) takes the fill out, takes out a buffer with a single load on a path under the last
+ECO's 2 ps margin where the series rule's hold and distance tests allow (the repair's own buffer
+removal stops with RSZ-0074 on this database, as it has no trees from the global routes), then
+sizes up, legalizes, routes the changed nets and puts the fill and the decaps back. It named three
+buffers, and ``remove_buffers`` took out one, ``rebuffer13125`` (RSZ-0026; the other two drive
+clock gate enables and stayed); its log line "3 buffers taken out" counts the three named. With
+the joined net routed the last ECO read +0.38 ps, and its check now asks for 0 ps in the flow's
+reading, while its repair still aims at 2 ps: on the first layout of the mended RTL the flow read
++2.58 ps where sign-off read +2.6 ps.
+
+The final report reads +0.38 ps. ``make views21`` then passed: its clock report reads 77.1 ps of
+skew at SS (172.7 to 249.9 ps) and 58.4 ps at FF (117.9 to 176.4 ps), 2,585 hold buffers (1.89%
+of cell area, 283 of them reaching only scan inputs) and 11.1% SLVT cells
+(``runs/excerpts/release21_mends_second_clock.txt``), and its abstract is release 2.0's byte for
+byte. The views, with the per-pin clock tables, are committed in ``handoff/grade_1200_test/``
+(7bfca9b).
+
+The project's checks on this final layout (``scripts/scan_chains``, ``scripts/utilization``,
+``scripts/spare_map``, ``scripts/scan_shift_sim`` and ``scripts/capture_sim`` with the resets
+released and held, ``scripts/reset_x_check`` on the RTL and the netlist, ``scripts/testability``)
+all passed: every leaf one run in its chain (844 steps between leaves), utilization 57.1%, a whole
+spare cluster within 17.55 um of every cell (1.19% of cell area), 0 unknown captures of 10,848
+``clk`` flops, and 95.07% +/- 0.33% stuck-at testability of 10,008 sampled faults.
+
+The record run (``signoff run signoff/layton_emb_2_1.toml -j 10 --record`` in a clean checkout at
+7bfca9b beside the lock, on this build) gave ``SIGNOFF PASS layton_emb_2_1: 30 passed; not
+applicable: frozen, antenna, levels, record`` (``runs/excerpts/release21_mends_record_summary.txt``),
+and its figures are in ``runs/signoff.csv`` (326c27b): setup +0.38 ps at SS in ``func`` (+6.4 ps in
+``at_speed``, +4,640 ps in ``capture``, +6,036 ps in ``shift``), hold +2.3 ps at FF in all four
+modes, cell area 10,069.2 um2 against 10,144 um2, power 173.69 mW, IR drop 1.30% on VDD. Its
+``electrical`` check passed, so the two split nets mended the scan enable slew. The thinnest margin
+is the setup of ``g_retry[26].u_key_gate``'s enable behind the lookup macros' read data.
+
+The release run (``signoff run signoff/layton_emb_2_1.toml -j 10 --release`` in a clean checkout
+at 326c27b beside the lock, on the same build) gave ``SIGNOFF FAIL layton_emb_2_1 (not signed off):
+30 passed; failed: faults`` (``runs/excerpts/release21_mends_release_summary.txt``). ``record``
+(19 of 19 figures within their bounds) and ``rebuilt`` passed, and 16 of the 17 planted faults
+were caught. The build of ``chain_flops_swapped``, which swaps two flops of a chain on the final
+database, stopped with ODB-0370 ("Attempt to disconnect term SI of dont_touch instance"). The pin
+swap stage (``flow/routed_pin_swap.tcl``) marks registers, macros, gates, tree cells and every
+cell beside a hold path within its window dont_touch for its repair, and it writes its database
+with those marks. Read with OpenROAD's Python, 891 instances are marked before that stage and
+23,280 (11,326 sequential) after it and in the final database. The routed repair, the hold round and
+the sizing stage clear the marks that they set. The mend is to clear them in the pin swap stage
+too and to run the layout again from it. That has not been written or run, and the
+routed sizing stage may then act differently, since it skips cells marked before it.
 
 Not checked
 ===========

@@ -523,6 +523,31 @@ that rests on them is an estimate.
        80 ps; the sign-off run is in :doc:`release-2.1-mends`
      - 10,232.3 (with taps and ties)
      - :doc:`release-2.1-mends`
+   * - release-2.1-mends, second pass (routed repair)
+     - ba87cd6 (flow)
+     - from detailed route: leaf retap (3 leaves up one level, 2 flops joined, 5 tree nets routed
+       again), routed repair with 4 series buffers out, 21 delay buffers within 72 ps of the
+       earliest arrival, sizing and hold; chains stitched again (2 chains, 30 nets); held-wire
+       round (1,014 nets)
+     - -16.3 after the retap, -4.4 after the repair
+     - n/a
+     - +3.1
+     - 0
+     - 0 router violations in both held-wire rounds
+     - not kept
+     - :doc:`release-2.1-mends`
+   * - release-2.1-mends, second pass (final)
+     - a46d5b9 (flow)
+     - Vt stage (7 cells), hold round with 2 scan enable nets split, pin swap (2 cells), routed
+       sizing (``rebuffer13125`` out), last ECO (no swap), finish
+     - +0.4 (sign-off, ``func``)
+     - 0
+     - +2.3 (sign-off)
+     - 0
+     - 0 router violations; clock report passed, skew 77.1 ps at SS; chain check passed;
+       record run at 7bfca9b: SIGNOFF PASS (30 passed)
+     - 10,215.5 (with taps and ties)
+     - :doc:`release-2.1-mends`
 
 Checks that are not flow runs are recorded in :doc:`checks-1`, the release 1.1 bench gaps and
 surviving mutants in :doc:`bench-1`, the ``STATUS.response_error`` tests of release 1.2.1 in

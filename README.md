@@ -15,9 +15,12 @@ Release 2.1 is the part that a new chip takes: the 1.2 GHz grade with its test m
 clock gates' test enable on `scan_en`, a test-mode bypass of every SRAM's read data, and the
 `capture` and `at_speed` modes), and with three RTL faults of every earlier release mended (a
 response row's tag tested in the cycle after its beat 0, parked rows of a set re-entering in the
-order in which they parked, finished bags leaving in the order in which they finish). It is not
-signed off: the mended RTL's layout misses the clock skew and scan enable slew limits (section
-Release 2.1). Releases 1.3 and 2.0 are signed off and keep the clock gates' test enable
+order in which they parked, finished bags leaving in the order in which they finish). The mended RTL's
+layout is signed off in its record run (`SIGNOFF PASS layton_emb_2_1: 30 passed`), with +0.4 ps of
+setup at SS in `func` as its thinnest margin; it is not released,
+since its release run fails `faults` on one planted layout fault that cannot be built on its final
+database (section Release 2.1).
+Releases 1.3 and 2.0 are signed off and keep the clock gates' test enable
 on `test_mode`, with every gate open and the SRAM read data unknown in capture.
 
 ![Final layout, release 2.1](runs/routed_2_1.png)
@@ -40,56 +43,70 @@ are estimates. The RTL of release 1.0 stays frozen at b372000, release 1.1's RTL
 release 1.3's and 2.0's) adds `eco/response_error/response_error_rtl.patch` (76ef31e), all applied
 to copies by `make eco_sources` and `make r121_sources`. Release 2.1's RTL adds the mends of
 `eco/order_2_1/` and the test logic of `eco/test_2_1/` (`make r21_sources`). Its mended RTL's
-column is from a whole sign-off run (not a record run) on the build made with the flow inputs of
-9243731, with the clock figures from `scripts/clock_report` and the spare, testability and capture
-figures from the project's scripts on the same layout (`runs/release-2.1-mends.rst`). Its first
+column is from the record run of that layout (`signoff run signoff/layton_emb_2_1.toml --record`
+in a clean checkout at 7bfca9b, on the build made with the flow inputs of a46d5b9), with the clock
+figures from the committed clock reports and the spare, testability and capture figures from the
+project's scripts on the same layout (`runs/release-2.1-mends.rst`). Its first
 layout's column, before the mends, is from that layout's record run (`signoff run
 signoff/layton_emb_2_1.toml --record` in a clean checkout at 9bb8366, `runs/release-2.1.rst`),
 except the bench's figures, which are the mended RTL's (e5047d8).
 
-| Target | Limit for 2.0 and 2.1 | Release 2.1, mended RTL (not signed off), 833.3 ps | Release 2.1, first layout, 833.3 ps | Release 2.0, 833.3 ps | Release 1.3, 888.9 ps |
+| Target | Limit for 2.0 and 2.1 | Release 2.1, mended RTL, 833.3 ps | Release 2.1, first layout, 833.3 ps | Release 2.0, 833.3 ps | Release 1.3, 888.9 ps |
 |---|---|---|---|---|---|
 | Pooled rows | at most 8 cycles a row | 8.00 | 8.00 | 8.00 | 8.00 |
 | Lookups while duplicates merge | 1 a cycle | 1.000 | 1.000 | 1.000 | 1.000 |
 | Lookup latency, uncontended | at most 6 cycles | 5 | 5 | 5 | 5 |
 | Reads under `READ_LIMIT` 8 | at most 8 a round trip of R + 4 cycles | 8.01 | 8.01 | 8.01 | 8.01 |
-| Setup at SS, every mode | WNS >= 0 | +2.6 ps, worst of four modes | +6.1 ps (`func`), +6.0 ps (`at_speed`), +2,582 ps (`capture`), +3,612 ps (`shift`) | +22.7 ps (`func`), +3,655 ps (`shift`) | +6.8 ps |
-| Hold at FF, every mode | >= 0 | +3.7 ps, worst of four modes | +3.5 ps in all four modes | +4.8 ps | +5.1 ps |
+| Setup at SS, every mode | WNS >= 0 | +0.4 ps (`func`), +6.4 ps (`at_speed`), +4,640 ps (`capture`), +6,036 ps (`shift`) | +6.1 ps (`func`), +6.0 ps (`at_speed`), +2,582 ps (`capture`), +3,612 ps (`shift`) | +22.7 ps (`func`), +3,655 ps (`shift`) | +6.8 ps |
+| Hold at FF, every mode | >= 0 | +2.3 ps in all four modes | +3.5 ps in all four modes | +4.8 ps | +5.1 ps |
 | Outline | 3:2 at 52%, fixed at RTL freeze | 202.5 x 135.0 um, abstract equal to 2.0's | 202.5 x 135.0 um, pins and pin order of 2.0 | 202.5 x 135.0 um, pins and pin order of 1.3 | 202.5 x 135.0 um |
 | SLVT share | at most 35% of cells | 11.1% | 9.1% | 8.1% | 7.3% |
-| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 172.5 to 263.6 ps at SS, 117.9 to 173.5 ps at FF | 170.0 to 247.0 ps at SS, 115.6 to 168.1 ps at FF | 190.6 to 244.7 ps at SS, 125.7 to 167.7 ps at FF | 174.0 to 230.8 ps at SS |
-| Clock skew, same points | at most 80 ps | 91.1 ps at SS (miss), 55.6 ps at FF | 77.0 ps at SS, 52.5 ps at FF | 54.1 ps at SS, 42.1 ps at FF | 56.8 ps at SS, 43.3 ps at FF |
-| Hold buffers, share of cell area | at most 3.0% | 1.88% (2,577) | 1.74% (2,310) | 2.24% (2,997) | 2.17% (2,866) |
-| Hold buffers reaching only `SI` pins | at most 1,000 | 302 | 311 | 279 | 277 |
-| Cell area (`cell_area_um2`) | at most 10,144 um2 | 10,086 um2 | 9,777.9 um2 | 9,794.5 um2 | 9,661.7 um2 |
-| Power (`power_mw`, workload activity) | at most 181.7 mW | 173.88 mW | 172.83 mW | 172.59 mW | 162.26 mW |
+| Clock insertion, every flop and SRAM clock pin | at most 350 ps | 172.7 to 249.9 ps at SS, 117.9 to 176.4 ps at FF | 170.0 to 247.0 ps at SS, 115.6 to 168.1 ps at FF | 190.6 to 244.7 ps at SS, 125.7 to 167.7 ps at FF | 174.0 to 230.8 ps at SS |
+| Clock skew, same points | at most 80 ps | 77.1 ps at SS, 58.4 ps at FF | 77.0 ps at SS, 52.5 ps at FF | 54.1 ps at SS, 42.1 ps at FF | 56.8 ps at SS, 43.3 ps at FF |
+| Hold buffers, share of cell area | at most 3.0% | 1.89% (2,585) | 1.74% (2,310) | 2.24% (2,997) | 2.17% (2,866) |
+| Hold buffers reaching only `SI` pins | at most 1,000 | 283 | 311 | 279 | 277 |
+| Cell area (`cell_area_um2`) | at most 10,144 um2 | 10,069.2 um2 | 9,777.9 um2 | 9,794.5 um2 | 9,661.7 um2 |
+| Power (`power_mw`, workload activity) | at most 181.7 mW | 173.69 mW | 172.83 mW | 172.59 mW | 162.26 mW |
 | IR drop | at most 3% per rail | 1.30% worst rail | 1.33% worst rail | 1.26% worst rail | 1.36% |
 | Signal layers | M1 to M7, power on M8 and M9 | M7 top, 0 router violations, DRC and LVS passed | M7 top, 0 router violations, DRC and LVS passed | the same | the same |
 | Spare cells | 1 to 2% of cell area, a whole cluster within 20 um of every cell | 81 whole clusters, 121.6 um2 (1.19%), 17.55 um at most | 81 whole clusters, 121.6 um2 (1.23%), 18.09 um at most | 81 whole clusters, 121.6 um2 (1.22%), 17.82 um at most | 81 whole clusters, 1.24%, 17.85 um |
-| Stuck-at testability (2.1 only) | at least 95% of the sample | 95.08% +/- 0.33% | 94.93% +/- 0.33% (miss) | 92.93% +/- 0.43% | not measured |
+| Stuck-at testability (2.1 only) | at least 95% of the sample | 95.07% +/- 0.33% | 94.93% +/- 0.33% (miss) | 92.93% +/- 0.43% | not measured |
 | Capture simulation (2.1 only) | no unknown value captured | 0 | 0 | 1,156 | not run |
 
 The clock figures are the clock reports' (`handoff/grade_1200_test/` and `handoff/grade_1200/`,
 `layton_emb_clock_*.txt`), which count the 10,578 `clk` sinks and the 86 `pclk` sinks; the 81
-spare flops have their clock pins on tie cells. The clock report reads release 2.1's cell area as
-9,741.9 um2 and release 2.0's as 9,758.4 um2. Release 2.1's spare figures are `scripts/spare_map`'s
+spare flops have their clock pins on tie cells. The clock report reads the cell area of release
+2.1's mended RTL as 10,033.1 um2, its first layout's as 9,741.9 um2 and release 2.0's as 9,758.4 um2. Release 2.1's spare figures are `scripts/spare_map`'s
 on its final layout, and its testability and capture figures are `scripts/testability`'s and
 `scripts/capture_sim`'s (`runs/release-2.1.rst`).
 
 ## Closed and open
 
-Release 2.1 is not signed off. Its RTL now carries the three mends of section Release 2.1, and
-the mended RTL's layout meets setup and hold in all four modes but misses the clock skew limit of
-the requirements (91.1 ps at SS) and the scan enable tree's slew limit (section Release 2.1). The
-first layout,
-before the mends, gave `SIGNOFF PASS layton_emb_2_1: 31 passed` in its record run (clean checkout
-at 9bb8366, `runs/excerpts/release21_summary.txt`), and its release run (clean checkout at
-f39c698) failed `faults` alone, since the fault `chain_flops_swapped` needs `scripts/scan_chains`
-to pass on the clean layout and the routed repair's clock delay buffers had broken the chains'
-leaf order at four leaves (`runs/excerpts/release21_release_summary.txt`). The new layout's flow
-stitches those chains again (`flow/scan_restitch.py`), and on its layout the chain check and the
-stuck-at testability (95.08% +/- 0.33%) pass. One of the project's own checks stands in
-`signoff/pending`: the outline figure (53.42% of the frozen core against 52%). In a clean checkout
+Release 2.1 with the mended RTL is signed off in its record run: `SIGNOFF PASS layton_emb_2_1: 30
+passed; not applicable: frozen, antenna, levels, record` (clean checkout at 7bfca9b beside the
+lock, on the build made with the flow inputs of a46d5b9, `runs/excerpts/release21_mends_record_summary.txt`),
+with `slack` (72 of 72), `electrical`, `clocks`, `equiv`, `rebuilt` (16 of 16, the views in
+`handoff/grade_1200_test/` with the per-pin clock tables), `goals`, `faults` (11 of 11, the ten
+planted RTL faults among them), `drc`, `lvs` and `ir` passed. Its thinnest margin is setup at SS in
+`func`, +0.4 ps, at a retry queue gate's enable behind the lookup macros' read data. The clock
+report meets the targets (skew 77.1 ps at SS, 58.4 ps at FF), and the project's own checks pass on
+the same layout: scan chains, capture simulations (0 unknown captures), shift simulations, spare
+map, utilization, reset checks and stuck-at testability (95.07% +/- 0.33%). The release run
+(`signoff run signoff/layton_emb_2_1.toml --release`, clean checkout at 326c27b beside the lock,
+on the same build) gave `SIGNOFF FAIL layton_emb_2_1 (not signed off): 30 passed; failed: faults`,
+with `record` (19 of 19 figures) and `rebuilt` passed (`runs/excerpts/release21_mends_release_summary.txt`).
+16 of the 17 planted faults were caught. The build of `chain_flops_swapped` stopped with ODB-0370,
+since the pin swap stage (`flow/routed_pin_swap.tcl`) marks every register and every cell beside
+a near hold path dont_touch for its repair and writes its database with those marks (23,280
+instances in the final database against 891 before that stage), so the fault's script may not move
+a scan input. Clearing those marks before the stage writes its database is the mend. It has not
+been written or run, and it means running the layout again from that stage.
+The first layout, before the mends, gave `SIGNOFF PASS layton_emb_2_1: 31 passed` in its record
+run (clean checkout at 9bb8366, `runs/excerpts/release21_summary.txt`), and its release run (clean
+checkout at f39c698) failed `faults` alone, since the routed repair's clock delay buffers had
+broken the chains' leaf order (`runs/excerpts/release21_release_summary.txt`); the mended RTL's
+flow stitches those chains again (`flow/scan_restitch.py`). One of the project's own checks stands
+in `signoff/pending`: the outline figure (53.42% of the frozen core against 52%). In a clean checkout
 at 0bb7684 beside release 2.0's build, release 2.0's release run gave `SIGNOFF PASS layton_emb_2_0:
 32 passed; not applicable: antenna, levels` again, and `make final`, `make release`, `make
 release12`, `make release121`, `make release13` and `make release20` found every stage of theirs
@@ -260,46 +277,42 @@ and `make range21` runs each edge of the range 16 times (RANGE PASS at e5047d8).
 
 The mended RTL fills 53.42% of the frozen core (9,212.4 um2 of cells, 269.2 um2 more than the
 first layout's netlist). It is laid out from synthesis in the variant `v2_1` with the first
-layout's flow and three changes: the floorplan fixes every port on release 2.0's pins from its
-abstract (`flow/pins_abstract.tcl`) and the pin placer is skipped, the routed repair's room test
-for clock delay reads the delayed registers' scan inputs as well as their data pins, and after the
-routed repair the chains are stitched again with each flop behind a skew buffer at the end of its
-leaf's run (`flow/scan_restitch.py`), whose scan nets the held-wire round routes with the
-repair's. The views add a table of every clock pin with its insertion at SS and at FF
-(`layton_emb_clock_pins_slow.txt`, `layton_emb_clock_pins_fast.txt`). The first layout's stage
+layout's flow and these changes: the floorplan fixes every port on release 2.0's pins from its
+abstract (`flow/pins_abstract.tcl`) and the pin placer is skipped; before the routed repair a leaf
+retap (`flow/clock_retap.tcl`) moves a register-tree leaf whose flops launch short paths one level
+up the tree, about 40 ps earlier, where its flops' own setup slack leaves room (on this layout the
+leaves of the index ingress register); the routed repair takes out series buffers on short paths,
+bounds each clock delay it adds by the skew limit (a delayed register within 72 ps of the earliest
+arrival), and reads gate enables and data pins only in its room test; after it the chains are
+stitched again with each flop behind a skew buffer at the end of its leaf's run
+(`flow/scan_restitch.py`); the hold round splits a signal net whose far loads read over 300 ps
+(the scan enable tree); and after the pin swap stage a routed sizing stage (`flow/routed_size.tcl`)
+takes out single-load buffers on short paths before the last ECO, whose check asks for 0 ps in the
+flow's reading. The views add a table of every clock pin with its insertion at SS and at FF
+(`layton_emb_clock_pins_slow.txt`, `layton_emb_clock_pins_fast.txt`), and the views of the mended
+RTL's layout are committed in `handoff/grade_1200_test/` (7bfca9b). The first layout's stage
 that gave 85 ports release 2.0's pins on its routed database (`flow/pins_frozen.py`) is no longer
 part of the build; it ran at 9bb8366.
 
 Open for release 2.1:
 
-- The layout of the mended RTL misses the clock skew limit. It was built from synthesis at
-  ba332b4 with the flow inputs of 9243731: detailed routing (0 violations) read -36.4 ps at the retry queue's gate
-  enables, the routed repair with up to three delay buffers a clock pin (260 on 194 pins), sizing
-  and hold, the chains stitched again, the Vt stage, the hold round, a pin swap stage for the last
-  -1.0 ps (`flow/routed_pin_swap.tcl`) and the last ECO reached +2.58 ps of setup and +2.57 ps of
-  hold in the flow's reading. The chain check passes on it (every leaf one run), and its abstract
-  equals release 2.0's byte for byte. But the clock report reads 91.1 ps of skew at SS against 80
-  ps (55.6 ps at FF): 721 registers behind the delayed retry and request gates arrive more than
-  80 ps after the lookup macros' read clock, since the repair's room test bounded a delay by the
-  latest arrival it read plus 10 ps and not by the earliest sink plus the limit. A whole sign-off
-  run on that build (not a record run) gave `SIGNOFF FAIL layton_emb_2_1: 28 passed; failed:
-  electrical, rebuilt, record`: `slack` (setup +2.6 ps, hold +3.7 ps in all four modes), `clocks`,
-  `equiv`, `drc`, `lvs`, `ir`, `power` (173.88 mW), `goals` (10,086 um2) and `faults` passed;
-  `electrical` failed on 33 `SE` pins of the scan enable tree at up to 327 ps against 320 ps,
-  `rebuilt` and `record` on the first layout's committed views and figures
-  (`runs/excerpts/release21_mends_signoff.txt`). The bound is now in the routed repair (a delayed
-  register within 72 ps of the earliest arrival, `ECO_SKEW_LIMIT`), written after that run and not
-  run yet, so the next `make release21` runs the layout again from the routed repair. The slew
-  repair of the scan enable tree after the last routing round is still to be written
-  (`runs/release-2.1-mends.rst`).
-- The views in `handoff/grade_1200_test/` are still the first layout's and do not carry the clock
-  pin tables. The new layout's views stage stops at the clock report's skew failure, so they were
-  not committed, and a release run needs the views of a layout that meets the skew limit.
+- Setup closes with +0.4 ps at SS in `func` (+0.38 ps in the flow's reading), at
+  `g_retry[26].u_key_gate`'s enable behind the lookup macros' read data, on SLVT cells. The layout
+  reached it from the routed database through the leaf retap, the series buffers taken out, the
+  bounded clock delay, a pin swap and the routed sizing stage (`runs/release-2.1-mends.rst`,
+  section Second pass from the routed database); a change of that cone's logic or placement would
+  give room, and none was made.
+- The release run fails `faults` on `chain_flops_swapped` (ODB-0370), because the pin swap stage
+  leaves its dont_touch marks in the final database (section Closed and open). The next step is to
+  clear them in that stage. Then the layout must run again from that stage, followed by the views,
+  a record run and a release run.
 - The outline figure (53.42% of the frozen core against 52%) stands in `signoff/pending`. On the
-  new layout the stuck-at testability reads 95.08% +/- 0.33% (TESTABILITY PASS; the first layout
-  read 94.93%), so its pending row went, though the lower end of the interval lies under 95%. The
-  capture simulation (0 unknown captures), the shift simulations, the chain check and the spare
-  map pass on the new layout.
+  mended RTL's layout the stuck-at testability reads 95.07% +/- 0.33% (TESTABILITY PASS; the first
+  layout read 94.93%), though the lower end of the interval lies under 95%.
+- The repairs place `HB4xp67` cells (52 in the final netlist), and the hold round's design repair
+  placed `HB1xp67` cells in one attempt, although the synthesis's list of cells not to use
+  (`*xp*_ASAP7*`) excludes them. No sign-off check reads that list, and the flow was not changed
+  for it.
 - Survivors of the mutant draw: 19 (the waiter banks' bypass select stuck at 0) shows only in test
   mode, which the bench never enters, and 95 (the leaving entry's own term in the retry place
   move) changes no output, since a freed entry's place is loaded again before it is read; no proof
@@ -343,7 +356,7 @@ stops with `CI FAIL` when one is missing. `make model` also needs Debian's `rumu
 | `make views20` | release 2.0's hand-off views, spare map and scan chain description in `build/views_1200/` |
 | `scripts/headroom.tcl`, `scripts/headroom`, `scripts/correlate` | setup (or hold) endpoints of a database by class with their worst paths' levels, cell delay and wire, two such tables compared by class, and the flow's endpoint slacks against a sign-off run's |
 | `make routed_image20` | the picture of release 2.0's final layout |
-| `make release21`, `make views21`, `make routed_image21` | release 2.1 to GDS in the variant `v2_1` from synthesis (the floorplan fixes the ports on release 2.0's pins from its abstract, `flow/pins_abstract.tcl`; the tree's session taps the lookup macros' read clock ahead of its repair, `flow/read_clock_tap.tcl`; every repair reads `constraints/repair_1200.sdc`; after routing the routed repair with clock delay, sizing and hold, `flow/routed_repair_modes.tcl`, the chains stitched again behind skew buffers, `flow/scan_restitch.py`, the Vt stage, the hold round, `flow/routed_hold.tcl`, the pin swap stage, `flow/routed_pin_swap.tcl`, and the last ECO, `flow/eco_close_modes.tcl`), its views of all four modes with the clock pin tables in `build/views_2_1/`, and the picture of its final layout |
+| `make release21`, `make views21`, `make routed_image21` | release 2.1 to GDS in the variant `v2_1` from synthesis (the floorplan fixes the ports on release 2.0's pins from its abstract, `flow/pins_abstract.tcl`; the tree's session taps the lookup macros' read clock ahead of its repair, `flow/read_clock_tap.tcl`; every repair reads `constraints/repair_1200.sdc`; after routing the leaf retap, `flow/clock_retap.tcl` (`make r21_tap`), the routed repair with series buffers out, clock delay within the skew limit, sizing and hold, `flow/routed_repair_modes.tcl`, the chains stitched again behind skew buffers, `flow/scan_restitch.py`, the Vt stage, the hold round with its net splits, `flow/routed_hold.tcl`, the pin swap stage, `flow/routed_pin_swap.tcl`, the routed sizing stage, `flow/routed_size.tcl` (`make r21_size`), and the last ECO, `flow/eco_close_modes.tcl`), its views of all four modes with the clock pin tables in `build/views_2_1/`, and the picture of its final layout |
 | `make signoff` | release 2.1 to GDS, its views, the full sign-off run of `signoff/layton_emb_2_1.toml` and the project's own checks (scan shift with the resets released and held, capture simulation with the resets released and held, scan chains, clock report, view check of the four modes, utilization, spare map, four-state reset, stuck-at testability, the outline figure); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make signoff20` | the same for release 2.0 (`signoff/layton_emb_2_0.toml`) |
 | `scripts/testability`, `make testability_case`, `make testability20` | the stuck-at testability estimate of a final netlist (python-sat from PyPI in a venv of the build folder, `make testability_env`), on its own hand-checked case, and on release 2.0's final netlist |
