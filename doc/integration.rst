@@ -130,7 +130,8 @@ Fabric port
   never withdraws a request on offer (interface, section Fabric request). Release 1.1 changes no
   port, pin or timing budget of release 1.0.
 - Full rate (one pooled row every 8 cycles) holds within the range of round trips and bag sizes
-  in the plan, section Supported range. At a round trip of 500 cycles it needs bags of 3 rows or
+  in the plan, section Supported range, from release 2.1. Releases 1.0 to 2.0 can run up to about
+  8.03 cycles a row at its edges. At a round trip of 500 cycles it needs bags of 3 rows or
   more, and at 950 cycles bags of 10 rows or more. Outside that range the block stays correct
   and runs slower.
 

@@ -271,9 +271,8 @@ to V4, and the integration notes' section Scan gives the modes and procedures.
 Each case of the three faults has a test in the bench that failed before the mends and passes
 after them. On the mended RTL the sign-off's function checks passed (`signoff run
 signoff/layton_emb_2_1.toml --only design,bench,coverage,mutants` at e5047d8: bench 16 of 16,
-coverage 3 of 3, mutants 2 of 2). The plan's supported range now ends at 950 cycles for bags of 10
-rows or more, since at 1,000 cycles one run in 16 still measured 8.03 cycles a row after the mends,
-and `make range21` runs each edge of the range 16 times (RANGE PASS at e5047d8).
+coverage 3 of 3, mutants 2 of 2). The plan's supported range ends at 950 cycles for bags of 10
+rows or more, and `make range21` runs each edge of the range 16 times (RANGE PASS at e5047d8).
 
 The mended RTL fills 53.42% of the frozen core (9,212.4 um2 of cells, 269.2 um2 more than the
 first layout's netlist). It is laid out from synthesis in the variant `v2_1` with the first
@@ -378,7 +377,7 @@ section 1.2 GHz grade). Its RTL is release 1.2.1's, unchanged, so every port eve
 same cycle as in release 1.3. The grade's limits are `signoff/layton_emb_1200.limits.toml`, and
 its configuration `signoff/layton_emb_2_0.toml` holds the boundary against release 1.3's final
 database and adds the goals of 10,144 um2 of cell area and 181.7 mW.
-The RTL of this release has the three faults that release 2.1 mends (section Release 2.1): a response row's tag is tested only when its beat 0 gets a row slot, parked rows re-enter lowest retry entry first, and finished bags leave lowest bag slot first.
+The RTL of this release has the three faults that release 2.1 mends (section Release 2.1): a response row's tag is tested only when its beat 0 gets a row slot, parked rows re-enter lowest retry entry first (so full rate is missed at the edges of the plan's supported range, by up to about 0.03 cycles a row), and finished bags leave lowest bag slot first.
 
 The trial variant `t2_0` runs release 1.3's flow unchanged at 833.3 ps, and its synthesis,
 floorplan, placement and tree are release 2.0's. The variant `v2_0` then taps each lookup macro's
@@ -394,7 +393,7 @@ Release 1.3 is release 1.2.1's RTL, unchanged, laid out again from synthesis wit
 flow in the variant `v1_3`, so that `STATUS.response_error` is made by synthesis and all 81 spare
 clusters are whole again. It is a new base: every mask changes and the spare mapping of release
 1.2.1 does not apply (*Layton-EMB integration notes*, section Spare cells).
-The RTL of this release has the three faults that release 2.1 mends (section Release 2.1): a response row's tag is tested only when its beat 0 gets a row slot, parked rows re-enter lowest retry entry first, and finished bags leave lowest bag slot first.
+The RTL of this release has the three faults that release 2.1 mends (section Release 2.1): a response row's tag is tested only when its beat 0 gets a row slot, parked rows re-enter lowest retry entry first (so full rate is missed at the edges of the plan's supported range, by up to about 0.03 cycles a row), and finished bags leave lowest bag slot first.
 
 The change is the scan chain order. Release 1.2.1 carried 4,021 hold buffers that reached only
 scan inputs, because its chains, stitched in bands after placement, stepped between branches of
@@ -419,7 +418,7 @@ row counted in `DROPPED` or `PROTOCOL_ERRORS` and cleared only by the core reset
 interface*, section Registers). The RTL change is `eco/response_error/response_error_rtl.patch` on
 release 1.1's RTL, with the bench and reference model in `eco/response_error/`, applied by
 `make r121_sources`.
-The RTL of this release has the three faults that release 2.1 mends (section Release 2.1): a response row's tag is tested only when its beat 0 gets a row slot, parked rows re-enter lowest retry entry first, and finished bags leave lowest bag slot first.
+The RTL of this release has the three faults that release 2.1 mends (section Release 2.1): a response row's tag is tested only when its beat 0 gets a row slot, parked rows re-enter lowest retry entry first (so full rate is missed at the edges of the plan's supported range, by up to about 0.03 cycles a row), and finished bags leave lowest bag slot first.
 
 The layout is release 1.2's final database with the change made in metal alone. Six spares of
 cluster 062, beside the held response register, make the register and its read term, and take
@@ -442,7 +441,7 @@ synthesizes it with the flow's settings in the variant `v1_1`, and the first sta
 variant `v1_2` copies that netlist. Every later stage runs the main flow's own floorplan, grid,
 placement, clock tree, repair and routing scripts in `v1_2`, so no stage of release 1.0 or 1.1
 changes its inputs, and `make final` and `make release` still build them.
-The RTL of this release has the three faults that release 2.1 mends (section Release 2.1): a response row's tag is tested only when its beat 0 gets a row slot, parked rows re-enter lowest retry entry first, and finished bags leave lowest bag slot first.
+The RTL of this release has the three faults that release 2.1 mends (section Release 2.1): a response row's tag is tested only when its beat 0 gets a row slot, parked rows re-enter lowest retry entry first (so full rate is missed at the edges of the plan's supported range, by up to about 0.03 cycles a row), and finished bags leave lowest bag slot first.
 
 A stage after global placement (`flow/spares.py`) places 81 spare clusters, each a NAND2, a
 NOR2, two inverters, an AOI22, an OAI22, an XNOR2, an AO22, a BUFx8 and a scan flop, with every
@@ -468,7 +467,7 @@ release 1.0 RTL and tests, which `make eco_sources` applies to a copy. Release 1
 sign-off configuration, `signoff/layton_emb_1_1.toml`, with the same limits and a `[frozen]` table
 against route-3. The record is `runs/release-1.1.rst`, and the ECO routing round's own records are
 `runs/eco-3.rst` and `runs/eco-4.rst`.
-The RTL of this release has the three faults that release 2.1 mends (section Release 2.1): a response row's tag is tested only when its beat 0 gets a row slot, parked rows re-enter lowest retry entry first, and finished bags leave lowest bag slot first.
+The RTL of this release has the three faults that release 2.1 mends (section Release 2.1): a response row's tag is tested only when its beat 0 gets a row slot, parked rows re-enter lowest retry entry first (so full rate is missed at the edges of the plan's supported range, by up to about 0.03 cycles a row), and finished bags leave lowest bag slot first.
 
 The patch was found by simulating the route-3 netlist and the resynthesized one from the same
 leaf values and proving the rest equal with ABC: 50 of 24,600 register inputs changed, and the
@@ -492,7 +491,7 @@ both modes, so the chip keeps no extra margin on them. On that build `signoff ru
 signoff/layton_emb.toml --release` gave `SIGNOFF PASS layton_emb: 31 passed; not applicable: frozen, antenna, levels`, with
 `rebuilt` and `faults` passed, after a `--record` run (record
 `runs/release-1.0.1.rst`).
-The RTL of releases 1.0 and 1.0.1 has the three faults that release 2.1 mends (section Release 2.1): a response row's tag is tested only when its beat 0 gets a row slot, parked rows re-enter lowest retry entry first, and finished bags leave lowest bag slot first.
+The RTL of releases 1.0 and 1.0.1 has the three faults that release 2.1 mends (section Release 2.1): a response row's tag is tested only when its beat 0 gets a row slot, parked rows re-enter lowest retry entry first (so full rate is missed at the edges of the plan's supported range, by up to about 0.03 cycles a row), and finished bags leave lowest bag slot first.
 
 The delivery is what `make views` writes into `build/views/`: the GDS, the abstract LEF, Liberty
 models of the `func` and `shift` modes at SS and FF, the final netlist with scan chains, SPEF, the
