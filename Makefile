@@ -771,19 +771,25 @@ r21_hold: r21_vt
 # check asks for 0 ps in the flow's reading, which met sign-off's within 0.1 ps over the worst
 # 1,000 endpoints on release 2.0's layout and within 0.1 ps at the worst path on the mended RTL's
 # first layout (+2.58 ps against +2.6 ps); sign-off's slack check decides.
+# A stage's database holds no dont_touch mark but the spares' (flow/dont_touch_marks.py).
+dont_touch_marks = { openroad -python -exit flow/dont_touch_marks.py $(R21_RESULTS)/$(1).odb \
+	> $(R21_LOGS)/$(1)_dont_touch.log 2>&1 || { tail -n 5 $(R21_LOGS)/$(1)_dont_touch.log; exit 1; }; }
+
 ORFS_R21_CLOSE = $(ORFS_R21) ECO_CLOSE_SETUP_MARGIN=$(R20_CLOSE_MARGIN) ECO_CLOSE_HOLD_WINDOW=$(R20_CLOSE_HOLD_WINDOW)
 
 # Pin swaps on the routed database (flow/routed_pin_swap.tcl), with the last ECO's margins and
 # kept cells: the mended RTL's hold round left one retry gate enable at -1.0 ps on a path of SLVT
 # cells, which the last ECO's Vt swaps cannot reach, and a swap of commutative inputs takes it to
-# +3.5 ps. The swapped cells' nets are routed in the held-wire round.
+# +3.5 ps. The swapped cells' nets are routed in the held-wire round. The stage's database must
+# hold no dont_touch mark but the spares' (flow/dont_touch_marks.py).
 r21_swap: r21_hold
-	$(call grade_stage,$(R21),hold,$(R21_SETTINGS) flow/routed_pin_swap.tcl flow/eco_route.tcl,swap,\
+	$(call grade_stage,$(R21),hold,$(R21_SETTINGS) flow/routed_pin_swap.tcl flow/eco_route.tcl flow/dont_touch_marks.py,swap,\
 		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/routed_pin_swap.tcl RUN_LOG_NAME_STEM=5_4_swap_extract ECO_PHASE=extract && \
 		$(ORFS_R21_CLOSE) run RUN_SCRIPT=$(CURDIR)/flow/routed_pin_swap.tcl RUN_LOG_NAME_STEM=5_4_swap ECO_PHASE=swap && \
 		$(ORFS_R21) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_swap_route \
 			ECO_ROUTE_INPUT=$(CURDIR)/$(R21_RESULTS)/5_4_swap_moved.odb ECO_ROUTE_OUTPUT=$(CURDIR)/$(R21_RESULTS)/5_4_swap.odb \
-			ECO_ROUTE_CELLS=$(CURDIR)/$(R21_RESULTS)/5_4_swap.cells.txt)
+			ECO_ROUTE_CELLS=$(CURDIR)/$(R21_RESULTS)/5_4_swap.cells.txt && \
+		$(call dont_touch_marks,5_4_swap))
 
 # A sizing round on the routed database (flow/routed_size.tcl), with the last ECO's margins and
 # kept cells: the fill comes out, the resized cells are legalized, their nets are routed in the
@@ -812,7 +818,8 @@ r21_close: r21_size
 			run RUN_SCRIPT=$(CURDIR)/flow/eco_close_modes.tcl RUN_LOG_NAME_STEM=5_5_close_check ECO_PHASE=check)
 
 release21: r21_close
-	$(call grade_stage,$(R21),close,$(R21_SETTINGS) $(FINAL_INPUTS),final,$(ORFS_R21) do-finish do-gds)
+	$(call grade_stage,$(R21),close,$(R21_SETTINGS) $(FINAL_INPUTS) flow/dont_touch_marks.py,final,\
+		$(ORFS_R21) do-finish do-gds && $(call dont_touch_marks,6_final))
 
 # HAND-OFF VIEWS
 # Abstract, netlist, parasitics, constraints and GDS of release 1.3's final layout, a timing model

@@ -30,8 +30,11 @@ puts "ECO pin swap start: setup $setup ps, hold [sta::time_sta_ui [sta::worst_sl
 
 # KEPT CELLS
 # As in the last ECO: registers, macros, gates and the tree keep their pins, and so does every cell
-# on the nets of hold paths within the window.
+# on the nets of hold paths within the window. Only cells that are free here are marked, and the
+# marks are cleared before the database is written, so that the spares keep their own and nothing
+# else carries one on.
 set before [dict create]
+set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
@@ -42,7 +45,10 @@ foreach inst [$block getInsts] {
   if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]
       || [string match clk* $name] || [string match delaybuf* $name] || [string match *_clock_driver $name]
       || $name eq "clock_input"} {
-    $inst setDoNotTouch 1
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend kept $inst
+    }
   }
 }
 foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_window] {
@@ -52,7 +58,11 @@ foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint
       continue
     }
     foreach pin [get_pins -quiet -of_objects $net] {
-      [sta::sta_to_db_inst [get_cells -of_objects $pin]] setDoNotTouch 1
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend kept $inst
+      }
     }
   }
 }
@@ -88,6 +98,9 @@ foreach inst [$block getInsts] {
 close $listing
 if {[llength [$block getInsts]] != [dict size $before]} {
   error "ECO pin swap: the repair added or removed cells"
+}
+foreach inst $kept {
+  $inst setDoNotTouch 0
 }
 puts "ECO pin swap end: $swapped cells, setup [sta::time_sta_ui [sta::worst_slack_cmd max]] ps,\
   hold [sta::time_sta_ui [sta::worst_slack_cmd min]] ps"
