@@ -402,6 +402,40 @@ the sizing stage clear the marks that they set. The mend is to clear them in the
 too and to run the layout again from it. That has not been written or run, and the
 routed sizing stage may then act differently, since it skips cells marked before it.
 
+Third pass: the pin swap stage's marks
+======================================
+
+The pin swap stage (``flow/routed_pin_swap.tcl``) now marks dont_touch only cells that are free
+when it starts, keeps the list, and clears those marks before it writes its database, as the
+routed repair, the hold round and the sizing stage do. A new check (``flow/dont_touch_marks.py``)
+reads a database and fails if any instance or net other than a spare (``spare_*``) is marked, or
+if no spare is; the swap stage runs it on ``5_4_swap.odb`` and the final stage on
+``6_final.odb``. On the final database of the second pass it failed (972 spare cells and 22,308
+other instances marked), and on ``5_4_hold.odb`` it passed (891 spare cells and 162 spare nets).
+
+``make release21`` at 22fa21e ran from the swap stage onward, every earlier stage up to date by
+content hash. The swap stage made the same two pin swaps (setup -5.5 ps to +3.9 ps in its
+reading), and its check passed with 891 spare cells and 162 spare nets marked and no other mark;
+the 81 spare flops, which the stage had marked before, are free again. The sizing stage kept
+22,412 cells and took out ``rebuffer13125`` as before; the last ECO swapped nothing and its check
+read +0.38 ps setup and +2.47 ps hold, and the final database's check passed with the same counts.
+``make views21`` then wrote every hand-off view byte for byte as committed in
+``handoff/grade_1200_test/`` (clock report 77.1 ps of skew at SS, 58.4 ps at FF), since no mark
+reaches a view. The project's checks on the final layout (the ten runs of the second pass) passed
+with the same figures: 844 steps between leaves, utilization 57.1%, spares within 17.55 um,
+0 unknown captures and 95.07% stuck-at testability of 10,008 sampled faults.
+
+The record run (``signoff run signoff/layton_emb_2_1.toml -j 10 --record`` in a clean checkout at
+22fa21e beside the lock, on this build) gave ``SIGNOFF PASS layton_emb_2_1: 30 passed; not
+applicable: frozen, antenna, levels, record`` and wrote ``runs/signoff.csv`` byte for byte as
+committed (``runs/excerpts/release21_marks_record_summary.txt``). The release run
+(``signoff run signoff/layton_emb_2_1.toml -j 12 --release`` in a clean checkout at f6b4b38 beside
+the lock, on the same build) gave ``SIGNOFF PASS layton_emb_2_1: 31 passed; not applicable:
+frozen, antenna, levels`` (``runs/excerpts/release21_marks_release_summary.txt``), with ``lock``,
+``record`` (19 of 19 figures), ``rebuilt`` (16 of 16) and ``faults`` (17 of 17) passed, so
+``chain_flops_swapped``, which could not be built before, now builds and is caught. ``faults``
+was the check that failed before the mend and passes after it.
+
 Not checked
 ===========
 

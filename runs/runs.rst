@@ -548,6 +548,20 @@ that rests on them is an estimate.
        record run at 7bfca9b: SIGNOFF PASS (30 passed)
      - 10,215.5 (with taps and ties)
      - :doc:`release-2.1-mends`
+   * - release-2.1-mends, third pass (final)
+     - 22fa21e (flow)
+     - from the hold round's database: pin swap (the same 2 cells) with its marks cleared, routed
+       sizing (``rebuffer13125`` out), last ECO (no swap), finish; no dont_touch mark but the
+       spares'
+     - +0.4 (sign-off, ``func``)
+     - 0
+     - +2.3 (sign-off)
+     - 0
+     - 0 router violations; views byte for byte as committed; record run at 22fa21e: SIGNOFF PASS
+       (30 passed); release run at f6b4b38: SIGNOFF PASS
+       (31 passed, ``faults`` 17 of 17)
+     - 10,215.5 (with taps and ties)
+     - :doc:`release-2.1-mends`
 
 Checks that are not flow runs are recorded in :doc:`checks-1`, the release 1.1 bench gaps and
 surviving mutants in :doc:`bench-1`, the ``STATUS.response_error`` tests of release 1.2.1 in

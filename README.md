@@ -15,11 +15,10 @@ Release 2.1 is the part that a new chip takes: the 1.2 GHz grade with its test m
 clock gates' test enable on `scan_en`, a test-mode bypass of every SRAM's read data, and the
 `capture` and `at_speed` modes), and with three RTL faults of every earlier release mended (a
 response row's tag tested in the cycle after its beat 0, parked rows of a set re-entering in the
-order in which they parked, finished bags leaving in the order in which they finish). The mended RTL's
-layout is signed off in its record run (`SIGNOFF PASS layton_emb_2_1: 30 passed`), with +0.4 ps of
-setup at SS in `func` as its thinnest margin; it is not released,
-since its release run fails `faults` on one planted layout fault that cannot be built on its final
-database (section Release 2.1).
+order in which they parked, finished bags leaving in the order in which they finish). It is
+signed off: its release run gives `SIGNOFF PASS layton_emb_2_1: 31 passed; not applicable:
+frozen, antenna, levels`, with +0.4 ps of setup at SS in `func` as its thinnest margin (section
+Release 2.1).
 Releases 1.3 and 2.0 are signed off and keep the clock gates' test enable
 on `test_mode`, with every gate open and the SRAM read data unknown in capture.
 
@@ -43,8 +42,8 @@ are estimates. The RTL of release 1.0 stays frozen at b372000, release 1.1's RTL
 release 1.3's and 2.0's) adds `eco/response_error/response_error_rtl.patch` (76ef31e), all applied
 to copies by `make eco_sources` and `make r121_sources`. Release 2.1's RTL adds the mends of
 `eco/order_2_1/` and the test logic of `eco/test_2_1/` (`make r21_sources`). Its mended RTL's
-column is from the record run of that layout (`signoff run signoff/layton_emb_2_1.toml --record`
-in a clean checkout at 7bfca9b, on the build made with the flow inputs of a46d5b9), with the clock
+column is from the release run of that layout (`signoff run signoff/layton_emb_2_1.toml --release`
+in a clean checkout at f6b4b38, on the build made with the flow inputs of 22fa21e), with the clock
 figures from the committed clock reports and the spare, testability and capture figures from the
 project's scripts on the same layout (`runs/release-2.1-mends.rst`). Its first
 layout's column, before the mends, is from that layout's record run (`signoff run
@@ -82,35 +81,25 @@ on its final layout, and its testability and capture figures are `scripts/testab
 
 ## Closed and open
 
-Release 2.1 with the mended RTL is signed off in its record run: `SIGNOFF PASS layton_emb_2_1: 30
-passed; not applicable: frozen, antenna, levels, record` (clean checkout at 7bfca9b beside the
-lock, on the build made with the flow inputs of a46d5b9, `runs/excerpts/release21_mends_record_summary.txt`),
-with `slack` (72 of 72), `electrical`, `clocks`, `equiv`, `rebuilt` (16 of 16, the views in
-`handoff/grade_1200_test/` with the per-pin clock tables), `goals`, `faults` (11 of 11, the ten
-planted RTL faults among them), `drc`, `lvs` and `ir` passed. Its thinnest margin is setup at SS in
-`func`, +0.4 ps, at a retry queue gate's enable behind the lookup macros' read data. The clock
+Release 2.1 is signed off. Its release run (`signoff run signoff/layton_emb_2_1.toml --release`,
+clean checkout at f6b4b38 beside the lock, on the build made with the flow inputs of 22fa21e) gave
+`SIGNOFF PASS layton_emb_2_1: 31 passed; not applicable: frozen, antenna, levels`, with `lock`,
+`record` (19 of 19 figures), `rebuilt` (16 of 16, the views in `handoff/grade_1200_test/` with the
+per-pin clock tables), `faults` (17 of 17, the ten planted RTL faults and `chain_flops_swapped`
+among them), `slack`, `electrical`, `clocks`, `equiv`, `goals`, `drc`, `lvs` and `ir` passed
+(`runs/excerpts/release21_marks_release_summary.txt`). The record run before it (clean checkout at
+22fa21e) gave `SIGNOFF PASS layton_emb_2_1: 30 passed; not applicable: frozen, antenna, levels,
+record` (`runs/excerpts/release21_marks_record_summary.txt`). Its thinnest margin is setup at SS
+in `func`, +0.4 ps, at a retry queue gate's enable behind the lookup macros' read data. The clock
 report meets the targets (skew 77.1 ps at SS, 58.4 ps at FF), and the project's own checks pass on
 the same layout: scan chains, capture simulations (0 unknown captures), shift simulations, spare
-map, utilization, reset checks and stuck-at testability (95.07% +/- 0.33%). The release run
-(`signoff run signoff/layton_emb_2_1.toml --release`, clean checkout at 326c27b beside the lock,
-on the same build) gave `SIGNOFF FAIL layton_emb_2_1 (not signed off): 30 passed; failed: faults`,
-with `record` (19 of 19 figures) and `rebuilt` passed (`runs/excerpts/release21_mends_release_summary.txt`).
-16 of the 17 planted faults were caught. The build of `chain_flops_swapped` stopped with ODB-0370,
-since the pin swap stage (`flow/routed_pin_swap.tcl`) marks every register and every cell beside
-a near hold path dont_touch for its repair and writes its database with those marks (23,280
-instances in the final database against 891 before that stage), so the fault's script may not move
-a scan input. Clearing those marks before the stage writes its database is the mend. It has not
-been written or run, and it means running the layout again from that stage.
-The first layout, before the mends, gave `SIGNOFF PASS layton_emb_2_1: 31 passed` in its record
-run (clean checkout at 9bb8366, `runs/excerpts/release21_summary.txt`), and its release run (clean
-checkout at f39c698) failed `faults` alone, since the routed repair's clock delay buffers had
-broken the chains' leaf order (`runs/excerpts/release21_release_summary.txt`); the mended RTL's
-flow stitches those chains again (`flow/scan_restitch.py`). One of the project's own checks stands
-in `signoff/pending`: the outline figure (53.42% of the frozen core against 52%). In a clean checkout
-at 0bb7684 beside release 2.0's build, release 2.0's release run gave `SIGNOFF PASS layton_emb_2_0:
-32 passed; not applicable: antenna, levels` again, and `make final`, `make release`, `make
-release12`, `make release121`, `make release13` and `make release20` found every stage of theirs
-up to date by content hash (`runs/excerpts/release21_older_releases.txt`).
+map, utilization, reset checks and stuck-at testability (95.07% +/- 0.33%). No dont_touch mark but
+the spares' is left in the final database (`flow/dont_touch_marks.py`). One of the project's own
+checks stands in `signoff/pending`: the outline figure (53.42% of the frozen core against 52%).
+In a clean checkout at 0bb7684 beside release 2.0's build, release 2.0's release run gave
+`SIGNOFF PASS layton_emb_2_0: 32 passed; not applicable: antenna, levels` again, and `make final`,
+`make release`, `make release12`, `make release121`, `make release13` and `make release20` found
+every stage of theirs up to date by content hash (`runs/excerpts/release21_older_releases.txt`).
 
 Release 2.0 is signed off at 833.3 ps. The release run (`signoff run signoff/layton_emb_2_0.toml
 --release`, clean checkout at 0607a39 beside the lock, on the record run's build) gave `SIGNOFF
@@ -241,12 +230,9 @@ Open:
 - `handoff/` holds release 1.3's views and `handoff/grade_1200/` release 2.0's, so a release run
   of 1.2.1's configuration needs the views of 9c8bf20, one of 1.2's those of c0871ce, and one of
   1.1's those of 664a708.
-- CI took 23 min 26 s on release 2.0's placement (`.ci/run` on a clean clone of dc27dcb with an
-  empty HOME, CI PASS), over the 20 minutes aimed for. On release 2.1's placement it failed after
-  40 min (exit 2) in the early check or the floorplan check, and the early run of the same
-  placement in this build failed `exceptions`: `at_speed` kept the bound of the core reset state
-  into the APB synchronizer, which matches no path once `rst_n` is held released. That pair was
-  taken out (90a2ec5), and `make early check_floorplan_2_1` then passed on the same placement. `.ci/run` itself has not run on a clean clone since.
+- CI runs the function checks and release 2.1's flow through placement with its spares, the
+  early constraint check and the floorplan check. Its last run, on the checkout of 89fb744,
+  passed in 34 min 26 s, over the 20 minutes aimed for.
 
 ## Release 2.1
 
@@ -289,22 +275,17 @@ stitched again with each flop behind a skew buffer at the end of its leaf's run
 takes out single-load buffers on short paths before the last ECO, whose check asks for 0 ps in the
 flow's reading. The views add a table of every clock pin with its insertion at SS and at FF
 (`layton_emb_clock_pins_slow.txt`, `layton_emb_clock_pins_fast.txt`), and the views of the mended
-RTL's layout are committed in `handoff/grade_1200_test/` (7bfca9b). The first layout's stage
-that gave 85 ports release 2.0's pins on its routed database (`flow/pins_frozen.py`) is no longer
-part of the build; it ran at 9bb8366.
+RTL's layout are committed in `handoff/grade_1200_test/`. No stage after routing writes its
+database with the dont_touch marks of its own repair, and the pin swap and final stages check that only the spares' marks are left (`flow/dont_touch_marks.py`).
+The first layout's stage that gave 85 ports release 2.0's pins on its routed database
+(`flow/pins_frozen.py`) is no longer part of the build; it ran at 9bb8366.
 
 Open for release 2.1:
 
 - Setup closes with +0.4 ps at SS in `func` (+0.38 ps in the flow's reading), at
-  `g_retry[26].u_key_gate`'s enable behind the lookup macros' read data, on SLVT cells. The layout
-  reached it from the routed database through the leaf retap, the series buffers taken out, the
-  bounded clock delay, a pin swap and the routed sizing stage (`runs/release-2.1-mends.rst`,
-  section Second pass from the routed database); a change of that cone's logic or placement would
-  give room, and none was made.
-- The release run fails `faults` on `chain_flops_swapped` (ODB-0370), because the pin swap stage
-  leaves its dont_touch marks in the final database (section Closed and open). The next step is to
-  clear them in that stage. Then the layout must run again from that stage, followed by the views,
-  a record run and a release run.
+  `g_retry[26].u_key_gate`'s enable behind the lookup macros' read data, on SLVT cells
+  (`runs/release-2.1-mends.rst`, section Second pass from the routed database). A change of that
+  cone's logic or placement would give room, and none was made.
 - The outline figure (53.42% of the frozen core against 52%) stands in `signoff/pending`. On the
   mended RTL's layout the stuck-at testability reads 95.07% +/- 0.33% (TESTABILITY PASS; the first
   layout read 94.93%), though the lower end of the interval lies under 95%.
@@ -320,6 +301,8 @@ Open for release 2.1:
   ... outside the fixed rows"); sign-off runs it at seed 8. The read is table 15's, row 167,965,740:
   the random bag that `start_up` queues drew table 15, whose base `test_fp_pairs` then sets to the
   fixed rows, so the bench, not the design, is at fault. It is not mended.
+- The routed sizing stage's log line "3 buffers taken out" counts the buffers that it names;
+  `remove_buffers` takes out one of the three (RSZ-0026), as the stage's closing line says.
 
 ## Tools and commands
 
