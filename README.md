@@ -338,7 +338,7 @@ stops with `CI FAIL` when one is missing. `make model` also needs Debian's `rumu
 | `make views20` | release 2.0's hand-off views, spare map and scan chain description in `build/views_1200/` |
 | `scripts/headroom.tcl`, `scripts/headroom`, `scripts/correlate` | setup (or hold) endpoints of a database by class with their worst paths' levels, cell delay and wire, two such tables compared by class, and the flow's endpoint slacks against a sign-off run's |
 | `make routed_image20` | the picture of release 2.0's final layout |
-| `make release21`, `make views21`, `make routed_image21` | release 2.1 to GDS in the variant `v2_1` from synthesis (the floorplan fixes the ports on release 2.0's pins from its abstract, `flow/pins_abstract.tcl`; the tree's session taps the lookup macros' read clock ahead of its repair, `flow/read_clock_tap.tcl`; every repair reads `constraints/repair_1200.sdc`; after routing the leaf retap, `flow/clock_retap.tcl` (`make r21_tap`), the routed repair with series buffers out, clock delay within the skew limit, sizing and hold, `flow/routed_repair_modes.tcl`, the chains stitched again behind skew buffers, `flow/scan_restitch.py`, the Vt stage, the hold round with its net splits, `flow/routed_hold.tcl`, the pin swap stage, `flow/routed_pin_swap.tcl`, the routed sizing stage, `flow/routed_size.tcl` (`make r21_size`), and the last ECO, `flow/eco_close_modes.tcl`), its views of all four modes with the clock pin tables in `build/views_2_1/`, and the picture of its final layout |
+| `make release21`, `make views21`, `make routed_image21` | release 2.1 to GDS in the variant `v2_1` from synthesis (the floorplan fixes the ports on release 2.0's pins from its abstract, `flow/pins_abstract.tcl`; the tree's session taps the lookup macros' read clock ahead of its repair, `flow/read_clock_tap.tcl`; every repair reads `constraints/repair_1200.sdc`; after routing the leaf retap, `flow/clock_retap.tcl` (`make r21_tap`), the routed repair with series buffers out, clock delay within the skew limit, sizing and hold, `flow/routed_repair_modes.tcl`, the chains stitched again behind skew buffers, `flow/scan_restitch.py`, the Vt stage, the hold round with its net splits, `flow/routed_hold.tcl`, the pin swap stage, `flow/routed_pin_swap.tcl`, the routed sizing stage, `flow/routed_size.tcl` (`make r21_size`), and the last ECO, `flow/eco_close_modes.tcl`; the swap and final databases are checked to hold no dont_touch mark but the spares', `flow/dont_touch_marks.py`), its views of all four modes with the clock pin tables in `build/views_2_1/`, and the picture of its final layout |
 | `make signoff` | release 2.1 to GDS, its views, the full sign-off run of `signoff/layton_emb_2_1.toml` and the project's own checks (scan shift with the resets released and held, capture simulation with the resets released and held, scan chains, clock report, view check of the four modes, utilization, spare map, four-state reset, stuck-at testability, the outline figure); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make signoff20` | the same for release 2.0 (`signoff/layton_emb_2_0.toml`) |
 | `scripts/testability`, `make testability_case`, `make testability20` | the stuck-at testability estimate of a final netlist (python-sat from PyPI in a venv of the build folder, `make testability_env`), on its own hand-checked case, and on release 2.0's final netlist |
