@@ -232,7 +232,8 @@ Open:
   1.1's those of 664a708.
 - CI runs the function checks and release 2.1's flow through placement with its spares, the
   early constraint check and the floorplan check. Its last run, on the checkout of 89fb744,
-  passed in 34 min 26 s, over the 20 minutes aimed for.
+  passed in 34 min 26 s, and `.ci/run` on a clean clone of b79819b with an empty HOME passed in
+  31 min 1 s (CI PASS), both over the 20 minutes aimed for.
 
 ## Release 2.1
 
